@@ -1,0 +1,161 @@
+Nacrite-PCE integration notes
+=============================
+
+``nacrite_pce`` is a hard block, placed four times on the chip, once per 400GbE port. It sits in the slot between the parser and the policy block, with the parser abutting its west edge and the policy block across a channel to the east. Its function, ports and registers are specified in the interface specification, and its floorplan and clocking in the specification.
+
+Ports and edges
+---------------
+
+Every key, result and control port is registered next to its pin. The pin edges are fixed with the floorplan and stay the same in the ECO revisions.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Ports
+     - Placement
+   * - west
+     - ``core_clk``, ``rst_n``, ``key_valid``, ``key_data``, ``key_tag``
+     - the north part of the edge, beside the north-west band (about 43 to 49 um)
+   * - east
+     - ``result_valid``, ``result_hit``, ``result_rule``, ``result_tag``
+     - from 16 um above the south-east corner, clear of the monitor square, to the bottom of leaf macro 3
+   * - north
+     - ``ctl_clk``, ``ctl_rst_n``, ``ctl_*``
+     - the west part of the edge, above the north-west band (about 63 um)
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - the west half of the edge, where no macro meets it
+
+The block routes its signals on M1 to M7 and leaves M8 and M9 to the chip grid.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - Clock
+     - Period
+     - Edge
+     - Source
+   * - ``core_clk``
+     - 833 ps (1.2 GHz)
+     - west
+     - the chip's core clock, shared with the parser and the policy block
+   * - ``ctl_clk``
+     - 4 ns (250 MHz at most)
+     - north
+     - the control master's clock, asynchronous to ``core_clk``
+   * - both, in shift
+     - 10 ns (100 MHz)
+     - west, north
+     - the tester
+
+Each clock drives its own tree inside the block, ``core_clk`` from the west edge and ``ctl_clk`` from the north edge. If the chip makes ``ctl_clk`` by dividing a faster clock, the divided clock itself, or its phase, goes to the pin and not the faster clock with an enable. The block treats ``ctl_clk`` as asynchronous whatever its source, and synchronizes every signal between the two domains.
+
+Port budgets
+------------
+
+The budgets are the specification's, and every one is measured against the mean clock arrival at the block's port registers, not at its clock pin. The chip's clock tree should therefore deliver the parser's launching edge and the policy block's capturing edge at that arrival.
+
+.. list-table:: Port budgets (the inside figures include the register's setup and the uncertainty)
+   :header-rows: 1
+   :widths: 30 14 22 34
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Inside the block
+   * - ``key_valid``, ``key_data``, ``key_tag``
+     - ``core_clk``
+     - 340 ps input delay
+     - 493 ps to the input register
+   * - ``result_*``
+     - ``core_clk``
+     - 420 ps output delay
+     - 413 ps from the result register
+   * - ``ctl_req``, ``ctl_write``, ``ctl_addr``, ``ctl_wdata``
+     - ``ctl_clk``
+     - 1.8 ns input delay
+     - 2.2 ns to the pin registers
+   * - ``ctl_ack``, ``ctl_rdata``
+     - ``ctl_clk``
+     - 1.8 ns output delay
+     - 2.2 ns from the pin registers
+
+The minimum delay is zero on every port. The budgets assume a ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each output. In shift, every port's budget is 40% of the 10 ns period.
+
+Resets
+------
+
+``rst_n`` resets the ``core_clk`` domain and ``ctl_rst_n`` the ``ctl_clk`` domain. Both are active low and asynchronous, and each enters a two-flop synchronizer in its own domain, so either can be asserted alone at any time. The flops are reset synchronously behind the synchronizer, and a reset therefore acts only while its clock runs. The clock must keep running for at least two edges after the reset is first sampled low.
+
+A core reset clears the lookup pipeline, the registers and the write controller and keeps every table. Keys are accepted again from the second edge after the edge at which ``rst_n`` is first sampled high. A control reset clears the control port's own side only, and an access cut off by it may or may not have been performed. The outcome of each reset in every handshake state is given in the interface specification (Resets).
+
+Power
+-----
+
+The block's supply pins are the chip grid's M8 and M9 straps, which the block carries across its area, and its own grid runs below them on M1, M2 and M5 to M7. The chip connects its grid to those straps.
+
+The block's own static IR drop is within 2% on each rail (12.6 mV at the 0.63 V corner), measured from its M8 and M9 pins down to the cells. In the chip, the drop of the chip's grid down to those pins adds to it, so the limit is shared between the levels of the hierarchy. The chip's grid must hold its own share so that the sum stays within the chip's limit.
+
+.. list-table:: Power counts
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Consumer
+     - mW
+   * - five leaf macros (``fakeram7_256x256``), 4 mW each
+     - 20.0
+   * - eight tree macros (64-bit), 1.5 mW each
+     - 12.0
+   * - standard cells
+     - from the sustained workload run, added when measured
+
+Monitor square
+--------------
+
+A 16 um square at the block's south-east corner is kept for the chip's thermal and process monitor, at this engine's hottest spot. The block places no cells and draws no shapes on M1 to M5 inside it, and the east pins start above it. The monitor and its wiring are the chip's.
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views for the base revision and for the revision with both ECOs. The file names below are provisional until the Makefile's hand-off target is in place.
+
+.. list-table:: Views of the base revision
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``build/views/nacrite_pce.gds``
+     - the layout with the kit's standard cells merged (the fakeram macros have no layout in the kit and stay empty cells)
+   * - LEF
+     - ``build/views/nacrite_pce.lef``
+     - size, pins, supply straps and obstructions
+   * - Liberty
+     - ``build/views/nacrite_pce_ss.lib``, ``build/views/nacrite_pce_ff.lib``
+     - timing model at the slow and the fast corner
+   * - netlist
+     - ``build/views/nacrite_pce.v``
+     - the routed netlist with the scan chains stitched
+   * - SPEF
+     - ``build/views/nacrite_pce.spef``
+     - parasitics of the routed block
+   * - SDC
+     - ``build/views/nacrite_pce_func.sdc``, ``build/views/nacrite_pce_shift.sdc``
+     - the block's constraints in the functional and the shift mode
+
+The revision with both ECOs has the same views under the name ``nacrite_pce-eco2``. Its macros, pins, power grid and clock tree are those of the base revision, so its LEF is the same and the chip floorplan does not change. Its function differs in the rule's reserved bit (ECO 1) and in bit 1 of ``STATUS`` (ECO 2), as the specification describes under Late changes. The timing model and the figures rest on the fakeram macros' typical-only Liberty, derated by 10%, and are estimates on those paths.
+
+Scan
+----
+
+The block has eight scan chains, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge and ``scan_en`` beside them. In shift, ``scan_en`` is held at 1 and both clocks run at 10 ns (100 MHz) from the tester. In functional operation ``scan_en`` is held at 0. Every clock gate is open while ``scan_en`` is 1.
+
+The chains hold about 690 flops each and include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.

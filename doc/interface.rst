@@ -1,0 +1,348 @@
+Nacrite-PCE interface
+=====================
+
+Nacrite-PCE classifies one 5-tuple key every two core cycles against two rule sets held as range trees, and returns the lowest matching rule ID with the key's tag after exactly 30 core cycles. Software loads the trees and rules through a request and acknowledge register port on its own clock. This document gives what is seen at the ports and registers, fully enough to verify the block from.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Edge
+     - Description
+   * - ``core_clk``
+     - 1
+     - in
+     - west
+     - core clock, 833 ps
+   * - ``rst_n``
+     - 1
+     - in
+     - west
+     - core reset, active low, asynchronous to ``core_clk``
+   * - ``key_valid``
+     - 1
+     - in
+     - west
+     - a key is present in this cycle
+   * - ``key_data``
+     - 104
+     - in
+     - west
+     - the key, laid out as in the key table below
+   * - ``key_tag``
+     - 16
+     - in
+     - west
+     - returned unchanged with the key's result
+   * - ``result_valid``
+     - 1
+     - out
+     - east
+     - a result is present in this cycle
+   * - ``result_hit``
+     - 1
+     - out
+     - east
+     - a rule matched
+   * - ``result_rule``
+     - 10
+     - out
+     - east
+     - the lowest matching rule ID, zero on a miss
+   * - ``result_tag``
+     - 16
+     - out
+     - east
+     - the key's tag
+   * - ``ctl_clk``
+     - 1
+     - in
+     - north
+     - control port clock, up to 250 MHz, asynchronous to ``core_clk``
+   * - ``ctl_rst_n``
+     - 1
+     - in
+     - north
+     - control reset, active low, asynchronous to ``ctl_clk``
+   * - ``ctl_req``
+     - 1
+     - in
+     - north
+     - request, four-phase
+   * - ``ctl_write``
+     - 1
+     - in
+     - north
+     - the request is a write
+   * - ``ctl_addr``
+     - 6
+     - in
+     - north
+     - register address (32-bit words)
+   * - ``ctl_wdata``
+     - 32
+     - in
+     - north
+     - write data
+   * - ``ctl_ack``
+     - 1
+     - out
+     - north
+     - acknowledge
+   * - ``ctl_rdata``
+     - 32
+     - out
+     - north
+     - read data, valid while ``ctl_ack`` is high, zero otherwise
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     - scan shift enable, held low in functional operation
+   * - ``scan_in``
+     - 8
+     - in
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - south
+     - scan chain outputs, low in the RTL (the chains are stitched in the layout)
+
+Every input and output of the key, result and control ports is registered next to its pin. All timing below counts rising edges of the named clock.
+
+Key format
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``key_data``
+     - Field
+     - Field code
+   * - 103:72
+     - source IP address
+     - 0
+   * - 71:40
+     - destination IP address
+     - 1
+   * - 39:24
+     - source port
+     - 2
+   * - 23:8
+     - destination port
+     - 3
+   * - 7:0
+     - protocol
+     - 4
+
+A tree node names a field by its code. The field is zero-extended to 32 bits for the compare. Codes 5, 6 and 7 select the value zero.
+
+Lookups
+-------
+
+A key is sampled at edge *n* when ``key_valid`` is high there. Its result is presented from edge *n* + 30, so ``result_valid`` is high for exactly the one cycle between edges *n* + 30 and *n* + 31, with ``result_hit``, ``result_rule`` and ``result_tag``. While ``result_valid`` is low, the three result outputs hold the values of the last result (zero after a core reset).
+
+The key source must keep to two limits:
+
+- at most one key every two cycles;
+- at most 126 keys in any 253 consecutive cycles (597.6 M keys/s at 1.2 GHz, above the 595 M/s line rate of 400GbE at 64-byte frames).
+
+A key sampled at the edge right after an accepted key is dropped, gives no result and sets the overrun flag in the status register. A key stream above 126 keys in 253 cycles does not disturb lookups, but table writes can then wait without bound.
+
+Each key is looked up in both partitions. The partition 0 and partition 1 tree walks and leaf compares are independent, and the result is the merge of the two.
+
+Tree walk
+~~~~~~~~~
+
+The tree has eleven levels. A level's table holds nodes, and the two partitions share each table. Software divides the entries between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Entries
+     - Index bits used
+   * - 0
+     - 2 (entry 0 is the root of partition 0, entry 1 the root of partition 1)
+     - \-
+   * - 1
+     - 4
+     - 1:0
+   * - 2
+     - 8
+     - 2:0
+   * - 3 to 6
+     - 128
+     - 6:0
+   * - 7 to 10
+     - 256
+     - 7:0
+
+A node is a 64-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - split value
+   * - 39:32
+     - left child index
+   * - 40
+     - left child is a leaf bucket
+   * - 47:41
+     - zero
+   * - 55:48
+     - right child index
+   * - 56
+     - right child is a leaf bucket
+   * - 59:57
+     - zero
+   * - 62:60
+     - field code
+   * - 63
+     - zero
+
+Bits written as zero are ignored on reads by the lookup. Partition *p* starts at entry *p* of level 0. At each level the selected key field is compared with the split value as unsigned 32-bit numbers. A field value below the split takes the left child, and any other value takes the right child. A child whose leaf bit is set ends the walk, and its index is the leaf bucket (0 to 255). Otherwise its index, cut to the next level's index bits, selects the node at the next level. A lookup that reaches its bucket before level 10 reads no further levels. At level 10 the chosen child's index is the bucket whatever its leaf bit.
+
+Leaf compare
+~~~~~~~~~~~~
+
+A bucket holds eight rules, each of 160 bits. The bucket is stored as word *b* of five leaf tables of 256 bits each, and rule *k* (0 to 7) takes bits 32\ *k* + 31 to 32\ *k* of each table's word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf table
+     - Bits of rule *k*'s 32-bit slice
+   * - 0
+     - 31:0 source prefix
+   * - 1
+     - 31:0 destination prefix
+   * - 2
+     - 15:0 source port low bound, 31:16 source port high bound
+   * - 3
+     - 15:0 destination port low bound, 31:16 destination port high bound
+   * - 4
+     - 9:0 rule ID, 10 reserved (zero), 11 protocol wildcard, 19:12 protocol, 25:20 destination prefix length, 31:26 source prefix length
+
+A rule matches a key when all five of these hold:
+
+- the top *length* bits of the source address equal those of the source prefix (length 0 matches every address, and a length above 32 acts as 32);
+- the same for the destination address, prefix and length;
+- source port low bound <= source port <= source port high bound;
+- destination port low bound <= destination port <= destination port high bound;
+- the wildcard bit is set, or the protocol equals the key's protocol.
+
+Every one of the eight slots is compared, so an unused slot must be made inert. A slot whose source port low bound is above its high bound never matches. The reserved bit is ignored.
+
+The partition's result is a hit when any rule of its bucket matches, with the lowest rule ID among the matching rules. The key's result is a hit when either partition hits, and ``result_rule`` is the lower of the hitting partitions' IDs. On a miss ``result_rule`` is zero.
+
+Control port
+------------
+
+The control port is a four-phase handshake on ``ctl_clk``:
+
+#. The master sets ``ctl_write``, ``ctl_addr`` and ``ctl_wdata`` and raises ``ctl_req``, and holds all four until it sees ``ctl_ack`` high.
+#. The block performs the access and raises ``ctl_ack``. For a read, ``ctl_rdata`` holds the register's value from the same edge. For a write, ``ctl_rdata`` is zero.
+#. The master drops ``ctl_req`` and may change the other inputs.
+#. The block drops ``ctl_ack`` and zeroes ``ctl_rdata``.
+
+The control inputs may settle as late as 1.8 ns after a ``ctl_clk`` edge. The master raises ``ctl_req`` again only after ``ctl_ack`` has fallen. The block starts the next request only after the core side of the previous one has ended, so a new request can wait a few ``ctl_clk`` cycles before it is taken.
+
+A register access is acknowledged within 8 ``ctl_clk`` cycles of the edge at which ``ctl_req`` is first sampled high. A table write is acknowledged within 64 ``ctl_clk`` cycles (at 4 ns) when the keys keep to the limit of 126 in 253 cycles. The bound comes from the key limit: the two partitions of each key occupy a table's read stage for two cycles, so every window of 253 core cycles holds at least one cycle in which a given table is not read, and the write waits at most 253 core cycles (211 ns) for it. The crossings in both directions and the register stages add at most 40 ns.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x4E504301
+   * - 0x01
+     - ``STATUS``
+     - read, write 1 to clear
+     - bit 0: key overrun (a key was dropped because it followed an accepted key by one cycle), bit 1: reserved, reads zero, other bits zero
+   * - 0x02
+     - ``COMMAND``
+     - read, write
+     - 3:0 table, 15:8 entry, other bits zero. A write starts a table write
+   * - 0x08 to 0x0F
+     - ``DATA0`` to ``DATA7``
+     - read, write
+     - the staged 256-bit word, ``DATA0`` holding bits 31:0
+
+Other addresses read zero and ignore writes, and are acknowledged like the others. A core reset clears ``STATUS``, ``COMMAND`` and the data registers.
+
+Table writes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COMMAND`` table
+     - Written
+     - Data
+   * - 0 to 10
+     - node of that level, entry cut to the level's index bits
+     - ``DATA1``:``DATA0`` (bits 63:0)
+   * - 11 to 15
+     - word of leaf table 0 to 4
+     - ``DATA7`` to ``DATA0`` (bits 255:0)
+
+Writing ``COMMAND`` copies it and the staged word into the write controller, and the write is acknowledged only once the table holds the new word. Levels 0 to 2 are written at once. Every other table is written in the first cycle in which it is not read by a lookup. A key sampled after ``ctl_ack`` rises sees the new entry, and a lookup that is in flight during the write may see either the old or the new entry.
+
+One command writes one whole table word. The tables have no write mask and cannot be read back, so a leaf write replaces one field of all eight rules of the bucket, and software keeps its own copy of every word it has written. A rule spans all five leaf tables, so a rule is never changed in place. Software uses one of two procedures, and every lookup then sees the old rule, no rule or the new rule, never a mixture:
+
+- In place: make the slot inert by writing leaf table 2 with the slot's source port low bound above its high bound, write leaf tables 0, 1, 3 and 4, then write leaf table 2 with the new bounds.
+- By a free bucket: write the new bucket into a bucket that no node points to, then change the parent node's child in one node write.
+
+Resets
+------
+
+Each reset is synchronized into its own domain through two flops, and has its effect two edges after it is first sampled low. The resets act synchronously, so the domain's clock must run while its reset is low, for at least three edges. Let *A* be the first edge of the domain's clock at which the reset is sampled low and *B* the first at which it is sampled high again. The domain's logic is held in reset at edges *A* + 2 to *B* + 1 and runs from edge *B* + 2.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+- Keys sampled at edge *B* + 1 or earlier, down to *A*, are ignored or lost. The first key accepted after the reset is one sampled at edge *B* + 2 or later.
+- ``result_valid`` is low from edge *A* + 2 until the first result of a key accepted after the reset. Results presented before edge *A* + 2 are unaffected. The result outputs are zero from edge *A* + 2.
+- The tables keep their contents. The registers of the map are cleared.
+- The control port, by handshake state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State when the core reset takes effect
+     - Outcome
+   * - no request
+     - none
+   * - request not yet acknowledged by the core (waiting, or a table write waiting for a free cycle)
+     - the access is dropped and started again from the beginning after the reset, and acknowledged once it is done
+   * - core acknowledge raised, ``ctl_req`` still high
+     - the acknowledge and the read data stay until the request falls, and the handshake completes normally. The access is not repeated
+   * - ``ctl_req`` dropped, acknowledge not yet fallen
+     - the acknowledge falls as in normal operation
+
+Control reset alone
+~~~~~~~~~~~~~~~~~~~
+
+- ``ctl_ack`` and ``ctl_rdata`` are low from edge *A* + 2 of ``ctl_clk``. The registered request is cleared.
+- ``ctl_req`` is ignored up to edge *B* + 1. A request that is high at edge *B* + 2 or later is taken once the core side has ended any access that was cut off.
+- An access that the core had started completes without an acknowledge. An access cut off by a control reset may or may not have been performed, and software repeats it.
+- Lookups and the core registers are not affected.

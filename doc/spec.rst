@@ -1,0 +1,643 @@
+Nacrite-PCE specification
+=========================
+
+Nacrite-PCE is the packet classifier of the firewall ASIC. It looks up a 104-bit 5-tuple key in two rule sets held as range trees and returns the key's 16-bit tag with a hit bit and the lowest matching 10-bit rule ID. The block is implemented flat as one level, ``nacrite_pce``, on ASAP7 at 1.2 GHz (833 ps) with 13 SRAM macros, and the chip instantiates it four times, once per 400GbE port.
+
+Keys arrive at most one every two cycles and at most 126 in any 253 cycles. That is 597.6 M lookups/s, above the 595 M/s of 400GbE at 64-byte frames, and it leaves cycles free for table writes. Every result leaves exactly 30 cycles after its key, because the parser's header delay line is built to that latency.
+
+The ports, the key, node and rule formats, the register map and the outcome of each reset are specified in the interface specification and are not repeated here. Every figure in this document is planned, or derived from the kit's views and the planned sizes. None is measured yet. Figures that rest on the typical-only Liberty of the fakeram macros are marked as estimates.
+
+Function
+--------
+
+Each key is looked up in both rule-set partitions, one after the other. A partition walks eleven tree levels. A node names a key field, holds a 32-bit split value and two children, and a field value below the split takes the left child, as in the binary trees of *Processing Tree-like Data Structures for Sorting and Managing Priorities*, Section II. The walk ends in a leaf bucket of eight rules. Every field of the eight rules is compared at once and the five match bits of each rule are ANDed, as in the parallel range comparators of *Pipelined Decision Trees for Online Traffic Classification on FPGAs*, Section 6. The lowest ID among the matching rules wins within the bucket, and the lower of the two partitions' IDs wins for the key, much as the smallest item is taken from parallel trees in *Processing Tree-like Data Structures for Sorting and Managing Priorities*, Section II.C. A bucket with no match gives a miss.
+
+The block contains these units:
+
+- the input register and issue stage at the west pins
+- the key pipeline, which carries the key and tag to every stage
+- eleven tree levels, each with a node table, a node register and a compare stage, shared by the two partitions on alternate cycles
+- the leaf compare, with five leaf SRAMs, their data registers, the field comparators and the priority within the bucket
+- the partition merge and the result register at the east pins
+- the control port with its synchronizers, the register map and the write controller
+
+Pipeline
+--------
+
+A key takes two consecutive slots, the first for partition 0 and the second for partition 1. Keys are at least two cycles apart, so every stage serves one slot per cycle. The partition bit travels with the slot instead of following a global phase, which lets a key arrive on any cycle.
+
+.. list-table:: Pipeline of a key sampled at edge 0 (partition 1 is one edge later from the issue stage on)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Stage
+   * - 0
+     - input register at the west pins
+   * - 1
+     - issue stage, where the key enters the key pipeline and the partition 0 slot starts (partition 1 issues at edge 2)
+   * - 2 + 2\ *L*
+     - level *L* node register, *L* = 0 to 10, read from flops for levels 0 to 2 and from the level's SRAM for levels 3 to 10
+   * - 3 + 2\ *L*
+     - level *L* compare, whose child address goes straight to the address pins of level *L* + 1's table and is registered there (for level 10, in the five leaf SRAMs)
+   * - 24
+     - leaf data register, 1,280 bits
+   * - 25 to 29
+     - field match, rule match and priority within the bucket, then the partition merge, where partition 1's bucket result arrives one edge after partition 0's
+   * - 30
+     - result register at the east pins
+
+Level 3's node register thus loads at edge 8 and level 10's at edge 22, and the leaf SRAMs register level 10's child address at edge 23. A result is presented from edge *n* + 30 for a key sampled at edge *n*.
+
+A lookup that reaches a leaf before level 10 carries its bucket index through the remaining levels without reading their tables, which leaves those reads free for table writes. At level 10 both children are taken as bucket indices in the base revision.
+
+Two cycles per level
+~~~~~~~~~~~~~~~~~~~~
+
+Every level takes two cycles. In the first, the bank read, the level's table is read into its node register. In the second, the compare cycle, the field select, the 32-bit compare and the child choice must reach the next table's address pins. A level of one cycle would start the compare path at the SRAM's read data, 240 ps after the clock (estimate), instead of at a flop output 60 ps after it. The extra 180 ps and their 5% OCV, 189 ps in all, would take nearly the whole compare-cycle margin of about 200 ps and leave level 10's path to the leaf about 90 ps short. The node register costs one cycle per level, and the fixed latency of 30 cycles is built on it.
+
+Compare cycle
+~~~~~~~~~~~~~
+
+The compare cycle is the design's main budget at the slow corner (SS, 0.63 V, 100 C). Its path runs from the node and key registers through the field multiplexer, the 32-bit compare and the child and write-address select to the next table's address pins. The fakeram arcs and checks carry a 10% derate because their Liberty has a typical view only.
+
+.. list-table:: Compare-cycle budget at SS
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Item
+     - ps
+     - Basis
+   * - scan flop clock to output
+     - 60
+     - 57 to 60 ps at SS
+   * - field multiplexer
+     - 70
+     - five fields, 32 bits
+   * - 32-bit compare
+     - 170
+     -
+   * - child and write-address select
+     - 60
+     -
+   * - hold buffering on the SRAM address
+     - 50
+     - fakeram address hold of 50 ps is 63 ps with the derate and the 8 ps hold uncertainty
+   * - wire to the next table, up to 75 um
+     - 40
+     - 2.4 kOhm and 13 fF at the flow's signal RC, plus the 5 fF pin (estimate)
+   * - **data path**
+     - **450**
+     -
+   * - OCV, 5% of the data path
+     - 23
+     -
+   * - SRAM address setup
+     - 55
+     - 50 ps derated by 10% (estimate)
+   * - setup uncertainty
+     - 25
+     -
+   * - **required**
+     - **553**
+     -
+   * - **left of the 833 ps period**
+     - **280**
+     - before clock skew and clock OCV
+
+The design keeps about 200 ps of this as margin. The other 80 ps or so are held for the skew between the launching flops and the next SRAM's clock pin and for the 5% derate on the unshared part of their clock paths. The hold buffers go on the child-index and write-address branches ahead of the last multiplexer, and the budget counts them in full.
+
+The level-to-level hop stays within 75 um because the tree path zigzags across the 30 um tree channel. In the orientations below, a table's read data leaves from the south part of its macro and its address pins are at the north end, so a hop is 30 um across and 1 to 38 um along the channel, about 70 um at most against the 75 um of the budget.
+
+Level 10's child address fans out to all five leaf macros (40 address pins). Its longest branch runs to leaf macro 3 at the north-east corner, about 200 um east of level 10's logic at the south end of the tree channel. With macro 3 flipped north to south (MX), its address pins are at its south end, about 80 um north of level 10, and the branch is 280 to 295 um long over the planned outline range. The 205 to 220 um beyond a normal hop cost about 100 ps buffered on M5 to M7 at about 0.5 ps/um (estimate), which leaves about 100 ps on that path. In R0 the address pins of macro 3 would sit at its north end and the path would lose about 40 ps more, which is why macro 3 is placed in MX. If placed timing shows the path short, one of the spare edges between 25 and 29 moves ahead of the leaf read as an address register, and the latency stays 30.
+
+Bank read
+~~~~~~~~~
+
+The read cycle starts at the SRAM's clock pin. The fakeram macros give read data 218 ps after the clock in their typical view, 240 ps with the 10% derate (estimate). With 25 ps of uncertainty, about 570 ps remain for the wire to the data register, its setup and OCV. Every node register and leaf data register is placed against its macro's read-data pins, and the bank read is not critical.
+
+Key pipeline
+~~~~~~~~~~~~
+
+The key and its tag (120 bits) move one level every two cycles. Each level has its own key register, placed with that level's logic and loaded from the previous level's register in the partition 0 slot, so that one key serves both partitions. Beyond level 10 the key continues through staging registers to the leaf comparators, and the tag to the result register.
+
+The key register's clock gate is enabled by the partition 0 slot's valid bit, not by the stage valid. With keys A and B sampled at edges 0 and 2, level 3's key register takes A at edge 8. A gate on the stage valid would load it again at edge 9, in A's partition 1 slot, when the previous level's register already holds B, and A's partition 1 compare at level 3 would test B's field (R8 of the design review).
+
+Memories
+--------
+
+The two partitions share each level's table, and software divides the entries between them.
+
+.. list-table:: Tables
+   :header-rows: 1
+   :widths: 14 30 18 18 20
+
+   * - Level
+     - Storage
+     - Words
+     - Macro size (um)
+     - Macro area (um2)
+   * - 0
+     - flops
+     - 2 nodes
+     -
+     -
+   * - 1
+     - flops
+     - 4 nodes
+     -
+     -
+   * - 2
+     - flops
+     - 8 nodes
+     -
+     -
+   * - 3 to 6
+     - one ``fakeram7_128x64`` each
+     - 128 x 64 bits
+     - 16.72 x 21.6
+     - 4 x 361.15 = 1,444.61
+   * - 7 to 10
+     - one ``fakeram_256x64`` each
+     - 256 x 64 bits
+     - 16.72 x 42.0
+     - 4 x 702.24 = 2,808.96
+   * - leaf
+     - five ``fakeram7_256x256``
+     - 256 buckets x 1,280 bits
+     - 33.25 x 84.0
+     - 5 x 2,793.00 = 13,965.00
+   * - all
+     - 13 macros
+     -
+     -
+     - 18,218.57
+
+The macro sizes are those of the kit's LEF views. The fakeram macros are single-port with no write mask. Their pins all lie on one vertical edge on M4, their obstructions cover M1 to M4, and their supply pins are M4 stripes across the macro. In the unflipped orientation (R0) the read-data pins take the south part of the edge, the write-data pins the middle, and the address, enable and clock pins the north end.
+
+Leaf word
+~~~~~~~~~
+
+A bucket is word *b* of all five leaf tables, and rule *k* takes bits 32\ *k* to 32\ *k* + 31 of every table's word. The word is sliced by field, so that each macro's read data feeds only its own comparators. The field of each table is given in the interface specification (Leaf compare).
+
+.. list-table:: Leaf macros and their comparators
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Macro
+     - Holds, for all eight rules
+     - Comparators
+   * - 0
+     - source prefix
+     - eight masked 32-bit equality compares, lengths from macro 4
+   * - 1
+     - destination prefix
+     - the same for the destination, lengths from macro 4
+   * - 2
+     - source port range
+     - eight pairs of 16-bit compares
+   * - 3
+     - destination port range
+     - eight pairs of 16-bit compares
+   * - 4
+     - prefix lengths, protocol, wildcard, reserved bit, rule ID
+     - eight 8-bit protocol compares, the length masks and the IDs for the priority
+
+Macros 0 and 1 need the prefix lengths from macro 4, and the read-data pins of all three face the leaf channel with those of macro 2. Macro 3 needs nothing from the others, so it alone sits in the east band. A leaf write replaces one field of all eight rules in the bucket, so software writes the other seven slices back unchanged.
+
+Rules per bucket
+~~~~~~~~~~~~~~~~
+
+``RULES_PER_BUCKET`` is the sizing parameter. It is planned at 8 and accepted from 6 to 8 after trial synthesis. It changes rule capacity only, not throughput.
+
+.. list-table:: Rules per bucket
+   :header-rows: 1
+   :widths: 14 14 16 16 40
+
+   * - Rules
+     - Bits
+     - Rule slots
+     - Leaf macros
+     - Note
+   * - 8
+     - 1,280
+     - 2,048
+     - 5
+     - planned
+   * - 7
+     - 1,120
+     - 1,792
+     - 5
+     - 1,120 bits exceed the 1,024 of four macros, so the five field-sliced macros stay, with 32 bits of each unused
+   * - 6
+     - 960
+     - 1,536
+     - 5, or 4 repacked
+     - only here does the word fit four macros, and that repacking is an architecture change that gets a review
+
+Rule slots count 256 buckets times the rules per bucket. The first synthesis counts the cells, and the parameter is set within its range to come nearest the planned size.
+
+Table writes
+------------
+
+The control port stages a 256-bit word in ``DATA0`` to ``DATA7``. Writing ``COMMAND`` copies the command and the staged word into the write controller, which acknowledges only when the table holds the new word (the interface specification, Table writes). The node tables of levels 0 to 2 are flops and are written at once. An SRAM is written in the first cycle in which its read stage holds no lookup, which happens when the parser leaves a key slot empty or when a lookup has already reached its leaf. In that cycle the write-address select of the compare stage puts the write controller's entry on the address pins.
+
+A lookup whose key is sampled after ``ctl_ack`` rises sees the new entry, and a lookup in flight during the write may see either. One command writes one table word and a rule spans all five leaf tables, so a rule is never changed in place. Software uses one of the two procedures in the interface specification, either making the slot inert through leaf table 2 and writing that table last, or filling a free bucket and switching the parent node's child in one node write. Every lookup reads all five leaf tables in one cycle, so it sees the old rule, no rule or the new rule (R1).
+
+Worst-case write time
+~~~~~~~~~~~~~~~~~~~~~
+
+A key reads each table in two consecutive cycles, one per partition. Any 253 consecutive cycles at one table hold at most 252 reads. A window that cuts a key's pair of reads at either end takes one read from that key, and the two key limits (one key every two cycles, 126 keys in any 253 cycles) leave no room for a further full pair. Every table therefore has a free cycle in every 253, and a table write waits at most 253 core cycles for it.
+
+.. list-table:: Table write, from the edge at which ``ctl_req`` is first sampled high
+   :header-rows: 1
+   :widths: 56 26 18
+
+   * - Step
+     - Bound
+     - ns
+   * - request crosses into ``core_clk`` (two-flop synchronizer)
+     - 3 core cycles
+     - 2.5
+   * - address and data sampled, ``COMMAND`` copied into the write controller
+     - 2 core cycles
+     - 1.7
+   * - wait for a free cycle, including the write
+     - 253 core cycles
+     - 210.7
+   * - acknowledge level raised
+     - 1 core cycle
+     - 0.8
+   * - acknowledge crosses into ``ctl_clk`` (two-flop synchronizer)
+     - 3 ``ctl_clk`` cycles
+     - 12.0
+   * - ``ctl_ack`` and ``ctl_rdata`` registered
+     - 1 ``ctl_clk`` cycle
+     - 4.0
+   * - **total**
+     -
+     - **231.7**
+
+The planned stages take about 232 ns, 58 ``ctl_clk`` cycles at 4 ns. the interface specification states 64 cycles (256 ns), which allows the wait of 210.7 ns plus 40 ns for the crossings and register stages. A key stream above 126 keys in 253 cycles does not disturb lookups, but a table write can then wait without bound (R4).
+
+Clocking and reset
+------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Clock
+     - Period
+     - Enters
+     - Tree
+   * - ``core_clk``
+     - 833 ps
+     - west edge
+     - one tree to every register, clock gate and SRAM clock pin
+   * - ``ctl_clk``
+     - 4 ns (250 MHz at most)
+     - north edge
+     - a small tree to the control port's registers and its side of the synchronizers, about 80 flops
+   * - both, in ``shift``
+     - 10 ns
+     - from the tester
+     - the same trees
+
+The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. ``core_clk`` and ``ctl_clk`` are asynchronous. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Signal
+     - Direction
+     - Crossing
+   * - registered request
+     - ``ctl_clk`` to ``core_clk``
+     - two-flop synchronizer
+   * - registered write flag, address and write data
+     - ``ctl_clk`` to ``core_clk``
+     - sampled under the synchronized request
+   * - acknowledge level
+     - ``core_clk`` to ``ctl_clk``
+     - two-flop synchronizer
+   * - core idle state
+     - ``core_clk`` to ``ctl_clk``
+     - two-flop synchronizer
+   * - held read data
+     - ``core_clk`` to ``ctl_clk``
+     - loaded into ``ctl_rdata`` on the edge that raises ``ctl_ack``
+
+Every control input is registered on ``ctl_clk`` at its pin, so the bus is settled for a full ``ctl_clk`` cycle before the request leaves its register. The data crossing's bound of one core period then ensures that the address and data reach the core before the synchronized request can sample them (R5). ``ctl_ack`` and ``ctl_rdata`` leave one register stage together (R9).
+
+The reset pins ``rst_n`` and ``ctl_rst_n`` are asynchronous inputs, each into a two-flop synchronizer in its own domain, and their paths to the first stage are bounded by ``set_max_delay`` of 833 ps. Every flop is reset synchronously from the synchronized reset. A core reset clears the pipeline, the register map and the write controller and keeps every table, but it does not cut an acknowledge short (R3). A control reset clears the ``ctl_clk`` side only, including the registered request (R2). The first edges at which keys and requests are accepted again, and the outcome in every handshake state, are in the interface specification (Resets).
+
+Clock gating
+~~~~~~~~~~~~
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Register group
+     - Gate enable
+   * - pipeline registers of each stage
+     - that stage's valid bit
+   * - key register of each level
+     - the partition 0 slot's valid bit
+   * - node tables of levels 0 to 2
+     - their write enables
+   * - valid bits
+     - none, ungated
+
+The test enable of every clock gate is ``scan_en``. Clock gates, synchronizers and SRAMs are instantiated through wrappers.
+
+Scan
+----
+
+All flops are replaced by scan flops after the floorplan, and placement stitches them into eight chains of near equal length after the first global placement. About 5,500 flops make chains of about 690 flops. A chain that crosses from ``ctl_clk`` to ``core_clk`` does so through a lockup latch, to absorb the skew between the two trees. No chain ends on a synchronizer's first stage, because that flop samples another domain and its captured value can be metastable. In ``shift`` both clocks run at 10 ns from the tester with ``scan_en`` at 1, and the clock gates are open through their test enable. Reset is synchronous everywhere, so scan needs no reset bypass.
+
+The flow's constraints leave ``scan_en`` free, so that each hop from a scan output to the next scan input is timed and hold-repaired with the functional paths. Only the sign-off modes hold it, at 0 in ``func`` and at 1 in ``shift``. Held at 0, the scan inputs are not timed. Held at 1 in the flow, the timer passes no clock edge through the clock gates and leaves the gated registers untimed in shift. A hop between clock-gate leaves has about 10 to 16 ps of hold margin at FF before skew, so it must be repaired in the flow (R7).
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 1.6:1 rectangle, wider east to west, in the slot between the parser and the policy block. Its utilization counts standard cells, taps and macros over the core, as the flow's core utilization and the sign-off figure do, and it is 46% at the start of placement with scan flops swapped in. With a cell area *C* (um2, taps and scan flops included) and the macro area of 18,219 um2, the core area *A*, width *W* and height *H* follow.
+
+.. math::
+
+   A = \frac{C + 18\,219}{0.46}, \qquad W = \sqrt{1.6\,A}, \qquad H = \sqrt{A / 1.6}
+
+The design is planned at 3,000 to 4,500 um2 of cells, from about 5,500 flops and 12,000 gates before buffering, clock tree, hold repair and taps. The first synthesis measures *C*, the outline is derived from it at the first floorplan and fixed at RTL freeze, and the measured figures then replace the planned ones below.
+
+.. list-table:: Outline and derived sizes (um, um2)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 3,000 um2 of cells
+     - 4,500 um2 of cells
+   * - cells and macros
+     - 21,219
+     - 22,719
+   * - core area *A* at 46%
+     - 46,127
+     - 49,388
+   * - core width *W*
+     - 271.7
+     - 281.1
+   * - core height *H*
+     - 169.8
+     - 175.7
+   * - spare above a leaf column, *H* - 168
+     - 1.8
+     - 7.7
+   * - north-west band height, *H* - 127.2
+     - 42.6
+     - 48.5
+   * - east band width, *W* - 167.9
+     - 103.7
+     - 113.2
+   * - share of the free area taken by cells
+     - 11%
+     - 15%
+
+The core fills the die, so these are the die's dimensions as well. A column of two leaf macros is 168 um tall, so it spans the core's height with only a few microns to spare. The column fits at 46% only while *C* is at least 2,554 um2 (*H* = 168 um). The macros set the utilization, and the cells cover only 11 to 15% of the area left to them, so routing rather than placement limits the design.
+
+Regions
+~~~~~~~
+
+Macros sit flush with the core edges and with each other. Any row strip under 14 um is blocked for placement, because such rows get no tap cells. This includes the strip above each leaf column.
+
+.. list-table:: Regions (x from the west edge, y from the south edge, um)
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Region
+     - x
+     - y
+     - Contents
+   * - north-west band
+     - 0 to 63.4
+     - 127.2 to *H*
+     - input registers, issue stage, levels 0 to 2, control port registers and synchronizers, write controller
+   * - tree block
+     - 0 to 63.4
+     - 0 to 127.2
+     - two facing columns of four tree SRAMs (16.72 um wide each) with the 30 um tree channel between them for the logic and key registers of levels 3 to 10
+   * - leaf column C
+     - 63.4 to 96.7
+     - 0 to 168
+     - leaf macros 0 (south) and 4 (north)
+   * - leaf channel
+     - 96.7 to 134.7
+     - 0 to *H*
+     - 38 um wide, leaf data registers and comparators of macros 0, 1, 2 and 4, staging registers
+   * - leaf column D
+     - 134.7 to 167.9
+     - 0 to 168
+     - leaf macros 1 (north) and 2 (south)
+   * - east band
+     - 167.9 to *W*
+     - 0 to *H*
+     - leaf macro 3 at the north-east corner with its comparators and the reserved-bit logic, then priority, merge and the result registers, and the monitor square at the south-east corner
+
+The tree block is 2 x 21.6 + 2 x 42.0 = 127.2 um tall and 16.72 + 30 + 16.72 = 63.44 um wide. The widths from the west edge add up as 63.44 + 33.25 + 38 + 33.25 = 167.94 um, and the east band takes the rest of *W*.
+
+.. list-table:: Macro placement (lower-left corner in um, orientation as in LEF/DEF)
+   :header-rows: 1
+   :widths: 22 24 14 14 12 14
+
+   * - Macro
+     - Place
+     - x
+     - y
+     - Orientation
+     - Pins face
+   * - level 3
+     - west column, top
+     - 0
+     - 105.6
+     - MY
+     - east
+   * - level 5
+     - west column
+     - 0
+     - 84.0
+     - MY
+     - east
+   * - level 7
+     - west column
+     - 0
+     - 42.0
+     - MY
+     - east
+   * - level 9
+     - west column, bottom
+     - 0
+     - 0
+     - MY
+     - east
+   * - level 4
+     - east column, top
+     - 46.72
+     - 105.6
+     - R0
+     - west
+   * - level 6
+     - east column
+     - 46.72
+     - 84.0
+     - R0
+     - west
+   * - level 8
+     - east column
+     - 46.72
+     - 42.0
+     - R0
+     - west
+   * - level 10
+     - east column, bottom
+     - 46.72
+     - 0
+     - R0
+     - west
+   * - leaf 0
+     - column C, south
+     - 63.44
+     - 0
+     - MY
+     - east
+   * - leaf 4
+     - column C, north
+     - 63.44
+     - 84.0
+     - MY
+     - east
+   * - leaf 2
+     - column D, south
+     - 134.69
+     - 0
+     - R0
+     - west
+   * - leaf 1
+     - column D, north
+     - 134.69
+     - 84.0
+     - R0
+     - west
+   * - leaf 3
+     - north-east corner
+     - *W* - 33.25
+     - *H* - 84.0
+     - MX
+     - west
+
+The tree path zigzags across the tree channel from level 3 at the top to level 10 at the bottom. Macro 3 is flipped (MX) to bring its address pins to its south end, nearer level 10 (see Compare cycle).
+
+Pins and the monitor
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - Edge
+     - Pins
+     - Count
+     - Span
+   * - west
+     - ``core_clk``, ``rst_n``, ``key_valid``, ``key_data``, ``key_tag``
+     - 123
+     - beside the north-west band, y from 127.2 to *H*
+   * - north
+     - ``ctl_*``
+     - 75
+     - above the north-west band, x from 0 to 63.4
+   * - east
+     - ``result_*``
+     - 28
+     - from the top of the monitor square (y = 16) to the bottom of macro 3 (y = *H* - 84)
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+     - west half, where no macro meets the edge (the tree channel, x from 16.7 to 46.7, or the leaf channel, x from 96.7 to 134.7)
+
+A 16 um square at the south-east corner holds the chip's thermal and process monitor at this engine's hottest spot. It gets no cells and no shapes on M1 to M5, so the rails and the M5 straps stop at its edges, and the result pins start above it.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry the chip grid. The macros block M1 to M4, and M5 and M7 run north to south, so every signal that crosses a leaf column east to west does so on M6 (R12). The grid's M6 straps are kept sparse over the leaf columns for that reason.
+
+Column C is crossed by the key and tag (120 bits), the 256-bit write data from the write controller, the leaf and write addresses and their enables, about 400 signals. Column D is crossed by the write data, the destination port and tag, macro 3's address and the match results that go to the priority logic, again about 400. A column is 168 um tall, which gives 2,625 M6 tracks at the 0.064 um pitch before the straps.
+
+.. list-table:: Layers
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Layer
+     - Preferred direction
+     - Use
+   * - M1, M2
+     - vertical, horizontal
+     - cell rails along the rows, and local signals
+   * - M3
+     - vertical
+     - signals
+   * - M4
+     - horizontal
+     - signals, and the macro pins and supply stripes
+   * - M5
+     - vertical
+     - signals and grid straps, crossing the macros north to south
+   * - M6
+     - horizontal
+     - signals and sparse grid straps, the only layer that crosses the leaf columns east to west
+   * - M7
+     - vertical
+     - signals and grid straps
+   * - M8, M9
+     - horizontal, vertical
+     - the chip grid's straps, which are the block's supply pins
+
+Power
+-----
+
+The block grid uses M1 and M2 rails and M5, M6 and M7 straps, and it carries the chip grid's M8 and M9 straps, at the chip grid's pitch, as its supply pins. The macros' M4 supply stripes connect to the M5 straps above them. Static IR drop must be within 2% on each rail, which is 12.6 mV at the 0.63 V corner.
+
+.. list-table:: Macro power (the specification's counts)
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - mW each
+     - mW
+   * - ``fakeram7_256x256``
+     - 5
+     - 4.0
+     - 20.0
+   * - ``fakeram7_128x64``
+     - 4
+     - 1.5
+     - 6.0
+   * - ``fakeram_256x64``
+     - 4
+     - 1.5
+     - 6.0
+   * - all macros
+     - 13
+     -
+     - 32.0
+
+The macros draw about 51 mA at 0.63 V. The standard-cell power comes from the activity of the sustained workload run and is added here when it is measured. The leaf columns draw 8 mW each in 33 by 168 um, and their supply comes down through the sparse M6 straps, so they are where the static drop is checked first.
+
+Late changes
+------------
+
+ECO 1 makes the rule's reserved bit invert the destination port range match. The reserved bits are unused in the base, so the ECO adds their eight data flops and eight gates in the leaf compare. ECO 2 returns a miss for a lookup that leaves level 10 with a node child, and sets a sticky flag that the control port reads in bit 1 of ``STATUS`` and clears by writing 1 there. The flag is set and cleared from differently gated groups, so it goes on an ungated leaf of the clock tree. Each ECO adds at most 150 instances and moves at most 600. Macros, pins, power grid and clock tree stay frozen, and new flops join existing clock-gate leaves and scan chains. The base layout leaves room for both in the leaf compare and merge regions.
