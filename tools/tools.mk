@@ -1,0 +1,110 @@
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(TOOLS_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+THREADS ?= 8
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+RTL_SOURCES = $(wildcard $(PROJECT_ROOT)/rtl/files.f $(PROJECT_ROOT)/rtl/*.sv)
+SYNTH_DIR = $(FLOW_BUILD)/synth
+NETLIST = $(SYNTH_DIR)/nacrite_pce.v
+
+ORFS_WORK = $(FLOW_BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/nacrite_pce/base
+ORFS_LOGS = $(ORFS_WORK)/logs/asap7/nacrite_pce/base
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*
+ORFS = $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) PROJECT_BUILD=$(FLOW_BUILD) \
+	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)"
+FLOORPLAN_STEPS = do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+STAGE_DEFS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp
+
+ROUTER = laypnr -exit -no_init -threads $(THREADS)
+DEF_DIR = $(FLOW_BUILD)/def
+EQUIVALENCE_DIR = $(realpath $(FLOW_BUILD))/eqcheck
+
+# synthesis
+$(NETLIST): $(RTL_SOURCES) $(TOOLS_DIR)/synth.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn $(TOOLS_DIR)/synth.tcl $(PROJECT_ROOT)/rtl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@! grep -E "SDC-00[0-9]" $(SYNTH_DIR)/synth.log
+
+.PHONY: flow-synth
+flow-synth: $(NETLIST)
+
+# floorplan and placement in the flow, with the router's own steps
+.PHONY: flow-orfs-floorplan flow-orfs-global-place flow-orfs-detail-place
+flow-orfs-floorplan: $(NETLIST) $(FLOW_BUILD)/floorplan/floorplan.mk
+	mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)
+	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	echo "source $(PROJECT_ROOT)/constraints/flow.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) $(FLOORPLAN_STEPS)
+
+flow-orfs-global-place:
+	$(ORFS) $(GLOBAL_PLACE_STEPS)
+
+flow-orfs-detail-place:
+	$(ORFS) $(DETAIL_PLACE_STEPS)
+
+# one DEF for each saved stage
+.PHONY: flow-defs
+flow-defs:
+	mkdir -p $(DEF_DIR)
+	for stage in $(STAGE_DEFS) $(EXTRA_DEFS); do \
+		if [ -f $(ORFS_RESULTS)/$$stage.odb ]; then \
+			ODB=$(ORFS_RESULTS)/$$stage.odb DEF=$(DEF_DIR)/$$stage.def VERILOG=$(DEF_DIR)/$$stage.v \
+				$(ROUTER) $(PROJECT_ROOT)/flow/write_def.tcl > $(DEF_DIR)/$$stage.log 2>&1 || exit 1; \
+		fi; \
+	done
+
+# constraints of every mode against the placed netlist
+.PHONY: flow-sdc-check
+flow-sdc-check:
+	mkdir -p $(FLOW_BUILD)/sdc_check
+	for mode in flow func shift; do \
+		ODB=$(ORFS_RESULTS)/$(LAST_STAGE).odb SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+			REPORT=$(FLOW_BUILD)/sdc_check/$$mode.setup.txt \
+			$(ROUTER) $(PROJECT_ROOT)/flow/sdc_check.tcl > $(FLOW_BUILD)/sdc_check/$$mode.log 2>&1 || exit 1; \
+		if grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)" $(FLOW_BUILD)/sdc_check/$$mode.log; then \
+			echo "error: constraints of $$mode name objects that do not exist"; exit 1; fi; \
+	done
+	@if [ -s $(FLOW_BUILD)/sdc_check/flow.setup.txt ]; then cat $(FLOW_BUILD)/sdc_check/flow.setup.txt; \
+		echo "error: the flow constraints leave endpoints untimed"; exit 1; fi
+
+# placed timing at the slow corner, by mode
+TIMING_MODES ?= func flow
+.PHONY: flow-timing
+flow-timing:
+	for mode in $(TIMING_MODES); do \
+		ODB=$(ORFS_RESULTS)/$(LAST_STAGE).odb SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+			$(ROUTER) $(PROJECT_ROOT)/flow/timing_report.tcl > $(FLOW_BUILD)/timing_$(LAST_STAGE).$$mode.txt 2>&1 || exit 1; \
+	done
+
+# equivalence of the last netlist with the source
+.PHONY: flow-eqcheck
+flow-eqcheck:
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	gatesyn ref --top nacrite_pce -I $(PROJECT_ROOT)/rtl -f $(FLOW_BUILD)/eqcheck_files.f \
+		$(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
+		-o $(EQUIVALENCE_DIR)/in/ref.v > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+	ODB=$(ORFS_RESULTS)/$(LAST_STAGE).odb VERILOG=$(EQUIVALENCE_DIR)/in/net.v \
+		$(ROUTER) $(TOOLS_DIR)/eqcheck_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/netlist.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	sed -e 's|@LIBS@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(realpath $(lib))',)|' -e 's|,]|]|' \
+		$(TOOLS_DIR)/eqcheck.yaml.in > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status
+
+EQUIVALENCE_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) \
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	$(foreach macro,fakeram7_128x64 fakeram_256x64 fakeram7_256x256,$(ASAP7)/lib/NLDM/$(macro).lib)
+
+$(FLOW_BUILD)/eqcheck_files.f: $(RTL_SOURCES)
+	mkdir -p $(FLOW_BUILD)
+	if [ -f $(PROJECT_ROOT)/rtl/files.f ]; then \
+		sed -e '/^\s*#/d' -e '/^\s*$$/d' -e 's|^|$(PROJECT_ROOT)/rtl/|' $(PROJECT_ROOT)/rtl/files.f > $@; \
+	else ls $(PROJECT_ROOT)/rtl/*.sv | sort > $@; fi
+flow-eqcheck: $(FLOW_BUILD)/eqcheck_files.f
