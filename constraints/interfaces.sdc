@@ -1,0 +1,61 @@
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the fakeram views are typical only, so their arcs carry twice the margin, and their setup and hold checks grow by it
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ctl_outside [at_mean_arrival ctl_clk]
+
+# key port
+set_input_delay {*}$core_outside -max $key_in_delay [get_ports {key_valid key_data[*] key_tag[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {key_valid key_data[*] key_tag[*]}]
+
+# result port
+set_output_delay {*}$core_outside -max $result_out_delay [get_ports {result_valid result_hit result_rule[*] result_tag[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {result_valid result_hit result_rule[*] result_tag[*]}]
+
+# control port
+set_input_delay {*}$ctl_outside -max $ctl_in_delay [get_ports {ctl_req ctl_write ctl_addr[*] ctl_wdata[*]}]
+set_input_delay {*}$ctl_outside -min 0 [get_ports {ctl_req ctl_write ctl_addr[*] ctl_wdata[*]}]
+set_output_delay {*}$ctl_outside -max $ctl_out_delay [get_ports {ctl_ack ctl_rdata[*]}]
+set_output_delay {*}$ctl_outside -min 0 [get_ports {ctl_ack ctl_rdata[*]}]
+
+# scan port
+set_input_delay {*}$core_outside -max $scan_in_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max $scan_out_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# resets
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$ctl_outside 0 [get_ports ctl_rst_n]
+
+# rst_n is asynchronous and enters a two-flop synchronizer; bound its wire to one core period
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+# no hold relation to the asynchronous rst_n
+set_false_path -hold -from [get_ports rst_n]
+# ctl_rst_n is asynchronous and enters a two-flop synchronizer; bound its wire to one core period
+set_max_delay 833 -ignore_clock_latency -from [get_ports ctl_rst_n]
+# no hold relation to the asynchronous ctl_rst_n
+set_false_path -hold -from [get_ports ctl_rst_n]
+
+# control to core crossing (request synchronizer, address and data sampled under it); one core period
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+# the clocks are asynchronous, so no hold relation exists across the crossing
+set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+# core to control crossing (acknowledge, idle and read data); one core period
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ctl_clk]
+# the clocks are asynchronous, so no hold relation exists across the crossing
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ctl_clk]
