@@ -4,6 +4,8 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
+.DEFAULT_GOAL := all
+
 .PHONY: all ci signoff-function cases check-cases test-floorplan-check
 
 all: flow-place
@@ -22,3 +24,5 @@ cases:
 check-cases:
 	$(PYTHON) tests/gen_cases.py --out build/cases
 	diff -r tests/cases build/cases
+
+include tools/checks.mk
