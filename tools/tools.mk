@@ -21,12 +21,33 @@ GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 STAGE_DEFS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp
 
+CTS_STEPS = do-4_1_cts do-4_cts
+ROUTE_STEPS = do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINAL_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
 ROUTER = laypnr -exit -no_init -threads $(THREADS)
 DEF_DIR = $(FLOW_BUILD)/def
+FINAL_DIR = $(FLOW_BUILD)/final
+VIEWS_DIR = $(PROJECT_ROOT)/build/views
 EQUIVALENCE_DIR = $(realpath $(FLOW_BUILD))/eqcheck
+CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+
+# Each stage hashes its inputs into a stamp that is rewritten only when the hash changes,
+# so a stage is redone when the content of an input changes, not its date.
+STAMP_DIR = $(FLOW_BUILD)/stamps
+define stage_inputs
+$(STAMP_DIR)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
 
 # synthesis
-$(NETLIST): $(RTL_SOURCES) $(TOOLS_DIR)/synth.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+$(eval $(call stage_inputs,synth,$(RTL_SOURCES) $(TOOLS_DIR)/synth.tcl $(CONSTRAINTS)))
+$(NETLIST): $(STAMP_DIR)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
 	gatesyn $(TOOLS_DIR)/synth.tcl $(PROJECT_ROOT)/rtl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -36,8 +57,8 @@ $(NETLIST): $(RTL_SOURCES) $(TOOLS_DIR)/synth.tcl $(wildcard $(PROJECT_ROOT)/con
 flow-synth: $(NETLIST)
 
 # floorplan and placement in the flow, with the router's own steps
-.PHONY: flow-orfs-floorplan flow-orfs-global-place flow-orfs-detail-place
-flow-orfs-floorplan: $(NETLIST) $(FLOW_BUILD)/floorplan/floorplan.mk
+.PHONY: flow-orfs-global-place
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha256
 	mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)
 	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
@@ -47,8 +68,44 @@ flow-orfs-floorplan: $(NETLIST) $(FLOW_BUILD)/floorplan/floorplan.mk
 flow-orfs-global-place:
 	$(ORFS) $(GLOBAL_PLACE_STEPS)
 
-flow-orfs-detail-place:
-	$(ORFS) $(DETAIL_PLACE_STEPS)
+# placement ends with timing repair, whose database the clock tree starts from
+$(ORFS_RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha256
+	$(ORFS) $(GLOBAL_PLACE_STEPS) $(DETAIL_PLACE_STEPS)
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $@
+
+# clock trees, routing and the final database, each from the database of the stage before
+$(ORFS_RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sha256
+	$(ORFS) $(CTS_STEPS)
+
+$(ORFS_RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha256
+	$(ORFS) $(ROUTE_STEPS)
+
+# The final DEF is written again from the final database, before extraction, because the
+# flow's own DEF drops the routing blockages over the monitor square.
+$(FINAL_DIR)/nacrite_pce.gds: $(STAMP_DIR)/final.sha256
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) $(FINAL_STEPS)
+	ODB=$(ORFS_RESULTS)/6_final.odb DEF=$(ORFS_RESULTS)/6_final.def VERILOG=$(ORFS_RESULTS)/6_final_check.v \
+		$(ROUTER) $(PROJECT_ROOT)/flow/write_def.tcl > $(ORFS_LOGS)/6_final_def.log 2>&1
+	$(ORFS) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/nacrite_pce.def
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/nacrite_pce.v
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/nacrite_pce.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/nacrite_pce.sdc
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# hand-off views, each corner in a session of its own
+VIEW_CORNERS = SS TT FF
+$(VIEWS_DIR)/nacrite_pce.lef: $(STAMP_DIR)/views.sha256
+	mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+		ODB=$(FINAL_DIR)/nacrite_pce.odb LIB_CORNER=$$corner OUT=$(VIEWS_DIR) SDC=$(PROJECT_ROOT)/constraints/func.sdc \
+			$(ROUTER) $(PROJECT_ROOT)/flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/nacrite_pce.v $(VIEWS_DIR)/nacrite_pce.v
+	ODB=$(FINAL_DIR)/nacrite_pce.odb LEF=$@ $(ROUTER) $(PROJECT_ROOT)/flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
 # one DEF for each saved stage
 .PHONY: flow-defs
