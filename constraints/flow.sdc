@@ -15,3 +15,12 @@ source [file join $here interfaces.sdc]
 # scan enable
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# scan_en reaches the ctl_clk registers on that clock. Launched on core_clk, the crossing bound
+# would count the core tree's latency at the port and none at the register.
+set_input_delay {*}$ctl_outside -max [expr {0.4 * $core_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$ctl_outside -min 0 -add_delay [get_ports scan_en]
+# scan_en into ctl_clk registers is timed on ctl_clk above
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ctl_clk]
+# and into core_clk registers on core_clk alone
+set_false_path -from [get_clocks ctl_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

@@ -14,3 +14,12 @@ set ctl_out_delay [expr {0.4 * $ctl_period}]
 set scan_in_delay [expr {0.4 * $core_period}]
 set scan_out_delay [expr {0.4 * $core_period}]
 source [file join $here interfaces.sdc]
+
+# Chains that begin on ctl_clk registers take scan_in on that clock. Launched on core_clk, the
+# path would fall under the functional crossing bound of one core period.
+set_input_delay {*}$ctl_outside -max $scan_in_delay -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$ctl_outside -min 0 -add_delay [get_ports {scan_in[*]}]
+# scan_in into ctl_clk registers is timed on ctl_clk above
+set_false_path -from [get_clocks core_clk] -through [get_ports {scan_in[*]}] -to [get_clocks ctl_clk]
+# and into core_clk registers on core_clk alone
+set_false_path -from [get_clocks ctl_clk] -through [get_ports {scan_in[*]}] -to [get_clocks core_clk]

@@ -21,6 +21,11 @@ KEEPOUT = 16.0
 KEEPOUT_CLEARANCE = 4.0
 PIN_MARGIN = 2.0
 
+# Neighbouring macros stand apart by more than the wide-metal spacing of M4 (0.072 um), which their
+# blockages, and the access wire of a pin at a macro's edge, would otherwise break.
+STACK_GAP = 2 * PIN_TRACK
+COLUMN_GAP = 0.096
+
 TREE_CHANNEL = 30.0
 LEAF_CHANNEL = 38.0
 TREE_SMALL = "fakeram7_128x64"
@@ -91,7 +96,7 @@ def macro_plan(width, height, sizes):
     large_w, large_h = sizes[TREE_LARGE]
     leaf_w, leaf_h = sizes[LEAF]
     tree_east = small_w + TREE_CHANNEL
-    leaf_c = tree_east + small_w
+    leaf_c = tree_east + small_w + COLUMN_GAP
     leaf_d = leaf_c + leaf_w + LEAF_CHANNEL
 
     macros = []
@@ -105,12 +110,19 @@ def macro_plan(width, height, sizes):
             macros.append({"group": "tree", "name": f"level{level}", "master": master,
                            "pattern": rf"^u_level{level}\W(.*\W)?u_bank\W(.*\W)?u_ram$",
                            "x": x, "y": y, "orient": orient})
-            y += macro_h
+            y += macro_h + STACK_GAP
 
-    # leaf columns either side of the leaf channel, macro 3 in the north-east corner
-    leaf_places = [(0, leaf_c, 0.0, "MY", "leaf_c"), (4, leaf_c, leaf_h, "MY", "leaf_c"),
-                   (2, leaf_d, 0.0, "R0", "leaf_d"), (1, leaf_d, leaf_h, "R0", "leaf_d"),
-                   (3, snap_down(width - leaf_w, 0.001), snap_down(height - leaf_h, PIN_TRACK), "R0", "corner")]
+    # leaf columns either side of the leaf channel, macro 3 in the north-east corner.
+    # Level 10 drives every leaf address from the south-west, so each leaf macro is
+    # flipped about its x axis to bring its address pins to its south end.
+    # A flip moves the pins off the M4 tracks by half a pitch, so flipped macros stand half a pitch off the grid.
+    half = PIN_TRACK / 2
+    south = snap_up(-half, PIN_TRACK) + half
+    north = snap_up(south + leaf_h + STACK_GAP - half, PIN_TRACK) + half
+    corner = snap_down(height - leaf_h - half, PIN_TRACK) + half
+    leaf_places = [(0, leaf_c, south, "R180", "leaf_c"), (4, leaf_c, north, "R180", "leaf_c"),
+                   (2, leaf_d, south, "MX", "leaf_d"), (1, leaf_d, north, "MX", "leaf_d"),
+                   (3, snap_down(width - leaf_w, 0.001), corner, "MX", "corner")]
     for bank, x, y, orient, group in leaf_places:
         macros.append({"group": group, "name": f"leaf{bank}", "master": LEAF,
                        "pattern": rf"^u_leaf\W(.*\W)?u_bank{bank}\W(.*\W)?u_ram$",
@@ -232,9 +244,13 @@ def main():
         sys.exit(f"error: {macro_count} macros in the netlist, 13 expected")
 
     width, height, tap_area = derive_outline(cell_area, macro_area, area(TAP_MASTER))
-    leaf_column = 2 * sizes[LEAF][1]
+    # the leaf columns span the core's height, so the outline is never lower than a column
+    leaf_column = PIN_TRACK / 2 + 2 * sizes[LEAF][1] + STACK_GAP
     if height < leaf_column:
-        sys.exit(f"error: outline {width:.1f} x {height:.1f} um is lower than a leaf column ({leaf_column:.1f} um)")
+        height = snap_up(leaf_column, 2 * ROW_HEIGHT)
+        width = snap_up(height * ASPECT, SITE_WIDTH)
+        tap_area = tap_estimate(width, height) * area(TAP_MASTER)
+        print(f"outline raised to the leaf column's height ({leaf_column:.3f} um)")
 
     macros = macro_plan(width, height, sizes)
     keepout = [round(width - KEEPOUT, 3), 0.0, width, KEEPOUT]

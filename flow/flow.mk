@@ -10,22 +10,67 @@ PLACED_STAGE = 3_6_place_repair_timing
 CI_STAGE = 3_3_place_gp
 
 # outline, macros and pins from the synthesized area
-$(FLOORPLAN_DATA_DIR)/floorplan.mk: $(NETLIST) $(FLOW_DIR)/floorplan.py
+$(eval $(call stage_inputs,floorplan_data,$(NETLIST) $(FLOW_DIR)/floorplan.py))
+$(FLOORPLAN_DATA_DIR)/floorplan.mk: $(STAMP_DIR)/floorplan_data.sha256
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --counts $(SYNTH_DIR)/cell_counts.txt --lef $(FLOORPLAN_LEFS) --out $(FLOORPLAN_DATA_DIR)
 
-.PHONY: flow-floorplan flow-place flow-picture flow-check-floorplan flow-check-floorplan-test flow-early flow-ci
-flow-floorplan: $(FLOORPLAN_DATA_DIR)/floorplan.mk
-	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-orfs-floorplan
+# stage inputs: the database of the stage before, the stage's settings and hooks
+$(FLOORPLAN_DATA_DIR)/floorplan.tcl: $(FLOORPLAN_DATA_DIR)/floorplan.mk ;
+$(eval $(call stage_inputs,floorplan,$(NETLIST) $(FLOORPLAN_DATA_DIR)/floorplan.mk $(FLOORPLAN_DATA_DIR)/floorplan.tcl $(FLOW_DIR)/config.mk \
+	$(FLOW_DIR)/settings/floorplan.mk $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl macro_place.tcl pins.tcl \
+	tapcell.tcl pdn.tcl pdn_check.tcl scan_swap.tcl) $(CONSTRAINTS)))
+$(eval $(call stage_inputs,place,$(ORFS_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/place.mk \
+	$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_check.tcl))
+$(eval $(call stage_inputs,cts,$(ORFS_RESULTS)/3_place.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/cts.mk \
+	$(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(CONSTRAINTS)))
+$(eval $(call stage_inputs,route,$(ORFS_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/route.mk \
+	$(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/route_check.tcl))
+$(eval $(call stage_inputs,final,$(ORFS_RESULTS)/5_route.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/final.mk \
+	$(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/write_def.tcl))
+$(eval $(call stage_inputs,views,$(FLOW_BUILD)/final/nacrite_pce.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/abstract.tcl $(CONSTRAINTS)))
+
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-views flow-picture flow-routed-picture
+.PHONY: flow-check-floorplan flow-check-floorplan-test flow-check-final flow-early flow-ci flow-stage-timing
+flow-floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 # the full placement, through timing repair
-flow-place: flow-floorplan
-	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-orfs-global-place flow-orfs-detail-place
+flow-place: $(ORFS_RESULTS)/3_place.odb
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-defs flow-picture EXTRA_DEFS="3_4_place_resized 3_5_place_dp $(PLACED_STAGE)"
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-timing LAST_STAGE=$(PLACED_STAGE)
+
+flow-cts: $(ORFS_RESULTS)/4_cts.odb
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-stage-timing STAGE=4_cts PARASITICS=placement
+
+flow-route: $(ORFS_RESULTS)/5_route.odb
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-stage-timing STAGE=5_route PARASITICS=extraction
+
+# routed, filled and merged with the cells' layouts
+flow-final: $(FLOW_BUILD)/final/nacrite_pce.gds
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-check-final flow-routed-picture
+
+flow-views: $(VIEWS_DIR)/nacrite_pce.lef
+
+# setup at the slow corner and hold at the fast one, in every mode
+STAGE_MODES ?= flow func shift
+flow-stage-timing:
+	for mode in $(STAGE_MODES); do for corner in SS FF; do \
+		ODB=$(ORFS_RESULTS)/$(STAGE).odb SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc LIB_CORNER=$$corner PARASITICS=$(PARASITICS) \
+			$(ROUTER) $(FLOW_DIR)/stage_timing.tcl > $(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.txt 2>&1 || exit 1; \
+		grep -E "^(worst slack|tns)" $(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.txt | sed "s/^/$(STAGE) $$mode $$corner: /"; \
+	done; done
 
 flow-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(DEF_DIR)/$(PLACED_STAGE).def IMAGE=$(FLOW_BUILD)/placed.png \
 		openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+flow-routed-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/final/nacrite_pce.def IMAGE=$(FLOW_BUILD)/routed.png IMAGE_WIDTH=800 \
+		openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
+
+# the routed design against the floorplan targets, the monitor square's wiring included
+flow-check-final:
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --start $(DEF_DIR)/3_1_place_gp_skip_io.def \
+		--placed $(FLOW_BUILD)/final/nacrite_pce.def --config $(FLOW_DIR)/config.mk --lef $(FLOORPLAN_LEFS)
 
 flow-check-floorplan:
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --start $(DEF_DIR)/3_1_place_gp_skip_io.def \

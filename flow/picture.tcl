@@ -13,4 +13,5 @@ foreach net [[ord::get_db_block] getNets] {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
   }
 }
-save_image -width 1600 $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width $::env(IMAGE)

@@ -1,5 +1,56 @@
+# Every SRAM clock pin must sit on a leaf of the register tree, not on a macro tree of its own.
+# The tree builder balances the macros' clock pins with the registers around them when they stay
+# on the clock net; taken off and hung on the tree afterwards they came out 60 to 70 ps late.
+set block [ord::get_db_block]
+
+proc count_registers {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr count }
+  }
+  return $count
+}
+
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return [$input getNet] }
+    }
+  }
+  return "NULL"
+}
+
+# a macro's own leaf should hang from a branch that also feeds leaves of registers
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm clk] getNet]
+  set branch [driver_input $net]
+  set registers [count_registers $net]
+  set frontier [expr {$branch eq "NULL" ? {} : [list $branch]}]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq [$inst getMaster]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ni [list NULL $net]} {
+          incr registers [count_registers [$output getNet]]
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  if {!$registers} {
+    utl::warn FLW 761 "[$inst getName] is clocked by [$net getName], whose branch reaches no register"
+  }
+  puts "clock tree: [$inst getName] on [$net getName] from [expr {$branch eq "NULL" ? "-" : [$branch getName]}], a branch with $registers registers"
+}
+
+# port budgets now count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+report_clock_skew -digits 1
+
 repair_timing_helper
 detailed_placement

@@ -25,8 +25,9 @@ PIN_SIDES = [
     (r"^ctl_\w+(\[\d+\])?$", "north"),
     (r"^scan_(en|in\[\d+\]|out\[\d+\])$", "south"),
 ]
-MIRRORED = "FN"
-UPRIGHT = "N"
+# the macros' pins lie on their west edge, address pins at the north end: DEF orientation gives
+# the side that the pins face and the end that holds the address pins
+FACING = {"N": ("west", "north"), "FN": ("east", "north"), "FS": ("west", "south"), "S": ("east", "south")}
 
 
 def lef_sizes(paths):
@@ -74,6 +75,15 @@ class Def:
             name, rest = match.groups()
             rest = rest.split("+")[0]
             self.nets[self.unescape(name)] = [(self.unescape(c), p) for c, p in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)]
+        self.wires = []
+        for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d+)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d]+)?\s*\)\s*(?:\w+\s*)?)+)",
+                                        self.section(text, "NETS")):
+            self.wires.append((layer, points))
+        self.blockages = []
+        for layer, box in re.findall(r"-\s+LAYER\s+(\w+).*?RECT\s+(\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*-?\d+\s+-?\d+\s*\))",
+                                     self.section(text, "BLOCKAGES"), re.S):
+            values = [int(v) / self.units for v in re.findall(r"-?\d+", box)]
+            self.blockages.append((layer, values))
         self.special_shapes = []
         section = self.section(text, "SPECIALNETS")
         for layer, width, points in re.findall(r"(?:NEW|ROUTED|FIXED|COVER|SHIELD)\s+(\w+)\s+(\d+)[^(]*((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+\d+)?\s*\)\s*(?:\w+\s*)?)+)", section):
@@ -163,6 +173,25 @@ def check_keepout(report, definition, sizes):
         if overlaps(box, square):
             shapes += 1
     report.check(shapes == 0, f"no M1 to M5 supply shape in the monitor square ({shapes} found)")
+    if not definition.wires:
+        return
+    wires = 0
+    for layer, points in definition.wires:
+        if layer not in low_layers:
+            continue
+        coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
+        xs, ys = [], []
+        for cx, cy in coordinates:
+            xs.append(xs[-1] if cx == "*" else int(cx) / definition.units)
+            ys.append(ys[-1] if cy == "*" else int(cy) / definition.units)
+        if overlaps([min(xs), min(ys), max(xs), max(ys)], square) or any(
+                square[0] < x < square[2] and square[1] < y < square[3] for x, y in zip(xs, ys)):
+            wires += 1
+    report.check(wires == 0, f"no M1 to M5 signal wire in the monitor square ({wires} found)")
+    covered = sorted({layer for layer, box in definition.blockages if layer in low_layers
+                      and box[0] <= square[0] + 1e-6 and box[1] <= square[1] + 1e-6
+                      and box[2] >= square[2] - 1e-6 and box[3] >= square[3] - 1e-6})
+    report.check(covered == sorted(low_layers), f"routing blockages over the monitor square on {', '.join(covered) or 'no layer'}")
 
 
 def check_pins(report, definition):
@@ -213,9 +242,12 @@ def check_macros(report, definition, sizes):
     def near(a, b):
         return abs(a - b) < EDGE_TOLERANCE
 
+    def facing(key):
+        return FACING.get(orients[key], (None, None))
+
     west, east = [3, 5, 7, 9], [4, 6, 8, 10]
-    report.check(all(orients[k] == MIRRORED for k in west) and all(orients[k] == UPRIGHT for k in east),
-                 "tree columns face each other (west mirrored, pins east; east upright, pins west)")
+    report.check(all(facing(k) == ("east", "north") for k in west) and all(facing(k) == ("west", "north") for k in east),
+                 "tree columns face each other, address pins north (west column pins east, east column pins west)")
     report.check(all(near(boxes[k][0], x0) for k in west), "west tree column flush with the west edge")
     for column in (west, east):
         stacked = all(near(boxes[upper][1], boxes[lower][3]) for upper, lower in zip(column, column[1:]))
@@ -225,8 +257,9 @@ def check_macros(report, definition, sizes):
     report.check(abs(channel - TREE_CHANNEL) <= CHANNEL_TOLERANCE, f"tree channel {channel:.2f} um")
 
     leaf_c, leaf_d = ["leaf0", "leaf4"], ["leaf2", "leaf1"]
-    report.check(all(orients[k] == MIRRORED for k in leaf_c), "leaf column C mirrored, pins east")
-    report.check(all(orients[k] == UPRIGHT for k in leaf_d + ["leaf3"]), "leaf column D and macro 3 upright, pins west")
+    report.check(all(facing(k) == ("east", "south") for k in leaf_c), "leaf column C pins east, address pins south")
+    report.check(all(facing(k) == ("west", "south") for k in leaf_d + ["leaf3"]),
+                 "leaf column D and macro 3 pins west, address pins south")
     report.check(near(boxes["leaf0"][1], y0) and near(boxes["leaf4"][1], boxes["leaf0"][3]) and near(boxes["leaf0"][0], boxes[4][2]),
                  "leaf column C: macro 0 south, macro 4 north, flush with the tree block")
     report.check(near(boxes["leaf2"][1], y0) and near(boxes["leaf1"][1], boxes["leaf2"][3]),
@@ -265,7 +298,7 @@ def check_chains(report, definition):
                     return component
             for component, pin in loads.get(current, []):
                 master = definition.components.get(component, ("", None))[0]
-                if pin in ("A", "D") and re.match(r"^(BUF|HB|INV|DLL)", master):
+                if pin in ("A", "D") and re.match(r"^(BUF|HB|INV|CKINV|CKBUF|DLL)", master):
                     following = drives.get(component)
                     if following and following not in seen:
                         seen.add(following)

@@ -20,7 +20,7 @@ def run(start, placed, config, lefs):
 
 def flip_corner_macro(text):
     # leaf macro 3 turned to face east
-    return re.sub(r"(- \S*u_leaf\S*u_bank3\S*u_ram fakeram7_256x256 \+ \w+ \( -?\d+ -?\d+ \) )N ", r"\1FN ", text, count=1)
+    return re.sub(r"(- \S*u_leaf\S*u_bank3\S*u_ram fakeram7_256x256 \+ \w+ \( -?\d+ -?\d+ \) )FS ", r"\1FN ", text, count=1)
 
 
 def cell_in_monitor_square(text):
