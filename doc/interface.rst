@@ -287,7 +287,7 @@ Registers
      - read, write
      - the staged 256-bit word, ``DATA0`` holding bits 31:0
 
-Other addresses read zero and ignore writes, and are acknowledged like the others. A core reset clears ``STATUS``, ``COMMAND`` and the data registers.
+Other addresses read zero and ignore writes, and are acknowledged like the others. A core reset clears ``STATUS`` and ``COMMAND``. The data registers keep their contents through a core reset, so that a table write that the reset cut off and that starts again afterwards writes the staged word.
 
 Table writes
 ~~~~~~~~~~~~
@@ -322,7 +322,7 @@ Core reset alone
 
 - Keys sampled at edge *B* + 1 or earlier, down to *A*, are ignored or lost. The first key accepted after the reset is one sampled at edge *B* + 2 or later.
 - ``result_valid`` is low from edge *A* + 2 until the first result of a key accepted after the reset. Results presented before edge *A* + 2 are unaffected. The result outputs are zero from edge *A* + 2.
-- The tables keep their contents. The registers of the map are cleared.
+- The tables and the data registers keep their contents. ``STATUS`` and ``COMMAND`` are cleared.
 - The control port, by handshake state:
 
 .. list-table::

@@ -45,3 +45,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

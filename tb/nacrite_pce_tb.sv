@@ -1,0 +1,1487 @@
+`timescale 1ns/1ps
+
+module nacrite_pce_tb;
+
+  import nacrite_pce_tb_pkg::*;
+
+  // outputs are read 50 ps after an edge and inputs move 100 ps after it, so what the
+  // monitors read belongs to the edge just passed
+  localparam real OBSERVE_NS = 0.05;
+  localparam real CORE_DRIVE_NS = 0.1;
+  localparam real CTL_PERIOD_NS = 4.0;
+  localparam int NEVER = 32'h3fff_ffff;
+  localparam int SLOTS = 64;
+  localparam int OPS = 4096;
+  localparam int POOL = 1024;
+  localparam int ACCESS_WATCHDOG = 2000;
+  localparam int REGISTER_BOUND = 8;
+  localparam int TABLE_WRITE_BOUND = 64;
+
+  // pins
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic key_valid = 1'b0;
+  logic [103:0] key_data = '0;
+  logic [15:0] key_tag = '0;
+  wire result_valid;
+  wire result_hit;
+  wire [9:0] result_rule;
+  wire [15:0] result_tag;
+  logic ctl_clk = 1'b0;
+  logic ctl_rst_n = 1'b0;
+  logic ctl_req = 1'b0;
+  logic ctl_write = 1'b0;
+  logic [5:0] ctl_addr = '0;
+  logic [31:0] ctl_wdata = '0;
+  wire ctl_ack;
+  wire [31:0] ctl_rdata;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  nacrite_pce dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .key_valid(key_valid),
+    .key_data(key_data),
+    .key_tag(key_tag),
+    .result_valid(result_valid),
+    .result_hit(result_hit),
+    .result_rule(result_rule),
+    .result_tag(result_tag),
+    .ctl_clk(ctl_clk),
+    .ctl_rst_n(ctl_rst_n),
+    .ctl_req(ctl_req),
+    .ctl_write(ctl_write),
+    .ctl_addr(ctl_addr),
+    .ctl_wdata(ctl_wdata),
+    .ctl_ack(ctl_ack),
+    .ctl_rdata(ctl_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "directed";
+  int seed = 1;
+  real core_period_ns = 0.833;
+  real ctl_drive_ns = 0.2;
+  bit ctl_split = 1'b0;
+  logic [31:0] random_state = 32'h1;
+  int errors = 0;
+  int max_errors = 5;
+  bit verbose = 1'b0;
+
+  function automatic logic [31:0] random_word();
+    random_state = next_random(random_state);
+    return random_state;
+  endfunction
+
+  function automatic bit random_bit();
+    return random_word() % 2 == 1;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  function automatic void finish_fail();
+    $display("BENCH FAIL: %0d mismatches in test %s", errors, test_name);
+    $error("testbench found %0d mismatches", errors);
+    $finish;
+  endfunction
+
+  function automatic void mismatch(string message);
+    errors++;
+    $display("[%0.3f ns] MISMATCH %s", $realtime, message);
+    if (errors >= max_errors)
+      finish_fail();
+  endfunction
+
+  // table shadow
+  logic [63:0] node_table [LEVELS][256];
+  bit node_known [LEVELS][256];
+  logic [255:0] leaf_table [LEAF_TABLES][256];
+  bit leaf_known [LEAF_TABLES][256];
+  bit pending_valid = 1'b0;
+  logic [3:0] pending_table = '0;
+  logic [7:0] pending_entry = '0;
+  logic [255:0] pending_word = '0;
+  int commits = 0;
+  bit reach_node [LEVELS][256];
+  bit reach_bucket [256];
+
+  // register shadow
+  logic [31:0] data_shadow [8];
+  bit data_known [8];
+  logic [31:0] command_shadow = '0;
+  logic [31:0] status_shadow = '0;
+
+  initial begin
+    for (int level = 0; level < LEVELS; level++)
+      for (int entry = 0; entry < 256; entry++) begin
+        node_table[level][entry] = '0;
+        node_known[level][entry] = 1'b0;
+      end
+    for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
+      for (int entry = 0; entry < 256; entry++) begin
+        leaf_table[table_number][entry] = '0;
+        leaf_known[table_number][entry] = 1'b0;
+      end
+    for (int index = 0; index < 8; index++) begin
+      data_shadow[index] = '0;
+      data_known[index] = 1'b0;
+    end
+  end
+
+  // scoreboard
+  function automatic logic [63:0] node_word(int level, int index, bit with_pending, inout bit unknown);
+    if (with_pending && pending_valid && int'(pending_table) == level && int'(pending_entry) == index)
+      return pending_word[63:0];
+    if (!node_known[level][index])
+      unknown = 1'b1;
+    return node_table[level][index];
+  endfunction
+
+  function automatic logic [255:0] leaf_word(int table_number, int bucket, bit with_pending,
+                                             inout bit unknown);
+    if (with_pending && pending_valid && int'(pending_table) == LEVELS + table_number
+        && int'(pending_entry) == bucket)
+      return pending_word;
+    if (!leaf_known[table_number][bucket])
+      unknown = 1'b1;
+    return leaf_table[table_number][bucket];
+  endfunction
+
+  // result of a lookup: {unknown entry reached, hit, rule ID}
+  function automatic logic [11:0] classify(logic [103:0] key, bit with_pending);
+    bit unknown;
+    bit hit;
+    logic [9:0] rule;
+    unknown = 1'b0;
+    hit = 1'b0;
+    rule = '0;
+    for (int partition = 0; partition < 2; partition++) begin
+      int index;
+      int bucket;
+      logic [255:0] words [LEAF_TABLES];
+      index = partition;
+      bucket = -1;
+      for (int level = 0; level < LEVELS && bucket < 0; level++) begin
+        logic [63:0] word;
+        logic [8:0] child;
+        word = node_word(level, index, with_pending, unknown);
+        child = (key_field(key, word[62:60]) < word[31:0]) ? word[40:32] : word[56:48];
+        if (child[8] || level == LEVELS - 1)
+          bucket = int'(child[7:0]);
+        else
+          index = int'(child[7:0]) & level_mask(level + 1);
+      end
+      for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
+        words[table_number] = leaf_word(table_number, bucket, with_pending, unknown);
+      for (int slot = 0; slot < 8; slot++) begin
+        logic [31:0] misc;
+        misc = words[4][32 * slot +: 32];
+        if (rule_match(key, words[0][32 * slot +: 32], words[1][32 * slot +: 32],
+                       words[2][32 * slot +: 32], words[3][32 * slot +: 32], misc)
+            && (!hit || misc[9:0] < rule)) begin
+          hit = 1'b1;
+          rule = misc[9:0];
+        end
+      end
+    end
+    return {unknown, hit, rule};
+  endfunction
+
+  function automatic void find_reachable();
+    for (int level = 0; level < LEVELS; level++)
+      for (int entry = 0; entry < 256; entry++)
+        reach_node[level][entry] = 1'b0;
+    for (int bucket = 0; bucket < 256; bucket++)
+      reach_bucket[bucket] = 1'b0;
+    reach_node[0][0] = 1'b1;
+    reach_node[0][1] = 1'b1;
+    for (int level = 0; level < LEVELS; level++)
+      for (int entry = 0; entry < 256; entry++)
+        if (reach_node[level][entry]) begin
+          logic [63:0] word;
+          word = node_table[level][entry];
+          for (int side = 0; side < 2; side++) begin
+            logic [8:0] child;
+            child = side ? word[56:48] : word[40:32];
+            if (child[8] || level == LEVELS - 1)
+              reach_bucket[child[7:0]] = 1'b1;
+            else
+              reach_node[level + 1][int'(child[7:0]) & level_mask(level + 1)] = 1'b1;
+          end
+        end
+  endfunction
+
+  function automatic int free_bucket(int start);
+    find_reachable();
+    for (int step = 1; step <= 256; step++)
+      if (!reach_bucket[(start + step) % 256])
+        return (start + step) % 256;
+    return -1;
+  endfunction
+
+  function automatic int reachable_bucket();
+    int start;
+    find_reachable();
+    start = random_range(0, 255);
+    for (int step = 0; step < 256; step++)
+      if (reach_bucket[(start + step) % 256])
+        return (start + step) % 256;
+    return -1;
+  endfunction
+
+  function automatic bit staged_known(int table_number);
+    int slices;
+    slices = (table_number < LEVELS) ? 2 : 8;
+    for (int index = 0; index < slices; index++)
+      if (!data_known[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void table_issue(logic [31:0] command);
+    int table_number;
+    table_number = int'(command[3:0]);
+    if (!staged_known(table_number))
+      mismatch("testbench: COMMAND written while the staged data is unknown");
+    pending_valid = 1'b1;
+    pending_table = command[3:0];
+    pending_entry = (table_number < LEVELS) ? (command[15:8] & 8'(level_mask(table_number)))
+                                            : command[15:8];
+    for (int index = 0; index < 8; index++)
+      pending_word[32 * index +: 32] = data_shadow[index];
+    if (table_number < LEVELS)
+      pending_word[255:64] = '0;
+  endfunction
+
+  function automatic void table_commit();
+    if (!pending_valid)
+      return;
+    if (int'(pending_table) < LEVELS) begin
+      node_table[pending_table][pending_entry] = pending_word[63:0];
+      node_known[pending_table][pending_entry] = 1'b1;
+    end else begin
+      leaf_table[int'(pending_table) - LEVELS][pending_entry] = pending_word;
+      leaf_known[int'(pending_table) - LEVELS][pending_entry] = 1'b1;
+    end
+    pending_valid = 1'b0;
+    commits++;
+  endfunction
+
+  function automatic void register_commit(logic [5:0] addr, logic [31:0] value);
+    if (addr == ADDR_STATUS) begin
+      if (value[0])
+        status_shadow[0] = 1'b0;
+    end else if (addr == ADDR_COMMAND) begin
+      command_shadow = value & 32'h0000_FF0F;
+      table_commit();
+    end else if (addr >= ADDR_DATA && addr < ADDR_DATA + 6'd8) begin
+      data_shadow[addr - ADDR_DATA] = value;
+      data_known[addr - ADDR_DATA] = 1'b1;
+    end
+  endfunction
+
+  function automatic logic [31:0] register_value(logic [5:0] addr);
+    if (addr == ADDR_ID)
+      return ID_VALUE;
+    if (addr == ADDR_STATUS)
+      return status_shadow;
+    if (addr == ADDR_COMMAND)
+      return command_shadow;
+    if (addr >= ADDR_DATA && addr < ADDR_DATA + 6'd8)
+      return data_shadow[addr - ADDR_DATA];
+    return '0;
+  endfunction
+
+  // core side monitor
+  int core_edge = 0;
+  real core_edge_time = 0.0;
+  bit core_reset_previous = 1'b1;
+  int core_reset_a = NEVER;
+  int core_hold_from = NEVER;
+  int core_run_from = NEVER;
+  real core_hold_time = 0.0;
+  real core_run_time = 0.0;
+  bit core_judge = 1'b0;
+  int last_accepted = -NEVER;
+  bit last_hit = 1'b0;
+  logic [9:0] last_rule = '0;
+  logic [15:0] last_tag = '0;
+
+  int expect_edge [SLOTS];
+  int expect_sample [SLOTS];
+  logic [103:0] expect_key [SLOTS];
+  logic [15:0] expect_tag [SLOTS];
+  logic [11:0] expect_old [SLOTS];
+  logic [11:0] expect_new [SLOTS];
+  bit expect_file [SLOTS];
+  logic [10:0] expect_file_result [SLOTS];
+  int expect_commits [SLOTS];
+  int expect_head = 0;
+  int expect_tail = 0;
+
+  bit drive_file_valid = 1'b0;
+  logic [10:0] drive_file_result = '0;
+
+  int keys_accepted = 0;
+  int keys_ignored = 0;
+  int keys_dropped = 0;
+  int results_checked = 0;
+  int results_hit = 0;
+  int results_file = 0;
+  int results_changing = 0;
+  int latency_low = NEVER;
+  int latency_high = 0;
+  int window_first = NEVER;
+  int window_last = NEVER;
+  int window_results = 0;
+  real window_start_time = 0.0;
+  real window_end_time = 0.0;
+
+  function automatic void check_result();
+    int slot;
+    logic [10:0] seen;
+    logic [11:0] now_old;
+    logic [11:0] now_new;
+    bit matched;
+    if (expect_head != expect_tail && expect_edge[expect_head % SLOTS] < core_edge)
+      mismatch("testbench: an expected result was skipped");
+    if (core_edge == window_first)
+      window_start_time = core_edge_time;
+    if (core_edge == window_last)
+      window_end_time = core_edge_time;
+    if (expect_head == expect_tail || expect_edge[expect_head % SLOTS] != core_edge) begin
+      if (result_valid !== 1'b0)
+        mismatch($sformatf("result_valid is %b at edge %0d, where no result is due", result_valid,
+                           core_edge));
+      else if (result_hit !== last_hit || result_rule !== last_rule || result_tag !== last_tag)
+        mismatch($sformatf("result outputs moved while result_valid is low: hit %b rule %0d tag %h, held %b %0d %h",
+                           result_hit, result_rule, result_tag, last_hit, last_rule, last_tag));
+      return;
+    end
+
+    slot = expect_head % SLOTS;
+    expect_head++;
+    seen = {result_hit, result_rule};
+    now_old = classify(expect_key[slot], 1'b0);
+    now_new = pending_valid ? classify(expect_key[slot], 1'b1) : now_old;
+    if (expect_old[slot][11] || expect_new[slot][11] || now_old[11] || now_new[11])
+      mismatch($sformatf("testbench: key %h reaches a table entry that the testbench never wrote",
+                         expect_key[slot]));
+    if (commits - expect_commits[slot] > 1)
+      mismatch("testbench: more than one table write landed during one lookup");
+    if (expect_old[slot][10:0] != now_new[10:0])
+      results_changing++;
+    matched = (seen === expect_old[slot][10:0]) || (seen === expect_new[slot][10:0])
+              || (seen === now_old[10:0]) || (seen === now_new[10:0]);
+    if (result_valid !== 1'b1)
+      mismatch($sformatf("no result at edge %0d for the key of tag %h sampled at edge %0d",
+                         core_edge, expect_tag[slot], expect_sample[slot]));
+    else if (!matched)
+      mismatch($sformatf("tag %h key %h: result hit %b rule %0d, expected %b %0d (or %b %0d, %b %0d, %b %0d)",
+                         expect_tag[slot], expect_key[slot], seen[10], seen[9:0],
+                         expect_old[slot][10], expect_old[slot][9:0], expect_new[slot][10],
+                         expect_new[slot][9:0], now_old[10], now_old[9:0], now_new[10], now_new[9:0]));
+    if (result_valid === 1'b1 && result_tag !== expect_tag[slot])
+      mismatch($sformatf("result tag %h, expected %h", result_tag, expect_tag[slot]));
+    if (expect_file[slot]) begin
+      results_file++;
+      if (seen !== expect_file_result[slot])
+        mismatch($sformatf("tag %h: result hit %b rule %0d, the model gives %b %0d", expect_tag[slot],
+                           seen[10], seen[9:0], expect_file_result[slot][10],
+                           expect_file_result[slot][9:0]));
+      if (expect_file_result[slot] != expect_old[slot][10:0])
+        mismatch($sformatf("testbench: the model and the scoreboard disagree on tag %h", expect_tag[slot]));
+    end
+    results_checked++;
+    if (result_hit === 1'b1)
+      results_hit++;
+    if (core_edge - expect_sample[slot] < latency_low)
+      latency_low = core_edge - expect_sample[slot];
+    if (core_edge - expect_sample[slot] > latency_high)
+      latency_high = core_edge - expect_sample[slot];
+    if (core_edge >= window_first && core_edge < window_last)
+      window_results++;
+    last_hit = result_hit;
+    last_rule = result_rule;
+    last_tag = result_tag;
+  endfunction
+
+  function automatic void accept_key();
+    int slot;
+    if (expect_tail - expect_head >= SLOTS) begin
+      mismatch("testbench: expectation queue overflow");
+      return;
+    end
+    slot = expect_tail % SLOTS;
+    expect_tail++;
+    expect_edge[slot] = core_edge + LATENCY;
+    expect_sample[slot] = core_edge;
+    expect_key[slot] = key_data;
+    expect_tag[slot] = key_tag;
+    expect_old[slot] = classify(key_data, 1'b0);
+    expect_new[slot] = pending_valid ? classify(key_data, 1'b1) : expect_old[slot];
+    expect_file[slot] = drive_file_valid;
+    expect_file_result[slot] = drive_file_result;
+    expect_commits[slot] = commits;
+    last_accepted = core_edge;
+    keys_accepted++;
+  endfunction
+
+  function automatic void core_observe();
+    core_edge++;
+    core_edge_time = $realtime - OBSERVE_NS;
+    if (rst_n !== 1'b1 && core_reset_previous) begin
+      core_reset_a = core_edge;
+      core_hold_from = core_edge + 2;
+      core_run_from = NEVER;
+    end
+    if (rst_n === 1'b1 && !core_reset_previous) begin
+      core_run_from = core_edge + 2;
+    end
+    core_reset_previous = (rst_n === 1'b1);
+    if (core_edge == core_run_from)
+      core_run_time = core_edge_time;
+
+    if (core_edge == core_hold_from) begin
+      core_judge = 1'b1;
+      core_hold_time = core_edge_time;
+      expect_tail = expect_head;
+      last_hit = 1'b0;
+      last_rule = '0;
+      last_tag = '0;
+      last_accepted = -NEVER;
+      command_shadow = '0;
+      status_shadow = '0;
+      for (int index = 0; index < 8; index++) begin
+        data_shadow[index] = '0;
+        data_known[index] = 1'b1;
+      end
+    end
+
+    if (core_judge && key_valid === 1'b1) begin
+      if (core_edge >= core_reset_a && core_edge < core_run_from)
+        keys_ignored++;
+      else if (last_accepted == core_edge - 1) begin
+        keys_dropped++;
+        status_shadow[0] = 1'b1;
+      end else
+        accept_key();
+    end
+
+    if (core_judge)
+      check_result();
+  endfunction
+
+  always @(posedge core_clk) begin
+    #(OBSERVE_NS);
+    core_observe();
+  end
+
+  // control side monitor
+  int ctl_edge = 0;
+  real ctl_edge_time = 0.0;
+  bit ctl_reset_previous = 1'b1;
+  int ctl_reset_a = NEVER;
+  int ctl_hold_from = NEVER;
+  int ctl_run_from = NEVER;
+  bit ctl_judge = 1'b0;
+  bit ack_previous = 1'b0;
+  bit request_previous = 1'b0;
+  logic [31:0] held_rdata = '0;
+
+  bit access_active = 1'b0;
+  bit access_write = 1'b0;
+  logic [5:0] access_addr = '0;
+  logic [31:0] access_wdata = '0;
+  bit access_acked = 1'b0;
+  bit access_cut = 1'b0;
+  int access_first_edge = 0;
+  int access_latency = 0;
+  real access_request_time = 0.0;
+  real access_ack_time = 0.0;
+  logic [31:0] access_rdata = '0;
+  bit ctl_cut = 1'b0;
+  int accesses = 0;
+  int reset_cases [3] = '{0, 0, 0};
+  int table_writes = 0;
+  int latency_register_high = 0;
+  int latency_table_high = 0;
+
+  function automatic void ctl_observe();
+    ctl_edge++;
+    ctl_edge_time = $realtime - OBSERVE_NS;
+    if (ctl_rst_n !== 1'b1 && ctl_reset_previous) begin
+      ctl_reset_a = ctl_edge;
+      ctl_hold_from = ctl_edge + 2;
+      ctl_run_from = NEVER;
+    end
+    if (ctl_rst_n === 1'b1 && !ctl_reset_previous)
+      ctl_run_from = ctl_edge + 2;
+    ctl_reset_previous = (ctl_rst_n === 1'b1);
+    if (ctl_edge == ctl_hold_from)
+      ctl_judge = 1'b1;
+
+    if (ctl_judge) begin
+      if (ctl_edge >= ctl_hold_from && ctl_edge < ctl_run_from) begin
+        if (ctl_ack !== 1'b0 || ctl_rdata !== 32'h0)
+          mismatch($sformatf("ctl_ack %b ctl_rdata %h during the control reset", ctl_ack, ctl_rdata));
+      end else begin
+        if (ctl_ack !== 1'b0 && ctl_ack !== 1'b1)
+          mismatch($sformatf("ctl_ack is %b", ctl_ack));
+        if (ctl_ack === 1'b0 && ctl_rdata !== 32'h0)
+          mismatch($sformatf("ctl_rdata %h while ctl_ack is low", ctl_rdata));
+        if (ctl_ack === 1'b1 && !ack_previous) begin
+          if (!request_previous && !(ctl_edge >= ctl_reset_a && ctl_edge <= ctl_reset_a + 1))
+            mismatch($sformatf("ctl_ack rose at control edge %0d without a request", ctl_edge));
+          held_rdata = ctl_rdata;
+          if (access_active && !access_acked) begin
+            access_acked = 1'b1;
+            access_ack_time = ctl_edge_time;
+            if (access_write) begin
+              if (ctl_rdata !== 32'h0)
+                mismatch($sformatf("ctl_rdata %h on the acknowledge of a write", ctl_rdata));
+              register_commit(access_addr, access_wdata);
+            end
+          end
+        end
+        if (ctl_ack === 1'b1 && ack_previous && ctl_rdata !== held_rdata)
+          mismatch($sformatf("ctl_rdata moved from %h to %h while ctl_ack is high", held_rdata, ctl_rdata));
+        if (ctl_ack === 1'b0 && ack_previous && request_previous)
+          mismatch($sformatf("ctl_ack fell at control edge %0d while the request is high", ctl_edge));
+      end
+    end
+    ack_previous = (ctl_ack === 1'b1);
+    request_previous = (ctl_req === 1'b1);
+  endfunction
+
+  always @(posedge ctl_clk) begin
+    #(OBSERVE_NS);
+    ctl_observe();
+  end
+
+  // control port master
+  task automatic core_step();
+    @(posedge core_clk);
+    #(CORE_DRIVE_NS);
+  endtask
+
+  task automatic ctl_step();
+    @(posedge ctl_clk);
+    #(2 * OBSERVE_NS);
+  endtask
+
+  // the next point at which the master drives, in this cycle if allowed and still ahead
+  task automatic ctl_drive_point(bit allow_current);
+    real offset;
+    offset = ctl_split ? 0.1 : ctl_drive_ns;
+    if (allow_current && $realtime > ctl_edge_time + OBSERVE_NS
+        && $realtime < ctl_edge_time + offset - 0.001)
+      #(ctl_edge_time + offset - $realtime);
+    else begin
+      @(posedge ctl_clk);
+      #(offset);
+    end
+  endtask
+
+  task automatic ctl_scramble();
+    if (ctl_split) begin
+      #(1.8 - 0.1);
+      ctl_write = 1'b1;
+      ctl_addr = ADDR_DATA + 6'd7;
+      ctl_wdata = random_word();
+    end else begin
+      ctl_write = random_bit();
+      ctl_addr = 6'(random_word());
+      ctl_wdata = random_word();
+    end
+  endtask
+
+  // one four-phase access; bound 0 skips the time check, and first_edge 0 starts at once
+  task automatic ctl_access(bit write, logic [5:0] addr, logic [31:0] wdata, int bound,
+                            int first_edge = 0);
+    if (first_edge != 0) begin
+      if (ctl_edge > first_edge - 1 || ctl_edge == first_edge - 1 && $realtime > ctl_edge_time + 0.1)
+        mismatch("testbench: a request slot was missed");
+      while (ctl_edge < first_edge - 1)
+        ctl_step();
+      #(ctl_edge_time + (ctl_split ? 0.1 : ctl_drive_ns) - $realtime);
+    end else
+      ctl_drive_point(random_bit());
+    ctl_cut = 1'b0;
+    access_active = 1'b1;
+    access_acked = 1'b0;
+    access_cut = 1'b0;
+    access_write = write;
+    access_addr = addr;
+    access_wdata = wdata;
+    access_first_edge = ctl_edge + 1;
+    access_request_time = ctl_edge_time + CTL_PERIOD_NS;
+    accesses++;
+    if (write && addr == ADDR_COMMAND) begin
+      table_issue(wdata);
+      table_writes++;
+    end
+    if (verbose)
+      $display("[%0.3f ns] request at control edge %0d: write %b address %h data %h", $realtime,
+               ctl_edge + 1, write, addr, wdata);
+    ctl_req = 1'b1;
+    if (ctl_split)
+      #(1.8 - 0.1);
+    ctl_write = write;
+    ctl_addr = addr;
+    ctl_wdata = wdata;
+
+    forever begin
+      ctl_step();
+      if (ctl_cut) begin
+        access_cut = 1'b1;
+        break;
+      end
+      if (ctl_ack === 1'b1)
+        break;
+      if (ctl_edge - access_first_edge > ACCESS_WATCHDOG) begin
+        mismatch($sformatf("no acknowledge for the access to address %h", addr));
+        finish_fail();
+      end
+    end
+    if (access_cut) begin
+      access_active = 1'b0;
+      return;
+    end
+
+    access_latency = ctl_edge - access_first_edge;
+    access_rdata = ctl_rdata;
+    if (write && addr == ADDR_COMMAND) begin
+      if (access_latency > latency_table_high)
+        latency_table_high = access_latency;
+    end else if (access_latency > latency_register_high)
+      latency_register_high = access_latency;
+    if (bound > 0 && access_latency > bound)
+      mismatch($sformatf("access to address %h acknowledged %0d control cycles after the request, bound %0d",
+                         addr, access_latency, bound));
+
+    ctl_drive_point(random_bit());
+    ctl_req = 1'b0;
+    ctl_scramble();
+    forever begin
+      ctl_step();
+      if (ctl_cut) begin
+        access_cut = 1'b1;
+        break;
+      end
+      if (ctl_ack === 1'b0)
+        break;
+      if (ctl_edge - access_first_edge > ACCESS_WATCHDOG) begin
+        mismatch("ctl_ack stays high after the request fell");
+        finish_fail();
+      end
+    end
+    access_active = 1'b0;
+  endtask
+
+  function automatic int access_bound(bit write, logic [5:0] addr);
+    return (write && addr == ADDR_COMMAND) ? TABLE_WRITE_BOUND : REGISTER_BOUND;
+  endfunction
+
+  task automatic register_write(logic [5:0] addr, logic [31:0] value);
+    ctl_access(1'b1, addr, value, access_bound(1'b1, addr));
+    if (access_cut)
+      mismatch("testbench: a write was cut off outside a reset");
+  endtask
+
+  task automatic register_read(logic [5:0] addr);
+    logic [31:0] expected;
+    ctl_access(1'b0, addr, random_word(), REGISTER_BOUND);
+    expected = register_value(addr);
+    if (access_cut)
+      mismatch("testbench: a read was cut off outside a reset");
+    else if ((addr < ADDR_DATA || addr >= ADDR_DATA + 6'd8 || data_known[addr - ADDR_DATA])
+             && access_rdata !== expected)
+      mismatch($sformatf("read of address %h gives %h, expected %h", addr, access_rdata, expected));
+  endtask
+
+  task automatic table_write(int table_number, int entry, logic [255:0] word);
+    int slices;
+    slices = (table_number < LEVELS) ? 2 : 8;
+    for (int index = 0; index < slices; index++)
+      if (!data_known[index] || data_shadow[index] !== word[32 * index +: 32])
+        register_write(ADDR_DATA + 6'(index), word[32 * index +: 32]);
+    register_write(ADDR_COMMAND, {16'h0, 8'(entry), 4'h0, 4'(table_number)});
+  endtask
+
+  // key driver
+  int key_ring [126];
+  int key_ring_index = 0;
+  int last_key_edge = -NEVER;
+  logic [15:0] tag_counter = '0;
+  int keys_sent = 0;
+
+  initial begin
+    for (int index = 0; index < 126; index++)
+      key_ring[index] = -NEVER;
+  end
+
+  function automatic void record_key(int edge_number);
+    key_ring[key_ring_index] = edge_number;
+    key_ring_index = (key_ring_index + 1) % 126;
+    last_key_edge = edge_number;
+    keys_sent++;
+  endfunction
+
+  task automatic drive_key(logic [103:0] key, logic [15:0] tag, bit file_valid, logic [10:0] file_result);
+    key_valid = 1'b1;
+    key_data = key;
+    key_tag = tag;
+    drive_file_valid = file_valid;
+    drive_file_result = file_result;
+    record_key(core_edge + 1);
+  endtask
+
+  task automatic idle_key();
+    key_valid = 1'b0;
+    key_data = {random_word(), random_word(), random_word(), random_word()};
+    key_tag = 16'(random_word());
+    drive_file_valid = 1'b0;
+  endtask
+
+  // waits for the first slot at least gap cycles after the last key that keeps 126 keys in 253 cycles
+  task automatic send_key(logic [103:0] key, logic [15:0] tag, int gap, bit file_valid = 1'b0,
+                          logic [10:0] file_result = '0);
+    forever begin
+      core_step();
+      if (core_edge + 1 >= last_key_edge + gap && core_edge + 1 >= key_ring[key_ring_index] + 253)
+        break;
+    end
+    drive_key(key, tag, file_valid, file_result);
+    core_step();
+    idle_key();
+  endtask
+
+  task automatic send_key_at(logic [103:0] key, logic [15:0] tag, int edge_number);
+    if (core_edge > edge_number - 1)
+      mismatch("testbench: a key slot was missed");
+    while (core_edge < edge_number - 1)
+      core_step();
+    drive_key(key, tag, 1'b0, '0);
+    core_step();
+    idle_key();
+  endtask
+
+  function automatic logic [15:0] next_tag();
+    tag_counter = tag_counter + 16'd1;
+    return tag_counter;
+  endfunction
+
+  // table images and key lists
+  logic [159:0] ops [OPS];
+  logic [103:0] pool_keys [POOL];
+  int pool_count = 0;
+  int ops_played = 0;
+
+  task automatic load_ops(string name);
+    for (int index = 0; index < OPS; index++)
+      ops[index] = '0;
+    $readmemh(name, ops);
+    if (ops[0][159:156] !== OP_WRITE && ops[0][159:156] !== OP_KEY)
+      mismatch($sformatf("testbench: %s holds no operations", name));
+  endtask
+
+  function automatic void collect_pool();
+    for (int index = 0; index < OPS; index++)
+      if (ops[index][159:156] === OP_KEY && pool_count < POOL) begin
+        pool_keys[pool_count] = ops[index][103:0];
+        pool_count++;
+      end
+  endfunction
+
+  task automatic wait_drain();
+    while (expect_head != expect_tail)
+      core_step();
+  endtask
+
+  task automatic play_ops(bit drain_writes, bit play_keys, bit play_writes = 1'b1);
+    for (int index = 0; index < OPS; index++) begin
+      logic [159:0] op;
+      op = ops[index];
+      if (op[159:156] === OP_WRITE) begin
+        if (play_writes) begin
+          if (drain_writes)
+            wait_drain();
+          register_write(op[37:32], op[31:0]);
+          ops_played++;
+        end
+      end else if (op[159:156] === OP_KEY) begin
+        if (play_keys) begin
+          send_key(op[103:0], op[119:104], int'(op[139:132]), op[131], op[130:120]);
+          ops_played++;
+        end
+      end else
+        break;
+    end
+  endtask
+
+  // background traffic
+  bit traffic_on = 1'b0;
+  bit traffic_running = 1'b0;
+  int traffic_min_gap = 2;
+  int traffic_max_gap = 5;
+
+  task automatic traffic();
+    traffic_running = 1'b1;
+    while (traffic_on)
+      send_key(pool_keys[random_range(0, pool_count - 1)], next_tag(),
+               random_range(traffic_min_gap, traffic_max_gap));
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic start_traffic(int min_gap, int max_gap);
+    traffic_min_gap = min_gap;
+    traffic_max_gap = max_gap;
+    if (traffic_running)
+      return;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    wait (traffic_running);
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    wait (!traffic_running);
+  endtask
+
+  // resets
+  task automatic core_reset_pulse(int low_cycles);
+    core_step();
+    rst_n = 1'b0;
+    repeat (low_cycles)
+      core_step();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_running();
+    core_step();
+    while (core_edge < core_run_from)
+      core_step();
+  endtask
+
+  // the master is reset with the port, so it drops its request at once. its bus then shows a
+  // table write to a reachable entry, which must never take effect.
+  task automatic ctl_reset_pulse(int low_cycles);
+    int bucket;
+    ctl_rst_n = 1'b0;
+    ctl_req = 1'b0;
+    ctl_cut = 1'b1;
+    bucket = reachable_bucket();
+    ctl_write = 1'b1;
+    ctl_addr = ADDR_COMMAND;
+    ctl_wdata = {16'h0, 8'(bucket < 0 ? 0 : bucket), 4'h0, 4'(LEVELS + random_range(0, 4))};
+    if (verbose)
+      $display("[%0.3f ns] control reset at edge %0d, bus shows COMMAND %h, access active %b",
+               $realtime, ctl_edge + 1, ctl_wdata, access_active);
+    repeat (low_cycles)
+      @(posedge ctl_clk);
+    #(ctl_drive_ns);
+    ctl_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ctl_running();
+    ctl_step();
+    while (ctl_edge < ctl_run_from)
+      ctl_step();
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    idle_key();
+    repeat (4)
+      @(posedge ctl_clk);
+    @(posedge core_clk);
+    #(CORE_DRIVE_NS);
+    rst_n = 1'b1;
+    @(posedge ctl_clk);
+    #(ctl_drive_ns);
+    ctl_rst_n = 1'b1;
+    wait_core_running();
+    wait_ctl_running();
+  endtask
+
+  // tests
+  task automatic test_directed();
+    start_up();
+    load_ops("tests/cases/directed.hex");
+    play_ops(1'b1, 1'b1);
+  endtask
+
+  task automatic test_random();
+    start_up();
+    load_ops($sformatf("tests/cases/random_%0d.hex", seed));
+    play_ops(1'b1, 1'b1);
+  endtask
+
+  task automatic load_base(bit play_keys);
+    load_ops("tests/cases/base.hex");
+    collect_pool();
+    play_ops(1'b1, play_keys);
+  endtask
+
+  task automatic writes_under_traffic(string name, int min_gap, int max_gap);
+    load_ops(name);
+    start_traffic(min_gap, max_gap);
+    play_ops(1'b0, 1'b0);
+    repeat (40)
+      core_step();
+    stop_traffic();
+  endtask
+
+  // the keys come every second cycle at the limit for the first half of the writes
+  task automatic test_writes();
+    start_up();
+    load_base(1'b1);
+    load_ops("tests/cases/writes.hex");
+    start_traffic(2, 2);
+    for (int index = 0; index < OPS; index++) begin
+      if (ops[index][159:156] !== OP_WRITE)
+        break;
+      if (index == 130)
+        start_traffic(2, 4);
+      register_write(ops[index][37:32], ops[index][31:0]);
+    end
+    repeat (40)
+      core_step();
+    stop_traffic();
+  endtask
+
+  task automatic test_update();
+    start_up();
+    load_base(1'b1);
+    writes_under_traffic("tests/cases/update.hex", 2, 3);
+  endtask
+
+  task automatic overrun_keys(int count);
+    logic [103:0] key;
+    wait_drain();
+    key = pool_keys[random_range(0, pool_count - 1)];
+    send_key(key, next_tag(), 2);
+    for (int index = 1; index < count; index++)
+      send_key_at(pool_keys[random_range(0, pool_count - 1)], next_tag(), last_key_edge + 1);
+    wait_drain();
+  endtask
+
+  task automatic test_spacing();
+    start_up();
+    load_ops("tests/cases/spacing.hex");
+    collect_pool();
+    play_ops(1'b1, 1'b1);
+
+    register_read(ADDR_STATUS);
+    overrun_keys(2);
+    if (keys_dropped != 1)
+      mismatch("testbench: the overrun pair was not sent");
+    register_read(ADDR_STATUS);
+    register_write(ADDR_STATUS, 32'h0);
+    register_read(ADDR_STATUS);
+    register_write(ADDR_STATUS, 32'hFFFF_FFFE);
+    register_read(ADDR_STATUS);
+    overrun_keys(3);
+    register_read(ADDR_STATUS);
+    register_write(ADDR_STATUS, 32'h1);
+    register_read(ADDR_STATUS);
+    for (int index = 0; index < 40; index++)
+      send_key(pool_keys[random_range(0, pool_count - 1)], next_tag(), 2);
+    wait_drain();
+    register_read(ADDR_STATUS);
+  endtask
+
+  task automatic minimal_tables();
+    logic [255:0] inert;
+    inert = '0;
+    for (int slot = 0; slot < 8; slot++)
+      inert[32 * slot +: 32] = 32'h0000_FFFF;
+    for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
+      table_write(LEVELS + table_number, 0, inert);
+    table_write(0, 0, {192'h0, 4'h5, 3'h0, 1'b1, 8'h00, 7'h0, 1'b1, 8'h00, 32'h0});
+    table_write(0, 1, {192'h0, 4'h6, 3'h0, 1'b1, 8'h00, 7'h0, 1'b1, 8'h00, 32'h0});
+    pool_keys[0] = {random_word(), random_word(), random_word(), random_word()};
+    pool_keys[1] = {random_word(), random_word(), random_word(), random_word()};
+    pool_count = 2;
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] patterns [6];
+    start_up();
+    for (int addr = 0; addr < 64; addr++)
+      register_read(6'(addr));
+
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'h0000_0000;
+    patterns[2] = 32'hA5A5_5A5A;
+    patterns[3] = 32'h5A5A_A5A5;
+    patterns[4] = 32'h8000_0001;
+    patterns[5] = 32'h0123_4567;
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      for (int index = 0; index < 8; index++)
+        register_write(ADDR_DATA + 6'(index), patterns[pattern] ^ (32'h1 << (index * 4 + pattern)));
+      for (int index = 0; index < 8; index++)
+        register_read(ADDR_DATA + 6'(index));
+      register_write(ADDR_COMMAND, patterns[pattern] ^ 32'(pattern));
+      register_read(ADDR_COMMAND);
+    end
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      register_write(ADDR_DATA + 6'(bit_index % 8), 32'h1 << bit_index);
+      register_read(ADDR_DATA + 6'(bit_index % 8));
+    end
+
+    register_write(ADDR_ID, 32'h0);
+    register_read(ADDR_ID);
+    for (int addr = 0; addr < 64; addr++)
+      if (addr == 3 || addr == 7 || (addr >= 16 && (addr % 5 == 0 || addr % 8 == 1 || addr % 8 == 2)))
+        register_write(6'(addr), 32'hFFFF_FFFF);
+    for (int addr = 0; addr < 64; addr++)
+      register_read(6'(addr));
+
+    minimal_tables();
+    register_read(ADDR_STATUS);
+    overrun_keys(2);
+    register_read(ADDR_STATUS);
+    register_write(ADDR_STATUS, 32'h0);
+    register_read(ADDR_STATUS);
+    register_write(ADDR_STATUS, 32'h1);
+    register_read(ADDR_STATUS);
+    for (int index = 0; index < 24; index++)
+      register_read(6'(random_range(0, 15)));
+  endtask
+
+  // core reset in each handshake state: an access starts and the reset follows after offset cycles
+  task automatic core_reset_handshake(int kind, int offset);
+    int index;
+    int bucket;
+    logic [31:0] value;
+    logic [31:0] command;
+    logic [31:0] previous;
+    bit acked_before;
+    bit requested_after;
+    index = random_range(0, 7);
+    value = random_word() | 32'h100;
+    previous = data_shadow[index];
+    bucket = free_bucket(random_range(0, 255));
+    command = {16'h0, 8'(bucket), 4'h0, 4'(LEVELS + random_range(0, 4))};
+    if (kind == 2) begin
+      start_traffic(2, 2);
+      repeat (40)
+        core_step();
+    end
+    fork
+      begin
+        case (kind)
+          0: ctl_access(1'b1, ADDR_DATA + 6'(index), value, 0);
+          1: ctl_access(1'b0, ADDR_DATA + 6'(index), 32'h0, 0);
+          2: ctl_access(1'b1, ADDR_COMMAND, command, 0);
+          default: ctl_access(1'b0, ADDR_ID, 32'h0, 0);
+        endcase
+      end
+      begin
+        wait (access_active);
+        repeat (offset)
+          @(posedge core_clk);
+        core_reset_pulse(random_range(1, 9));
+      end
+    join
+    wait_core_running();
+    start_traffic(2, 5);
+    acked_before = access_ack_time < core_hold_time;
+    requested_after = core_hold_time <= access_request_time;
+    reset_cases[acked_before ? 0 : requested_after ? 1 : 2]++;
+
+    case (kind)
+      0: begin
+        data_known[index] = 1'b0;
+        ctl_access(1'b0, ADDR_DATA + 6'(index), 32'h0, REGISTER_BOUND);
+        if (access_rdata !== value && access_rdata !== 32'h0 || acked_before && access_rdata !== 32'h0
+            || requested_after && access_rdata !== value)
+          mismatch($sformatf("core reset %0d cycles into a DATA write: reads %h, wrote %h (acknowledged before the reset %b, request after it %b)",
+                             offset, access_rdata, value, acked_before, requested_after));
+        data_shadow[index] = access_rdata;
+        data_known[index] = 1'b1;
+      end
+      1: begin
+        if (access_rdata !== previous && access_rdata !== 32'h0 || acked_before && access_rdata !== previous
+            || requested_after && access_rdata !== 32'h0)
+          mismatch($sformatf("core reset %0d cycles into a DATA read: read %h, held %h (acknowledged before the reset %b, request after it %b)",
+                             offset, access_rdata, previous, acked_before, requested_after));
+      end
+      2: begin
+        ctl_access(1'b0, ADDR_COMMAND, 32'h0, REGISTER_BOUND);
+        if (access_rdata !== (command & 32'hFF0F) && access_rdata !== 32'h0
+            || acked_before && access_rdata !== 32'h0 || requested_after && access_rdata !== (command & 32'hFF0F))
+          mismatch($sformatf("core reset %0d cycles into a table write: COMMAND reads %h (acknowledged before the reset %b, request after it %b)",
+                             offset, access_rdata, acked_before, requested_after));
+        command_shadow = access_rdata;
+        for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
+          leaf_known[table_number][bucket] = 1'b0;
+      end
+      default: begin
+        if (access_rdata !== ID_VALUE)
+          mismatch($sformatf("core reset %0d cycles into an ID read: read %h", offset, access_rdata));
+      end
+    endcase
+    for (int slot = 0; slot < 8; slot++)
+      if (data_shadow[slot] == 32'h0) begin
+        register_write(ADDR_DATA + 6'(slot), random_word() | 32'h1);
+      end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    start_up();
+    load_base(1'b0);
+    start_traffic(2, 5);
+
+    // registers cleared, tables kept, mid-traffic
+    for (int index = 0; index < 8; index++)
+      register_write(ADDR_DATA + 6'(index), 32'h1111_1111 * (index + 1));
+    table_write(LEVELS + 2, free_bucket(0), {8{32'h0000_FFFF}});
+    stop_traffic();
+    overrun_keys(2);
+    start_traffic(2, 5);
+    register_read(ADDR_STATUS);
+    register_read(ADDR_COMMAND);
+    repeat (random_range(20, 60))
+      @(posedge core_clk);
+    core_reset_pulse(12);
+    wait_core_running();
+    register_read(ADDR_STATUS);
+    register_read(ADDR_COMMAND);
+    for (int index = 0; index < 8; index++)
+      register_read(ADDR_DATA + 6'(index));
+    repeat (200)
+      @(posedge core_clk);
+
+    // keys at the edges B + 1 (ignored) and B + 2 (accepted)
+    for (int pulse = 0; pulse < 9; pulse++) begin
+      int offset;
+      offset = 1 + pulse % 3;
+      stop_traffic();
+      wait_drain();
+      core_reset_pulse(1 + 2 * (pulse / 3));
+      send_key_at(pool_keys[random_range(0, pool_count - 1)], next_tag(), core_edge + 1 + offset);
+      send_key(pool_keys[random_range(0, pool_count - 1)], next_tag(), 2);
+      wait_drain();
+      start_traffic(2, 5);
+    end
+
+    // each handshake state
+    for (int index = 0; index < 8; index++)
+      register_write(ADDR_DATA + 6'(index), random_word() | 32'h1);
+    for (int step = 0; step < 48; step++)
+      core_reset_handshake(step % 4, step);
+
+    // a request raised during the reset waits for its end
+    value = random_word();
+    fork
+      core_reset_pulse(40);
+      begin
+        repeat (10)
+          @(posedge core_clk);
+        ctl_access(1'b1, ADDR_DATA + 6'd3, value, 0);
+      end
+    join
+    if (access_ack_time <= core_run_time)
+      mismatch("an access raised during the core reset was acknowledged before the reset ended");
+    register_read(ADDR_DATA + 6'd3);
+
+    // a request and a key in the first cycle after the reset
+    core_reset_pulse(6);
+    core_step();
+    core_step();
+    fork
+      register_write(ADDR_DATA + 6'd5, random_word());
+      register_read(ADDR_ID);
+    join
+    register_read(ADDR_DATA + 6'd5);
+    stop_traffic();
+    wait_drain();
+    core_reset_pulse(7);
+    fork
+      send_key_at(pool_keys[random_range(0, pool_count - 1)], next_tag(), core_edge + 3);
+      begin
+        core_step();
+        core_step();
+        register_read(ADDR_STATUS);
+      end
+    join
+    wait_drain();
+  endtask
+
+  // control reset in each handshake state
+  task automatic ctl_reset_handshake(int kind, int offset);
+    int index;
+    int other;
+    int bucket;
+    int level;
+    int entry;
+    logic [31:0] value;
+    logic [31:0] command;
+    logic [255:0] word;
+    index = random_range(0, 7);
+    other = (index + 1 + random_range(0, 6)) % 8;
+    value = random_word();
+    command = '0;
+    if (kind >= 2) begin
+      if (kind == 2) begin
+        bucket = reachable_bucket();
+        level = LEVELS + random_range(0, 4);
+        word = leaf_table[level - LEVELS][bucket];
+        word[32 * random_range(0, 7) +: 32] = random_word();
+        command = {16'h0, 8'(bucket), 4'h0, 4'(level)};
+        start_traffic(2, 2);
+        repeat (40)
+          core_step();
+      end else begin
+        level = random_range(3, 10);
+        find_reachable();
+        entry = 0;
+        for (int candidate = 0; candidate < 256; candidate++)
+          if (reach_node[level][candidate])
+            entry = candidate;
+        word = {192'h0, node_table[level][entry]};
+        word[31:0] = random_word();
+        command = {16'h0, 8'(entry), 4'h0, 4'(level)};
+      end
+      for (int slot = 0; slot < 8; slot++)
+        if (data_shadow[slot] !== word[32 * slot +: 32])
+          register_write(ADDR_DATA + 6'(slot), word[32 * slot +: 32]);
+    end
+
+    fork
+      begin
+        case (kind)
+          0: ctl_access(1'b1, ADDR_DATA + 6'(index), value, 0);
+          1: ctl_access(1'b0, ADDR_DATA + 6'(index), 32'h0, 0);
+          default: ctl_access(1'b1, ADDR_COMMAND, command, 0);
+        endcase
+      end
+      begin
+        wait (access_active);
+        repeat (offset)
+          @(posedge ctl_clk);
+        #(ctl_drive_ns);
+        ctl_reset_pulse(random_range(2, 5));
+      end
+    join
+
+    reset_cases[access_cut ? 0 : 1]++;
+    if (access_cut) begin
+      if (kind == 0)
+        data_known[index] = 1'b0;
+      if (random_bit())
+        wait_ctl_running();
+      case (kind)
+        0: ctl_access(1'b1, ADDR_DATA + 6'(index), value, 2 * TABLE_WRITE_BOUND);
+        1: ctl_access(1'b0, ADDR_DATA + 6'(index), 32'h0, 2 * TABLE_WRITE_BOUND);
+        default: ctl_access(1'b1, ADDR_COMMAND, command, 2 * TABLE_WRITE_BOUND);
+      endcase
+      if (access_cut)
+        mismatch("testbench: a repeated access was cut off");
+    end else
+      wait_ctl_running();
+    if (kind == 1 && access_rdata !== data_shadow[index])
+      mismatch($sformatf("DATA%0d read around a control reset gives %h, expected %h", index,
+                         access_rdata, data_shadow[index]));
+    register_read(ADDR_DATA + 6'(other));
+    register_read(ADDR_DATA + 6'(index));
+    register_read(ADDR_COMMAND);
+    start_traffic(2, 5);
+  endtask
+
+  task automatic test_ctl_reset();
+    logic [31:0] value;
+    int run_from;
+    start_up();
+    load_base(1'b0);
+    start_traffic(2, 5);
+    for (int index = 0; index < 8; index++)
+      register_write(ADDR_DATA + 6'(index), random_word());
+
+    // a control reset alone leaves the registers and lookups alone
+    @(posedge ctl_clk);
+    #(ctl_drive_ns);
+    ctl_reset_pulse(3);
+    wait_ctl_running();
+    for (int index = 0; index < 8; index++)
+      register_read(ADDR_DATA + 6'(index));
+
+    for (int step = 0; step < 48; step++)
+      ctl_reset_handshake(step % 4, step / 4);
+
+    // a request high only at edge B + 1 is ignored
+    value = random_word();
+    @(posedge ctl_clk);
+    #(ctl_drive_ns);
+    ctl_reset_pulse(3);
+    ctl_step();
+    #(ctl_drive_ns - 2 * OBSERVE_NS);
+    ctl_write = 1'b1;
+    ctl_addr = ADDR_DATA + 6'd5;
+    ctl_wdata = value ^ data_shadow[5];
+    ctl_req = 1'b1;
+    ctl_step();
+    #(ctl_drive_ns - 2 * OBSERVE_NS);
+    ctl_req = 1'b0;
+    repeat (30)
+      ctl_step();
+    register_read(ADDR_DATA + 6'd5);
+
+    // requests first sampled at B + 1 and at B + 2, held until acknowledged
+    for (int first = 1; first <= 2; first++) begin
+      @(posedge ctl_clk);
+      #(ctl_drive_ns);
+      ctl_reset_pulse(4);
+      run_from = ctl_edge + 3;
+      ctl_access(1'b1, ADDR_DATA + 6'(first), random_word(), REGISTER_BOUND + 1, run_from - 2 + first);
+      register_read(ADDR_DATA + 6'(first));
+    end
+    stop_traffic();
+  endtask
+
+  task automatic test_late_inputs();
+    ctl_drive_ns = 1.8;
+    start_up();
+    load_base(1'b1);
+    start_traffic(2, 5);
+    ctl_split = 1'b1;
+    for (int round = 0; round < 16; round++) begin
+      register_write(ADDR_DATA + 6'd7, random_word());
+      register_read(ADDR_ID);
+      register_read(ADDR_DATA + 6'd7);
+      register_write(ADDR_DATA + 6'(round % 7), random_word());
+      register_read(ADDR_DATA + 6'(round % 7));
+      register_read(ADDR_STATUS);
+      register_read(ADDR_DATA + 6'd7);
+    end
+    load_ops("tests/cases/update.hex");
+    play_ops(1'b0, 1'b0);
+    ctl_split = 1'b0;
+    for (int index = 0; index < 8; index++)
+      register_read(ADDR_DATA + 6'(index));
+    register_read(ADDR_COMMAND);
+    stop_traffic();
+  endtask
+
+  task automatic test_workload();
+    int periods;
+    start_up();
+    load_base(1'b1);
+    wait_drain();
+    periods = 64;
+    load_ops("tests/cases/writes.hex");
+    start_traffic(2, 2);
+    while (keys_sent == 0 || last_key_edge < core_edge)
+      core_step();
+    window_first = last_key_edge + LATENCY + 253;
+    window_last = window_first + 253 * periods;
+    play_ops(1'b0, 1'b0);
+    while (core_edge < window_last + 2)
+      core_step();
+    stop_traffic();
+    if (window_results != 126 * periods)
+      mismatch($sformatf("%0d results in %0d windows of 253 cycles, expected %0d", window_results,
+                         periods, 126 * periods));
+    $display("FIGURE mlookups_per_s %0.1f", window_results * 1000.0 / (window_end_time - window_start_time));
+    $display("FIGURE latency_cycles %0d", latency_high);
+    $display("FIGURE workload_start_ns %0.1f", window_start_time);
+    $display("FIGURE workload_end_ns %0.1f", window_end_time);
+  endtask
+
+  // clocks and run
+  task automatic core_clock();
+    real high;
+    high = $rtoi(core_period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(core_period_ns - high);
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+    end
+  endtask
+
+  task automatic ctl_clock();
+    #(0.3 + (random_word() % 3400) / 1000.0);
+    forever begin
+      ctl_clk = 1'b1;
+      #(CTL_PERIOD_NS / 2);
+      ctl_clk = 1'b0;
+      #(CTL_PERIOD_NS / 2);
+    end
+  endtask
+
+  initial begin
+    #2_000_000;
+    mismatch("watchdog: the run did not finish within 2 ms of simulated time");
+    finish_fail();
+  end
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name) == 0)
+      test_name = "directed";
+    if ($value$plusargs("seed=%d", seed) == 0)
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", core_period_ns) == 0)
+      core_period_ns = 0.833;
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("max_errors=%d", max_errors) == 0)
+      max_errors = 5;
+    random_state = next_random(32'h9E37_79B9 ^ 32'(seed) ^ 32'(test_name.len() * 7919));
+    fork
+      core_clock();
+      ctl_clock();
+    join_none
+    #0.01;
+    $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns);
+    case (test_name)
+      "directed": test_directed();
+      "random": test_random();
+      "writes": test_writes();
+      "update": test_update();
+      "core_reset": begin
+        test_core_reset();
+        $display("core resets: %0d after the acknowledge, %0d before the request, %0d in between",
+                 reset_cases[0], reset_cases[1], reset_cases[2]);
+      end
+      "ctl_reset": begin
+        test_ctl_reset();
+        $display("control resets: %0d accesses cut off, %0d completed before", reset_cases[0],
+                 reset_cases[1]);
+      end
+      "late_inputs": test_late_inputs();
+      "spacing": test_spacing();
+      "registers": test_registers();
+      "workload": test_workload();
+      default: mismatch($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drain();
+    repeat (8)
+      core_step();
+    $display("keys: %0d accepted, %0d ignored in reset, %0d dropped; results: %0d checked, %0d hits, %0d against the model, %0d that a table write changed",
+             keys_accepted, keys_ignored, keys_dropped, results_checked, results_hit, results_file,
+             results_changing);
+    $display("control: %0d accesses, %0d table writes; slowest register access %0d cycles, slowest table write %0d cycles",
+             accesses, table_writes, latency_register_high, latency_table_high);
+    if (results_checked == 0 && test_name != "registers")
+      mismatch("no result was checked");
+    if (errors != 0)
+      finish_fail();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
