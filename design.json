@@ -1,7 +1,6 @@
 {
   "top": "nacrite_pce",
   "files": [
-    "rtl/nacrite_pce.sv",
     "rtl/pce_clock_gate.sv",
     "rtl/pce_control.sv",
     "rtl/pce_ctl_port.sv",
@@ -18,7 +17,8 @@
     "rtl/pce_sram_128x64.sv",
     "rtl/pce_sram_256x256.sv",
     "rtl/pce_sram_256x64.sv",
-    "rtl/pce_sync.sv"
+    "rtl/pce_sync.sv",
+    "rtl/nacrite_pce.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,9 +48,6 @@
   "bench": {
     "top": "nacrite_pce_tb",
     "files": [
-      "models/fakeram7_128x64.v",
-      "models/fakeram_256x64.v",
-      "models/fakeram7_256x256.v",
       "tb/nacrite_pce_tb_pkg.sv",
       "tb/nacrite_pce_tb.sv"
     ],
