@@ -24,3 +24,9 @@ set_input_delay {*}$ctl_outside -min 0 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ctl_clk]
 # and into core_clk registers on core_clk alone
 set_false_path -from [get_clocks ctl_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
+# Chains that begin on ctl_clk registers take scan_in on that clock in shift, and shift's hold
+# check there is the one that binds. The core_clk launch stays, since func times scan_in into
+# those registers under the crossing bound.
+set_input_delay {*}$ctl_outside -max $scan_in_delay -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$ctl_outside -min 0 -add_delay [get_ports {scan_in[*]}]

@@ -19,7 +19,7 @@ source [file join $here interfaces.sdc]
 # path would fall under the functional crossing bound of one core period.
 set_input_delay {*}$ctl_outside -max $scan_in_delay -add_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$ctl_outside -min 0 -add_delay [get_ports {scan_in[*]}]
-# scan_in into ctl_clk registers is timed on ctl_clk above
-set_false_path -from [get_clocks core_clk] -through [get_ports {scan_in[*]}] -to [get_clocks ctl_clk]
-# and into core_clk registers on core_clk alone
-set_false_path -from [get_clocks ctl_clk] -through [get_ports {scan_in[*]}] -to [get_clocks core_clk]
+# the tester launches scan_in once a shift cycle, so its launch on the other clock is bounded by that cycle
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ctl_clk]
+# as above, for chains that begin on core_clk registers
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks core_clk]

@@ -39,7 +39,7 @@ flow-place: $(ORFS_RESULTS)/3_place.odb
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-timing LAST_STAGE=$(PLACED_STAGE)
 
 flow-cts: $(ORFS_RESULTS)/4_cts.odb
-	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-stage-timing STAGE=4_cts PARASITICS=placement
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-stage-timing STAGE=4_cts PARASITICS=placement CLOCK_TREE=1
 
 flow-route: $(ORFS_RESULTS)/5_route.odb
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-stage-timing STAGE=5_route PARASITICS=extraction
@@ -50,12 +50,12 @@ flow-final: $(FLOW_BUILD)/final/nacrite_pce.gds
 
 flow-views: $(VIEWS_DIR)/nacrite_pce.lef
 
-# setup at the slow corner and hold at the fast one, in every mode
+# setup and hold at each corner, in every mode
 STAGE_MODES ?= flow func shift
 flow-stage-timing:
-	for mode in $(STAGE_MODES); do for corner in SS FF; do \
+	for mode in $(STAGE_MODES); do for corner in SS TT FF; do \
 		ODB=$(ORFS_RESULTS)/$(STAGE).odb SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc LIB_CORNER=$$corner PARASITICS=$(PARASITICS) \
-			$(ROUTER) $(FLOW_DIR)/stage_timing.tcl > $(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.txt 2>&1 || exit 1; \
+			SPEF=$(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.spef $(ROUTER) $(FLOW_DIR)/stage_timing.tcl > $(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.txt 2>&1 || exit 1; \
 		grep -E "^(worst slack|tns)" $(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.txt | sed "s/^/$(STAGE) $$mode $$corner: /"; \
 	done; done
 

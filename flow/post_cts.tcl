@@ -46,6 +46,23 @@ foreach inst [$block getInsts] {
   puts "clock tree: [$inst getName] on [$net getName] from [expr {$branch eq "NULL" ? "-" : [$branch getName]}], a branch with $registers registers"
 }
 
+# Every input that switches drives one buffer at its pin. Timing-driven global placement took
+# the port buffers off scan inputs whose only load is a scan flop, so they are put back here.
+set clock_ports {core_clk ctl_clk}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND}} continue
+  if {[$port getName] in $clock_ports} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name port_${name} -net_name port_${name}]
+  set_dont_touch $buffer
+  puts "port buffer: [$port getName] drove [llength $loads] pins directly"
+}
+
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

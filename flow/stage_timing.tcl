@@ -10,18 +10,32 @@ foreach macro {fakeram7_128x64 fakeram_256x64 fakeram7_256x256} {
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# port budgets count from the built tree from the clock tree stage on
-set ::clock_tree_built [expr {$::env(PARASITICS) ne "placement" || [info exists ::env(CLOCK_TREE)]}]
-read_sdc $::env(SDC)
+# The technology LEF gives the cuts no resistance, so the platform's values (in ohms) are set on
+# them before extraction. Extracted wires reach the timer only through a SPEF.
 switch $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  extraction { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+  extraction {
+    foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+      [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(SPEF)
+    read_spef $::env(SPEF)
+  }
 }
 
-set check [expr {$corner eq "FF" ? "min" : "max"}]
-report_worst_slack -$check -digits 1
-report_tns -$check -digits 1
+# port budgets count from the built tree from the clock tree stage on
+set ::clock_tree_built [expr {$::env(PARASITICS) ne "placement" || [info exists ::env(CLOCK_TREE)]}]
+read_sdc $::env(SDC)
+
+foreach check {max min} {
+  report_worst_slack -$check -digits 1
+  report_tns -$check -digits 1
+}
 report_clock_skew -digits 1
-report_checks -path_delay $check -group_path_count 15 -format end -digits 1
-report_checks -path_delay $check -group_path_count 3 -fields {fanout cap slew} -digits 1
+foreach check {max min} {
+  report_checks -path_delay $check -group_path_count 15 -format end -digits 1
+  report_checks -path_delay $check -group_path_count 3 -fields {fanout cap slew} -digits 1
+}
