@@ -8,4 +8,9 @@ foreach port [$block getBTerms] {
     odb::dbBTerm_destroy $port
   }
 }
-write_verilog -remove_cells {TAPCELL*} $::env(VERILOG)
+# taps, fill and decap have no function
+set physical {}
+foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} { lappend physical $master }
+}
+write_verilog -remove_cells $physical $::env(VERILOG)

@@ -29,7 +29,7 @@ ROUTER = laypnr -exit -no_init -threads $(THREADS)
 DEF_DIR = $(FLOW_BUILD)/def
 FINAL_DIR = $(FLOW_BUILD)/final
 VIEWS_DIR = $(PROJECT_ROOT)/build/views
-EQUIVALENCE_DIR = $(realpath $(FLOW_BUILD))/eqcheck
+EQUIVALENCE_DIR ?= $(realpath $(FLOW_BUILD))/eqcheck
 CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 
 # Each stage hashes its inputs into a stamp that is rewritten only when the hash changes,
@@ -141,14 +141,19 @@ flow-timing:
 			$(ROUTER) $(PROJECT_ROOT)/flow/timing_report.tcl > $(FLOW_BUILD)/timing_$(LAST_STAGE).$$mode.txt 2>&1 || exit 1; \
 	done
 
-# equivalence of the last netlist with the source
-.PHONY: flow-eqcheck
+# equivalence of the last placed netlist, or of the routed one, with the source
+EQUIVALENCE_ODB ?= $(ORFS_RESULTS)/$(LAST_STAGE).odb
+.PHONY: flow-eqcheck flow-eqcheck-final
+flow-eqcheck-final:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eqcheck EQUIVALENCE_ODB=$(FINAL_DIR)/nacrite_pce.odb \
+		EQUIVALENCE_DIR=$(realpath $(FLOW_BUILD))/eqcheck_final
+
 flow-eqcheck:
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	gatesyn ref --top nacrite_pce -I $(PROJECT_ROOT)/rtl -f $(FLOW_BUILD)/eqcheck_files.f \
 		$(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(EQUIVALENCE_DIR)/in/ref.v > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
-	ODB=$(ORFS_RESULTS)/$(LAST_STAGE).odb VERILOG=$(EQUIVALENCE_DIR)/in/net.v \
+	ODB=$(EQUIVALENCE_ODB) VERILOG=$(EQUIVALENCE_DIR)/in/net.v \
 		$(ROUTER) $(TOOLS_DIR)/eqcheck_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/netlist.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	sed -e 's|@LIBS@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(realpath $(lib))',)|' -e 's|,]|]|' \
