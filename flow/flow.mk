@@ -29,7 +29,7 @@ $(eval $(call stage_inputs,final,$(ORFS_RESULTS)/5_route.odb $(FLOW_DIR)/config.
 	$(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/write_def.tcl))
 $(eval $(call stage_inputs,views,$(FLOW_BUILD)/final/nacrite_pce.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/abstract.tcl $(CONSTRAINTS)))
 
-.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-views flow-picture flow-routed-picture
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-views flow-ir flow-picture flow-routed-picture
 .PHONY: flow-check-floorplan flow-check-floorplan-test flow-check-final flow-early flow-ci flow-stage-timing
 flow-floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
@@ -50,6 +50,16 @@ flow-final: $(FLOW_BUILD)/final/nacrite_pce.gds
 
 flow-views: $(VIEWS_DIR)/nacrite_pce.lef
 
+# static drop of each rail, fed at the M9 pins, at the typical corner that power is judged at and at the slow one
+IR_CORNERS ?= TT SS
+flow-ir:
+	mkdir -p $(FLOW_BUILD)/ir
+	for corner in $(IR_CORNERS); do \
+		ODB=$(FINAL_DIR)/nacrite_pce.odb SDC=$(PROJECT_ROOT)/constraints/func.sdc LIB_CORNER=$$corner OUT=$(FLOW_BUILD)/ir \
+			$(ROUTER) $(FLOW_DIR)/ir_drop.tcl > $(FLOW_BUILD)/ir/ir_$$corner.log 2>&1 || exit 1; \
+		grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(FLOW_BUILD)/ir/ir_$$corner.log | sed "s/^/$$corner: /"; \
+	done
+
 # setup and hold at each corner, in every mode
 STAGE_MODES ?= flow func shift
 flow-stage-timing:
@@ -63,9 +73,11 @@ flow-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(DEF_DIR)/$(PLACED_STAGE).def IMAGE=$(FLOW_BUILD)/placed.png \
 		openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
+# drawn at twice the width and scaled down, since cells under a pixel are not drawn
 flow-routed-picture:
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/final/nacrite_pce.def IMAGE=$(FLOW_BUILD)/routed.png IMAGE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/final/nacrite_pce.def IMAGE=$(FLOW_BUILD)/routed_full.png IMAGE_WIDTH=1600 \
 		openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
+	convert $(FLOW_BUILD)/routed_full.png -resize 800x $(FLOW_BUILD)/routed.png
 
 # the routed design against the floorplan targets, the monitor square's wiring included
 flow-check-final:

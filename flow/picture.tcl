@@ -13,5 +13,10 @@ foreach net [[ord::get_db_block] getNets] {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
   }
 }
+
+# macros, cells and the monitor square's blockage: signal wires and the M8 and M9 pins would cover them
+set hidden {Nets/Signal Nets/Clock Layers/M8 Layers/M9 {Instances/Physical/Fill cell}}
+set options {}
+foreach name $hidden { lappend options -display_option [list $name false] }
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
-save_image -width $width $::env(IMAGE)
+save_image -width $width {*}$options $::env(IMAGE)

@@ -15,6 +15,10 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# the platform's via resistances in ohms, which the technology LEF leaves out
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/nacrite_pce_$corner.spef
