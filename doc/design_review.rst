@@ -93,3 +93,33 @@ The testbench runs are those of ``tb/nacrite_pce_tb.sv``, selected with ``+test=
      - The hold buffers sit ahead of the last multiplexer. A leaf address register in a spare edge between 25 and 29 is decided at the first placed timing, and the latency stays 30.
      - placed timing at SS in the placed trial run (``runs/``)
      - open
+
+Review of change A1
+-------------------
+
+The implementation moved the field select and the 32-bit compare from the second cycle of each level into the read cycle, kept the compare result and the two children in a 19-bit node register, registered the selected entry of the flop levels at the start of their read cycle, and let the write controller read ``COMMAND`` and the data registers in place of a copy. The specification describes the result. The change was reviewed against the requirements, the plan and a description of the change only, by a read that had no part in it, in the same way as the plan.
+
+.. list-table:: Findings on change A1
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - With the optional leaf address register switched on and the leaf key registers at edges 23 and 24, key A at edge 0 and key B at edge 2: leaf data loads at 25 and 26, the second leaf key register holds A only over edges 24 to 26 and loads B at 26, so A's partition 1 compares B's fields. The branch is never built, so no test reaches it.
+     - minor
+     - The parameter and its branch are removed. Level 10's path to the leaf has about 290 ps, so the register is not needed, and bringing it back would be an architecture change with its own review.
+     - the RTL (no such parameter) and the trial placement record
+     - open
+   * - C2
+     - The plan's budgets still call the compare cycle the main budget with about 200 ps of margin. After the change the read cycle is the tightest: 240 ps of derated macro read, 12 ps of OCV, 20 ps of wire, 170 ps of compare, 70 ps of select, 12 ps of OCV, 40 ps of setup and 25 ps of uncertainty leave about 245 ps, and that margin rests on the typical-only SRAM model.
+     - minor
+     - The specification derives both cycles again (read cycle about 244 ps, child cycle about 532 ps, level 10 to leaf macro 3 about 290 ps), marks the read-cycle figures as estimates, and closes R13 with them.
+     - the specification (Read cycle, Child cycle) and placed timing at SS
+     - open
+
+Cases worked without a failure: the read cycle at SS with the extra load of the split bits, the child cycle from SRAM to SRAM, level 10 to leaf macro 3, the flop levels' compare cycle, hold at the SRAM address pins, keys exactly two and three cycles apart and keys on odd edges, the fixed latency, a table write meeting a lookup on one table and on a flop level, a key sampled after the acknowledge, a control reset and a core reset during a pending table write, the control handshake's state encoding with a fast master, and a control reset during a table write with stale idle samples.

@@ -5,7 +5,7 @@ Nacrite-PCE is the packet classifier of the firewall ASIC. It looks up a 104-bit
 
 Keys arrive at most one every two cycles and at most 126 in any 253 cycles. That is 597.6 M lookups/s, above the 595 M/s of 400GbE at 64-byte frames, and it leaves cycles free for table writes. Every result leaves exactly 30 cycles after its key, because the parser's header delay line is built to that latency.
 
-The ports, the key, node and rule formats, the register map and the outcome of each reset are specified in the interface specification and are not repeated here. Every figure in this document is planned, or derived from the kit's views and the planned sizes. None is measured yet. Figures that rest on the typical-only Liberty of the fakeram macros are marked as estimates.
+The ports, the key, node and rule formats, the register map and the outcome of each reset are specified in the interface specification and are not repeated here. Figures in this document are planned, or derived from the kit's views, unless a run is named. Figures that rest on the typical-only Liberty of the fakeram macros are marked as estimates.
 
 Function
 --------
@@ -36,10 +36,14 @@ A key takes two consecutive slots, the first for partition 0 and the second for 
      - input register at the west pins
    * - 1
      - issue stage, where the key enters the key pipeline and the partition 0 slot starts (partition 1 issues at edge 2)
+   * - 1 + 2\ *L*
+     - level *L*'s table registers the lookup's address (levels 3 to 10), or the selected flop entry is registered (levels 0 to 2), and level *L*'s key register loads, *L* = 0 to 10
    * - 2 + 2\ *L*
-     - level *L* node register, *L* = 0 to 10, read from flops for levels 0 to 2 and from the level's SRAM for levels 3 to 10
+     - level *L* node register: the result of the compare in the read cycle and the node's two children
    * - 3 + 2\ *L*
-     - level *L* compare, whose child address goes straight to the address pins of level *L* + 1's table and is registered there (for level 10, in the five leaf SRAMs)
+     - the chosen child, selected against the write controller's address in the cycle before, is registered by level *L* + 1's table (for level 10, by the five leaf SRAMs at edge 23)
+   * - 23, 24
+     - leaf key registers
    * - 24
      - leaf data register, 1,280 bits
    * - 25 to 29
@@ -47,21 +51,68 @@ A key takes two consecutive slots, the first for partition 0 and the second for 
    * - 30
      - result register at the east pins
 
-Level 3's node register thus loads at edge 8 and level 10's at edge 22, and the leaf SRAMs register level 10's child address at edge 23. A result is presented from edge *n* + 30 for a key sampled at edge *n*.
+Level 3's table thus registers its address at edge 7, level 3's node register loads at edge 8, and the leaf SRAMs register level 10's child address at edge 23. A result is presented from edge *n* + 30 for a key sampled at edge *n*.
 
 A lookup that reaches a leaf before level 10 carries its bucket index through the remaining levels without reading their tables, which leaves those reads free for table writes. At level 10 both children are taken as bucket indices in the base revision.
 
 Two cycles per level
 ~~~~~~~~~~~~~~~~~~~~
 
-Every level takes two cycles. In the first, the bank read, the level's table is read into its node register. In the second, the compare cycle, the field select, the 32-bit compare and the child choice must reach the next table's address pins. A level of one cycle would start the compare path at the SRAM's read data, 240 ps after the clock (estimate), instead of at a flop output 60 ps after it. The extra 180 ps and their 5% OCV, 189 ps in all, would take nearly the whole compare-cycle margin of about 200 ps and leave level 10's path to the leaf about 90 ps short. The node register costs one cycle per level, and the fixed latency of 30 cycles is built on it.
+Every level takes two cycles. In the first, the read cycle, the level's table is read and every key field is compared with the node's split value at once. The node's field code then selects one compare result, which is registered with the node's two children in the node register (19 bits). In the second, the child cycle, the compare result chooses the child, and the child is selected against the write controller's address straight at the next table's address pins. The flop levels 0 to 2 keep the same cadence: their selected entry is registered at the start of the read cycle, so their compare also starts from a register.
 
-Compare cycle
-~~~~~~~~~~~~~
+The plan placed the field select and the compare in the second cycle, after a node register that held the whole 64-bit node. The implementation moved them into the read cycle, which had about 500 ps to spare after the macro's read, and left the second cycle only the child choice and the address select. Each level still takes two cycles and the latency stays 30. The change was reviewed like the plan (the design review, change A1). Its cost is that a level's key register must hold the key from the start of the read cycle, one edge earlier than planned, and level 10's key register is reloaded before partition 1 of the same key reaches the rule compare, so the leaf has two key registers, loaded at edges 23 and 24.
 
-The compare cycle is the design's main budget at the slow corner (SS, 0.63 V, 100 C). Its path runs from the node and key registers through the field multiplexer, the 32-bit compare and the child and write-address select to the next table's address pins. The fakeram arcs and checks carry a 10% derate because their Liberty has a typical view only.
+Read cycle
+~~~~~~~~~~
 
-.. list-table:: Compare-cycle budget at SS
+The read cycle is the design's main budget at the slow corner (SS, 0.63 V, 100 C). Its path runs from the SRAM's clock pin through the macro's read, the 32-bit compares and the result select to the node register. The fakeram arcs and checks carry a 10% derate because their Liberty has a typical view only, so the read-cycle figures are estimates.
+
+.. list-table:: Read-cycle budget at SS (estimate)
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Item
+     - ps
+     - Basis
+   * - SRAM clock to read data
+     - 240
+     - 218 ps in the typical view, 10% derate
+   * - OCV on the macro, 5%
+     - 12
+     -
+   * - wire from the read-data pins
+     - 20
+     - node register placed against the macro
+   * - 32-bit compare of every field
+     - 170
+     -
+   * - result select by the field code
+     - 70
+     -
+   * - OCV on the logic, 5%
+     - 12
+     -
+   * - scan flop setup
+     - 40
+     -
+   * - setup uncertainty
+     - 25
+     -
+   * - **required**
+     - **589**
+     -
+   * - **left of the 833 ps period**
+     - **244**
+     - before clock skew
+
+A split bit feeds up to five comparators, about 15 fF with the wire, which slows the macro's output edge without changing its delay table.
+
+Child cycle
+~~~~~~~~~~~
+
+The child cycle runs from the node register through the child choice and the write-address select to the next table's address pins.
+
+.. list-table:: Child-cycle budget at SS
    :header-rows: 1
    :widths: 50 12 38
 
@@ -71,12 +122,6 @@ The compare cycle is the design's main budget at the slow corner (SS, 0.63 V, 10
    * - scan flop clock to output
      - 60
      - 57 to 60 ps at SS
-   * - field multiplexer
-     - 70
-     - five fields, 32 bits
-   * - 32-bit compare
-     - 170
-     -
    * - child and write-address select
      - 60
      -
@@ -85,12 +130,9 @@ The compare cycle is the design's main budget at the slow corner (SS, 0.63 V, 10
      - fakeram address hold of 50 ps is 63 ps with the derate and the 8 ps hold uncertainty
    * - wire to the next table, up to 75 um
      - 40
-     - 2.4 kOhm and 13 fF at the flow's signal RC, plus the 5 fF pin (estimate)
-   * - **data path**
-     - **450**
-     -
+     - at the flow's signal RC, plus the 5 fF pin (estimate)
    * - OCV, 5% of the data path
-     - 23
+     - 11
      -
    * - SRAM address setup
      - 55
@@ -99,29 +141,22 @@ The compare cycle is the design's main budget at the slow corner (SS, 0.63 V, 10
      - 25
      -
    * - **required**
-     - **553**
+     - **301**
      -
    * - **left of the 833 ps period**
-     - **280**
-     - before clock skew and clock OCV
+     - **532**
+     - before clock skew
 
-The design keeps about 200 ps of this as margin. The other 80 ps or so are held for the skew between the launching flops and the next SRAM's clock pin and for the 5% derate on the unshared part of their clock paths. The hold buffers go on the child-index and write-address branches ahead of the last multiplexer, and the budget counts them in full.
+The hold buffers go on the child-index and write-address branches ahead of the last multiplexer, and the budget counts them in full. The level-to-level hop stays within 75 um because the tree path zigzags across the tree channel.
 
-The level-to-level hop stays within 75 um because the tree path zigzags across the 30 um tree channel. In the orientations below, a table's read data leaves from the south part of its macro and its address pins are at the north end, so a hop is 30 um across and 1 to 38 um along the channel, about 70 um at most against the 75 um of the budget.
-
-Level 10's child address fans out to all five leaf macros (40 address pins). Its longest branch runs to leaf macro 3 at the north-east corner, about 200 um east of level 10's logic at the south end of the tree channel. With macro 3 flipped north to south (MX), its address pins are at its south end, about 80 um north of level 10, and the branch is 280 to 295 um long over the planned outline range. The 205 to 220 um beyond a normal hop cost about 100 ps buffered on M5 to M7 at about 0.5 ps/um (estimate), which leaves about 100 ps on that path. In R0 the address pins of macro 3 would sit at its north end and the path would lose about 40 ps more, which is why macro 3 is placed in MX. If placed timing shows the path short, one of the spare edges between 25 and 29 moves ahead of the leaf read as an address register, and the latency stays 30.
-
-Bank read
-~~~~~~~~~
-
-The read cycle starts at the SRAM's clock pin. The fakeram macros give read data 218 ps after the clock in their typical view, 240 ps with the 10% derate (estimate). With 25 ps of uncertainty, about 570 ps remain for the wire to the data register, its setup and OCV. Every node register and leaf data register is placed against its macro's read-data pins, and the bank read is not critical.
+Level 10's child address fans out to all five leaf macros (40 address pins). Its longest branch runs to leaf macro 3 at the north-east corner, about 200 um east of level 10's logic at the south end of the tree channel. All leaf macros are flipped so that their address pins are at their south ends, facing level 10, and the branch to macro 3 is about 340 um. About 200 ps of repeated wire and 40 ps of fan-out leave about 290 ps on that path (estimate). The trial placement measured 168 ps of slack on level 10's worst leaf address pin before hold buffering, so the leaf address register that the plan held in reserve is not needed and the spare edges 25 to 29 stay in the leaf compare (R13).
 
 Key pipeline
 ~~~~~~~~~~~~
 
-The key and its tag (120 bits) move one level every two cycles. Each level has its own key register, placed with that level's logic and loaded from the previous level's register in the partition 0 slot, so that one key serves both partitions. Beyond level 10 the key continues through staging registers to the leaf comparators, and the tag to the result register.
+The key and its tag (120 bits) move one level every two cycles. Each level has its own key register, placed with that level's logic and loaded at edge 1 + 2\ *L* from the previous level's register in the partition 0 slot, so that one key serves both partitions. Level *L*'s key register holds a key over edges 1 + 2\ *L* to 3 + 2\ *L*, which covers the read cycles of both partitions. Beyond level 10 the key continues through the two leaf key registers to the leaf comparators, and the tag to the result register.
 
-The key register's clock gate is enabled by the partition 0 slot's valid bit, not by the stage valid. With keys A and B sampled at edges 0 and 2, level 3's key register takes A at edge 8. A gate on the stage valid would load it again at edge 9, in A's partition 1 slot, when the previous level's register already holds B, and A's partition 1 compare at level 3 would test B's field (R8 of the design review).
+The key register's clock gate is enabled by the partition 0 slot's valid bit, not by the stage valid. With keys A and B sampled at edges 0 and 2, level 3's key register takes A at edge 7. A gate on the stage valid would load it again at edge 8, in A's partition 1 slot, when the previous level's register already holds B, and A's partition 1 compare at level 3 would test B's field (R8 of the design review).
 
 Memories
 --------
@@ -240,7 +275,7 @@ Rule slots count 256 buckets times the rules per bucket. The first synthesis cou
 Table writes
 ------------
 
-The control port stages a 256-bit word in ``DATA0`` to ``DATA7``. Writing ``COMMAND`` copies the command and the staged word into the write controller, which acknowledges only when the table holds the new word (the interface specification, Table writes). The node tables of levels 0 to 2 are flops and are written at once. An SRAM is written in the first cycle in which its read stage holds no lookup, which happens when the parser leaves a key slot empty or when a lookup has already reached its leaf. In that cycle the write-address select of the compare stage puts the write controller's entry on the address pins.
+The control port stages a 256-bit word in ``DATA0`` to ``DATA7``. Writing ``COMMAND`` starts the write controller, which acknowledges only when the table holds the new word (the interface specification, Table writes). The controller reads the command and the staged word from the registers themselves rather than from a copy, because no other control access can start before the write is acknowledged, and a core reset keeps the data registers. The node tables of levels 0 to 2 are flops and are written at once. An SRAM is written in the first cycle in which its read stage holds no lookup, which happens when the parser leaves a key slot empty or when a lookup has already reached its leaf. In that cycle the write-address select of the compare stage puts the write controller's entry on the address pins.
 
 A lookup whose key is sampled after ``ctl_ack`` rises sees the new entry, and a lookup in flight during the write may see either. One command writes one table word and a rule spans all five leaf tables, so a rule is never changed in place. Software uses one of the two procedures in the interface specification, either making the slot inert through leaf table 2 and writing that table last, or filling a free bucket and switching the parent node's child in one node write. Every lookup reads all five leaf tables in one cycle, so it sees the old rule, no rule or the new rule (R1).
 
