@@ -258,7 +258,7 @@ The control port is a four-phase handshake on ``ctl_clk``:
 
 The control inputs may settle as late as 1.8 ns after a ``ctl_clk`` edge. The master raises ``ctl_req`` again only after ``ctl_ack`` has fallen. The block starts the next request only after the core side of the previous one has ended, so a new request can wait a few ``ctl_clk`` cycles before it is taken.
 
-A register access is acknowledged within 8 ``ctl_clk`` cycles of the edge at which ``ctl_req`` is first sampled high. A table write is acknowledged within 64 ``ctl_clk`` cycles (at 4 ns) when the keys keep to the limit of 126 in 253 cycles. The bound comes from the key limit: the two partitions of each key occupy a table's read stage for two cycles, so every window of 253 core cycles holds at least one cycle in which a given table is not read, and the write waits at most 253 core cycles (211 ns) for it. The crossings in both directions and the register stages add at most 40 ns. A lookup that has reached its leaf bucket does not read the tables of the levels after it, so a write to such a table does not wait for it. When every lookup in flight has reached its bucket before the written table's level, a table write is acknowledged within 16 ``ctl_clk`` cycles whatever the key rate.
+A register access is acknowledged within 8 ``ctl_clk`` cycles of the edge at which ``ctl_req`` is first sampled high. The first access after a control reset or a core reset that cut off a table write waits in addition for that write to end, and is acknowledged within 128 ``ctl_clk`` cycles. A table write is acknowledged within 64 ``ctl_clk`` cycles (at 4 ns) when the keys keep to the limit of 126 in 253 cycles. The bound comes from the key limit: the two partitions of each key occupy a table's read stage for two cycles, so every window of 253 core cycles holds at least one cycle in which a given table is not read, and the write waits at most 253 core cycles (211 ns) for it. The crossings in both directions and the register stages add at most 40 ns. A lookup that has reached its leaf bucket does not read the tables of the levels after it, so a write to such a table does not wait for it. When every lookup in flight has reached its bucket before the written table's level, a table write is acknowledged within 16 ``ctl_clk`` cycles whatever the key rate.
 
 Registers
 ---------
@@ -343,6 +343,6 @@ Control reset alone
 ~~~~~~~~~~~~~~~~~~~
 
 - ``ctl_ack`` and ``ctl_rdata`` are low from edge *A* + 2 of ``ctl_clk``. The registered request is cleared.
-- ``ctl_req`` is ignored up to edge *B* + 1. A request that is high at edge *B* + 2 or later is taken once the core side has ended any access that was cut off.
+- ``ctl_req`` is ignored from edge *A* + 2 to edge *B* + 1. A request sampled at edge *A* or *A* + 1 may still be forwarded, and is then an access cut off by the reset. A request that is high at edge *B* + 2 or later is taken once the core side has ended any access that was cut off.
 - An access that the core had started completes without an acknowledge. An access cut off by a control reset may or may not have been performed, and software repeats it. It is never performed with other address or data than the master presented with its request, whatever the master drives while the control reset is asserted.
 - Lookups and the core registers are not affected.

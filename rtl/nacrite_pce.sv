@@ -369,6 +369,7 @@ module nacrite_pce #(
   pce_ctl_port u_ctl_port (
     .clk             (ctl_clk),
     .reset           (ctl_reset),
+    .scan_en         (scan_en),
     .ctl_req         (ctl_req),
     .ctl_write       (ctl_write),
     .ctl_addr        (ctl_addr),

@@ -163,16 +163,14 @@ module pce_control (
 
     pce_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (data_select[w] | reset),
+      .enable      (data_select[w]),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
 
+    // no reset, so that a table write restarted after a core reset finds its word
     always_ff @(posedge data_clk) begin
-      if (reset)
-        word_q <= 32'd0;
-      else
-        word_q <= access_data;
+      word_q <= access_data;
     end
 
     assign data_word[w] = word_q;
