@@ -1,6 +1,5 @@
 module nacrite_pce #(
-  parameter int RULES_PER_BUCKET      = 8,
-  parameter bit LEAF_ADDRESS_REGISTER = 1'b0
+  parameter int RULES_PER_BUCKET = 8
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -326,8 +325,7 @@ module nacrite_pce #(
 
   // leaf read and rule compare
   pce_leaf #(
-    .RULES_PER_BUCKET      (RULES_PER_BUCKET),
-    .LEAF_ADDRESS_REGISTER (LEAF_ADDRESS_REGISTER)
+    .RULES_PER_BUCKET (RULES_PER_BUCKET)
   ) u_leaf (
     .clk           (core_clk),
     .reset         (core_reset),

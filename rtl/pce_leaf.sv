@@ -1,6 +1,5 @@
 module pce_leaf #(
-  parameter int RULES_PER_BUCKET      = 8,
-  parameter bit LEAF_ADDRESS_REGISTER = 1'b0
+  parameter int RULES_PER_BUCKET = 8
 ) (
   input  logic                           clk,
   input  logic                           reset,
@@ -48,44 +47,12 @@ module pce_leaf #(
   logic         read_key_clk;
   logic         compare_key_clk;
   logic [4:0]   data_clk;
+  logic         match_clk;
 
-  // bucket address, registered when placed timing asks for it
-  if (LEAF_ADDRESS_REGISTER) begin : g_address_register
-    logic       address_valid;
-    logic       address_part;
-    logic [7:0] address_index_q;
-    logic       address_clk;
-
-    always_ff @(posedge clk) begin
-      if (reset)
-        address_valid <= 1'b0;
-      else
-        address_valid <= lookup_valid;
-    end
-
-    always_ff @(posedge clk) begin
-      address_part <= lookup_part;
-    end
-
-    pce_clock_gate u_address_gate (
-      .clk         (clk),
-      .enable      (lookup_valid),
-      .test_enable (scan_en),
-      .gated_clk   (address_clk)
-    );
-
-    always_ff @(posedge address_clk) begin
-      address_index_q <= lookup_index;
-    end
-
-    assign read_request = address_valid;
-    assign read_request_part = address_part;
-    assign read_request_index = address_index_q;
-  end else begin : g_address_direct
-    assign read_request = lookup_valid;
-    assign read_request_part = lookup_part;
-    assign read_request_index = lookup_index;
-  end
+  // bucket address straight from level 10
+  assign read_request = lookup_valid;
+  assign read_request_part = lookup_part;
+  assign read_request_index = lookup_index;
 
   // bank ports, writes in cycles without a lookup
   for (genvar m = 0; m < 5; m++) begin : g_port
@@ -241,37 +208,28 @@ module pce_leaf #(
     assign rule_id[10*k +: 10] = info_q[k][9:0];
   end
 
-  // match register, left out when the address register takes its edge
-  if (LEAF_ADDRESS_REGISTER) begin : g_match_direct
-    assign match_valid = data_valid;
-    assign match_part = data_part;
-    assign match_hit = rule_hit;
-    assign match_id = rule_id;
-  end else begin : g_match_register
-    logic match_clk;
+  // match register
+  always_ff @(posedge clk) begin
+    if (reset)
+      match_valid <= 1'b0;
+    else
+      match_valid <= data_valid;
+  end
 
-    always_ff @(posedge clk) begin
-      if (reset)
-        match_valid <= 1'b0;
-      else
-        match_valid <= data_valid;
-    end
+  always_ff @(posedge clk) begin
+    match_part <= data_part;
+  end
 
-    always_ff @(posedge clk) begin
-      match_part <= data_part;
-    end
+  pce_clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
 
-    pce_clock_gate u_match_gate (
-      .clk         (clk),
-      .enable      (data_valid),
-      .test_enable (scan_en),
-      .gated_clk   (match_clk)
-    );
-
-    always_ff @(posedge match_clk) begin
-      match_hit <= rule_hit;
-      match_id <= rule_id;
-    end
+  always_ff @(posedge match_clk) begin
+    match_hit <= rule_hit;
+    match_id <= rule_id;
   end
 
 endmodule
