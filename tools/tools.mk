@@ -60,7 +60,7 @@ flow-synth: $(NETLIST)
 .PHONY: flow-orfs-global-place
 $(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha256
 	mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)
-	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	rm -f $(ORFS_RESULTS)/2_*
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	echo "source $(PROJECT_ROOT)/constraints/flow.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(FLOORPLAN_STEPS)
