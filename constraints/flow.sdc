@@ -10,6 +10,7 @@ set ctl_in_delay 1800
 set ctl_out_delay 1800
 set scan_in_delay [expr {0.4 * $core_period}]
 set scan_out_delay [expr {0.4 * $core_period}]
+set ctl_scan_inputs {}
 source [file join $here interfaces.sdc]
 
 # scan enable

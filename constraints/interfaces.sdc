@@ -32,9 +32,13 @@ set_input_delay {*}$ctl_outside -min 0 [get_ports {ctl_req ctl_write ctl_addr[*]
 set_output_delay {*}$ctl_outside -max $ctl_out_delay [get_ports {ctl_ack ctl_rdata[*]}]
 set_output_delay {*}$ctl_outside -min 0 [get_ports {ctl_ack ctl_rdata[*]}]
 
-# scan port
-set_input_delay {*}$core_outside -max $scan_in_delay [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+# scan port, on core_clk unless the mode lists the port in ctl_scan_inputs
+foreach port [get_ports {scan_in[*]}] {
+  set outside $core_outside
+  if {[get_full_name $port] in $ctl_scan_inputs} { set outside $ctl_outside }
+  set_input_delay {*}$outside -max $scan_in_delay $port
+  set_input_delay {*}$outside -min 0 $port
+}
 set_output_delay {*}$core_outside -max $scan_out_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

@@ -13,13 +13,37 @@ set ctl_in_delay [expr {0.4 * $ctl_period}]
 set ctl_out_delay [expr {0.4 * $ctl_period}]
 set scan_in_delay [expr {0.4 * $core_period}]
 set scan_out_delay [expr {0.4 * $core_period}]
-source [file join $here interfaces.sdc]
 
-# Chains that begin on ctl_clk registers take scan_in on that clock. Launched on core_clk, the
-# path would fall under the functional crossing bound of one core period.
-set_input_delay {*}$ctl_outside -max $scan_in_delay -add_delay [get_ports {scan_in[*]}]
-set_input_delay {*}$ctl_outside -min 0 -add_delay [get_ports {scan_in[*]}]
-# the tester launches scan_in once a shift cycle, so its launch on the other clock is bounded by that cycle
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ctl_clk]
-# as above, for chains that begin on core_clk registers
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks core_clk]
+# The tester gives each chain scan_in on the clock of its first register. A chain that begins on
+# ctl_clk registers takes its port on that clock, since launched on core_clk the path would fall
+# under the functional crossing bound of one core period.
+proc clock_behind {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[get_full_name $net] in {core_clk ctl_clk}} { return [get_full_name $net] }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { return "" }
+    set cell [get_cells -of_objects $driver]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == A || lib_pin_name == CLK"]]
+  }
+  return ""
+}
+
+proc chain_clock {port} {
+  set net [get_nets [get_full_name $port]]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set load [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
+    if {$load eq ""} { return "" }
+    set cell [get_cells -of_objects $load]
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin]} { return [clock_behind $clock_pin] }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  return ""
+}
+
+set ctl_scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[chain_clock $port] eq "ctl_clk"} { lappend ctl_scan_inputs [get_full_name $port] }
+}
+source [file join $here interfaces.sdc]

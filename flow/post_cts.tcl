@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 proc count_registers {net} {
   set count 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr count }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr count }
   }
   return $count
 }
@@ -21,22 +21,24 @@ proc driver_input {net} {
   return "NULL"
 }
 
-# a macro's own leaf should hang from a branch that also feeds leaves of registers
+# A macro's own leaf should hang from a branch that also feeds leaves of registers. The walk
+# follows buffers, inverters and clock gates only, since a register's output leaves the tree.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set net [[$inst findITerm clk] getNet]
   set branch [driver_input $net]
   set registers [count_registers $net]
   set frontier [expr {$branch eq "NULL" ? {} : [list $branch]}]
+  set seen [list $net]
   while {[llength $frontier]} {
     set frontier [lassign $frontier current]
+    if {$current in $seen} continue
+    lappend seen $current
+    incr registers [count_registers $current]
     foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq [$inst getMaster]} continue
+      if {![regexp {^(BUF|INV|CLK|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
       foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ni [list NULL $net]} {
-          incr registers [count_registers [$output getNet]]
-          lappend frontier [$output getNet]
-        }
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend frontier [$output getNet] }
       }
     }
   }
