@@ -228,6 +228,11 @@ class RegisterPort:
         self.command = 0
         self.data = [0] * 8
 
+    def core_reset(self):
+        """The data registers keep the staged word, so a cut-off table write can start again."""
+        self.status = 0
+        self.command = 0
+
     def staged_word(self):
         word = 0
         for index, value in enumerate(self.data):
@@ -262,6 +267,13 @@ class RegisterPort:
 
     def key_overrun(self):
         self.status |= 1
+
+    def cycle(self, clear_value=None, overrun=False):
+        """One core cycle with a STATUS write and a dropped key in it: the overrun wins."""
+        if clear_value is not None:
+            self.write(ADDR_STATUS, clear_value)
+        if overrun:
+            self.key_overrun()
 
 
 LATENCY = 30

@@ -459,10 +459,6 @@ module nacrite_pce_tb;
       last_accepted = -NEVER;
       command_shadow = '0;
       status_shadow = '0;
-      for (int index = 0; index < 8; index++) begin
-        data_shadow[index] = '0;
-        data_known[index] = 1'b1;
-      end
     end
 
     if (core_judge && key_valid === 1'b1) begin
@@ -873,23 +869,55 @@ module nacrite_pce_tb;
       core_step();
   endtask
 
-  // the master is reset with the port, so it drops its request at once. its bus then shows a
-  // table write to a reachable entry, which must never take effect.
-  task automatic ctl_reset_pulse(int low_cycles);
+  // bus values that must never take effect: a table write to a reachable entry, or a data
+  // register write
+  function automatic void bus_command();
     int bucket;
-    ctl_rst_n = 1'b0;
-    ctl_req = 1'b0;
-    ctl_cut = 1'b1;
     bucket = reachable_bucket();
     ctl_write = 1'b1;
     ctl_addr = ADDR_COMMAND;
     ctl_wdata = {16'h0, 8'(bucket < 0 ? 0 : bucket), 4'h0, 4'(LEVELS + random_range(0, 4))};
+  endfunction
+
+  function automatic void bus_data();
+    ctl_write = 1'b1;
+    ctl_addr = ADDR_DATA + 6'(random_range(0, 7));
+    ctl_wdata = random_word();
+  endfunction
+
+  // the master is reset with the port, so it drops its request at once and its bus shows a
+  // table write. in half the pulses the bus then changes every cycle, and in a quarter the
+  // request is also raised while the port is held in reset and dropped before edge B.
+  int ctl_reset_pulses = 0;
+  int ctl_reset_noisy = 0;
+
+  task automatic ctl_reset_pulse(int low_cycles);
+    int style;
+    ctl_rst_n = 1'b0;
+    ctl_req = 1'b0;
+    ctl_cut = 1'b1;
+    bus_command();
+    style = random_range(0, 3);
+    ctl_reset_pulses++;
+    if (style >= 2)
+      ctl_reset_noisy++;
     if (verbose)
-      $display("[%0.3f ns] control reset at edge %0d, bus shows COMMAND %h, access active %b",
-               $realtime, ctl_edge + 1, ctl_wdata, access_active);
-    repeat (low_cycles)
+      $display("[%0.3f ns] control reset at edge %0d, bus shows COMMAND %h, style %0d, access active %b",
+               $realtime, ctl_edge + 1, ctl_wdata, style, access_active);
+    for (int cycle = 0; cycle < low_cycles; cycle++) begin
       @(posedge ctl_clk);
+      if (style >= 2 && cycle + 1 < low_cycles) begin
+        #(ctl_drive_ns);
+        if (random_bit())
+          bus_command();
+        else
+          bus_data();
+        if (style == 3 && cycle >= 1)
+          ctl_req = 1'b1;
+      end
+    end
     #(ctl_drive_ns);
+    ctl_req = 1'b0;
     ctl_rst_n = 1'b1;
   endtask
 
@@ -913,6 +941,10 @@ module nacrite_pce_tb;
     ctl_rst_n = 1'b1;
     wait_core_running();
     wait_ctl_running();
+
+    // no reset clears the data registers, so they are zeroed as software does at power-on
+    for (int index = 0; index < 8; index++)
+      register_write(ADDR_DATA + 6'(index), 32'h0);
   endtask
 
   // tests
@@ -959,6 +991,126 @@ module nacrite_pce_tb;
     repeat (40)
       core_step();
     stop_traffic();
+    early_leaf_writes();
+    start_traffic(2, 3);
+    repeat (300)
+      core_step();
+    stop_traffic();
+  endtask
+
+  // every walk ends at level 0 or 2, so writes to the later levels need no free cycle
+  localparam int EARLY_WRITE_BOUND = 16;
+  int early_writes = 0;
+  int early_latency_high = 0;
+  bit early_touched [LEVELS][256];
+  bit early_known [LEVELS][256];
+  logic [63:0] early_saved [LEVELS][256];
+
+  function automatic void early_save(int level, int entry);
+    if (early_touched[level][entry])
+      return;
+    early_touched[level][entry] = 1'b1;
+    early_known[level][entry] = node_known[level][entry];
+    early_saved[level][entry] = node_table[level][entry];
+  endfunction
+
+  task automatic early_leaf_writes();
+    logic [63:0] roots [2];
+    int leaf_bucket [2];
+    int levels [6] = '{3, 6, 7, 10, 6, 10};
+
+    stop_traffic();
+    wait_drain();
+    for (int level = 0; level < LEVELS; level++)
+      for (int entry = 0; entry < 256; entry++)
+        early_touched[level][entry] = 1'b0;
+    leaf_bucket[0] = walk_bucket(pool_keys[0], 0);
+    leaf_bucket[1] = walk_bucket(pool_keys[1], 1);
+    roots[0] = node_table[0][0];
+    roots[1] = node_table[0][1];
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 0) begin
+        table_write(0, 0, {192'h0, 4'h5, 3'h0, 1'b1, 8'(leaf_bucket[0]), 7'h0, 1'b1, 8'(leaf_bucket[0]), 32'h0});
+        table_write(0, 1, {192'h0, 4'h0, 3'h0, 1'b1, 8'(leaf_bucket[1]), 7'h0, 1'b1, 8'(leaf_bucket[0]), 32'h8000_0000});
+      end else begin
+        // partition 0 through levels 1 and 2 to its leaf, partition 1 at level 0
+        early_save(2, 5);
+        early_save(1, 2);
+        table_write(2, 5, {192'h0, 4'h3, 3'h0, 1'b1, 8'(leaf_bucket[1]), 7'h0, 1'b1, 8'(leaf_bucket[0]), 32'h8000});
+        table_write(1, 2, {192'h0, 4'h6, 3'h0, 1'b0, 8'h05, 7'h0, 1'b0, 8'h05, 32'h0});
+        table_write(0, 0, {192'h0, 4'h7, 3'h0, 1'b0, 8'h02, 7'h0, 1'b0, 8'h02, 32'h0});
+      end
+      wait_drain();
+      start_traffic(2, 2);
+      for (int step = 0; step < 12; step++) begin
+        int level;
+        int entry;
+        logic [63:0] word;
+        level = levels[(step + phase) % 6];
+        entry = random_range(0, 255) & level_mask(level);
+        word = {random_word(), random_word()};
+        early_save(level, entry);
+        repeat (random_range(0, 60))
+          core_step();
+        for (int slot = 0; slot < 2; slot++)
+          if (!data_known[slot] || data_shadow[slot] !== word[32 * slot +: 32])
+            register_write(ADDR_DATA + 6'(slot), word[32 * slot +: 32]);
+        ctl_access(1'b1, ADDR_COMMAND, {16'h0, 8'(entry), 4'h0, 4'(level)}, EARLY_WRITE_BOUND);
+        early_writes++;
+        if (access_latency > early_latency_high)
+          early_latency_high = access_latency;
+      end
+
+      // every lookup reads the leaf tables, so a leaf write still waits for a free cycle
+      table_write(LEVELS + 4, leaf_bucket[phase], leaf_table[4][leaf_bucket[phase]]);
+      stop_traffic();
+      wait_drain();
+    end
+
+    // walks through every level: with no lookup in flight a write goes at once, and deep keys
+    // still leave free cycles to a write. every split is zero, so no field is below it and the
+    // left child, the other partition's bucket, is never taken.
+    for (int level = 0; level < LEVELS; level++)
+      for (int partition = 0; partition < 2; partition++) begin
+        logic [7:0] child;
+        child = (level == LEVELS - 1) ? 8'(leaf_bucket[partition]) : 8'(partition);
+        early_save(level, partition);
+        table_write(level, partition, {192'h0, 1'b0, 3'(random_range(0, 7)), 3'h0, 1'b0, child, 7'h0, 1'b1,
+                                       8'(leaf_bucket[1 - partition]), 32'h0});
+      end
+    for (int step = 0; step < 12; step++) begin
+      int level;
+      int entry;
+      bit idle;
+      logic [63:0] word;
+      level = levels[step % 6];
+      entry = random_range(2, level_mask(level));
+      word = {random_word(), random_word()};
+      idle = step < 6;
+      early_save(level, entry);
+      if (idle) begin
+        send_key(pool_keys[random_range(0, pool_count - 1)], next_tag(), 2);
+        wait_drain();
+      end else
+        start_traffic(3, 6);
+      for (int slot = 0; slot < 2; slot++)
+        if (!data_known[slot] || data_shadow[slot] !== word[32 * slot +: 32])
+          register_write(ADDR_DATA + 6'(slot), word[32 * slot +: 32]);
+      ctl_access(1'b1, ADDR_COMMAND, {16'h0, 8'(entry), 4'h0, 4'(level)},
+                 idle ? EARLY_WRITE_BOUND : TABLE_WRITE_BOUND);
+    end
+    stop_traffic();
+    wait_drain();
+
+    // the later levels are back as written before
+    for (int level = LEVELS - 1; level > 0; level--)
+      for (int entry = 0; entry <= level_mask(level); entry++)
+        if (early_touched[level][entry] && early_known[level][entry])
+          table_write(level, entry, {192'h0, early_saved[level][entry]});
+    table_write(0, 0, {192'h0, roots[0]});
+    table_write(0, 1, {192'h0, roots[1]});
+    $display("early leaves: %0d writes behind the leaf point, slowest %0d control cycles", early_writes,
+             early_latency_high);
   endtask
 
   task automatic test_update();
@@ -975,6 +1127,72 @@ module nacrite_pce_tb;
     for (int index = 1; index < count; index++)
       send_key_at(pool_keys[random_range(0, pool_count - 1)], next_tag(), last_key_edge + 1);
     wait_drain();
+  endtask
+
+  // a STATUS clear against overruns placed from before its request to after its acknowledge.
+  // keys at every edge from first to last give an overrun at every second edge. an overrun a
+  // control cycle before the request must be cleared, and one after the acknowledge must stay.
+  int clear_outcomes [3][2] = '{'{0, 0}, '{0, 0}, '{0, 0}};
+  string clear_around = "";
+
+  task automatic overrun_clear(int first_delta, int last_delta, bit set_before);
+    int request_edge;
+    real request_time;
+    int first;
+    int last;
+    int last_overrun;
+    real overrun_time;
+    real ack_time;
+    int order;
+    wait_drain();
+    if (set_before)
+      overrun_keys(2);
+    ctl_step();
+    request_edge = ctl_edge + 6;
+    request_time = ctl_edge_time + CTL_PERIOD_NS * 6;
+    first = core_edge + int'($ceil((request_time + first_delta * core_period_ns - core_edge_time)
+                                   / core_period_ns));
+    last = core_edge + int'($ceil((request_time + last_delta * core_period_ns - core_edge_time)
+                                  / core_period_ns));
+    last_overrun = ((last - first) % 2 == 1) ? last : last - 1;
+    overrun_time = core_edge_time + (last_overrun - core_edge) * core_period_ns;
+    fork
+      ctl_access(1'b1, ADDR_STATUS, 32'h1, REGISTER_BOUND, request_edge);
+      for (int edge_number = first; edge_number <= last; edge_number++)
+        send_key_at(pool_keys[random_range(0, pool_count - 1)], next_tag(), edge_number);
+    join
+    ack_time = access_ack_time;
+    while (core_edge < last + 4)
+      core_step();
+    ctl_access(1'b0, ADDR_STATUS, 32'h0, REGISTER_BOUND);
+    order = (overrun_time < request_time - CTL_PERIOD_NS) ? 0 : (overrun_time > ack_time) ? 2 : 1;
+    if (order == 0 && access_rdata !== 32'h0)
+      mismatch($sformatf("STATUS reads %h after a clear that followed the last overrun by %0.3f ns", access_rdata,
+                         request_time - overrun_time));
+    if (order == 2 && access_rdata !== 32'h1)
+      mismatch($sformatf("STATUS reads %h after an overrun %0.3f ns after the acknowledge of its clear",
+                         access_rdata, overrun_time - ack_time));
+    if (access_rdata !== 32'h0 && access_rdata !== 32'h1)
+      mismatch($sformatf("STATUS reads %h", access_rdata));
+    clear_outcomes[order][access_rdata[0]]++;
+    if (order == 1)
+      clear_around = {clear_around, $sformatf(" %0d:%0d", int'((overrun_time - request_time) / core_period_ns),
+                                              access_rdata[0])};
+    status_shadow = access_rdata;
+  endtask
+
+  task automatic overrun_clear_sweep();
+    for (int delta = -16; delta <= 44; delta += 3)
+      overrun_clear(delta - 1, delta, delta % 2 != 0);
+
+    // one core cycle apart through the window where the clear lands
+    for (int delta = 0; delta <= 16; delta++)
+      overrun_clear(delta - 1, delta, delta % 2 == 0);
+    for (int round = 0; round < 4; round++)
+      overrun_clear(-12 + round, 40 + round, round % 2 == 1);
+    $display("STATUS clears against overruns: %0d/%0d before the request (0/1), %0d/%0d around it, %0d/%0d after the acknowledge; around, by core cycles from the request:%s",
+             clear_outcomes[0][0], clear_outcomes[0][1], clear_outcomes[1][0], clear_outcomes[1][1],
+             clear_outcomes[2][0], clear_outcomes[2][1], clear_around);
   endtask
 
   task automatic test_spacing();
@@ -999,6 +1217,8 @@ module nacrite_pce_tb;
     for (int index = 0; index < 40; index++)
       send_key(pool_keys[random_range(0, pool_count - 1)], next_tag(), 2);
     wait_drain();
+    register_read(ADDR_STATUS);
+    overrun_clear_sweep();
     register_read(ADDR_STATUS);
   endtask
 
@@ -1061,21 +1281,68 @@ module nacrite_pce_tb;
       register_read(6'(random_range(0, 15)));
   endtask
 
-  // core reset in each handshake state: an access starts and the reset follows after offset cycles
+  // bucket that a key's walk ends in, from the table shadow
+  function automatic int walk_bucket(logic [103:0] key, int partition);
+    int index;
+    index = partition;
+    for (int level = 0; level < LEVELS; level++) begin
+      logic [63:0] word;
+      logic [8:0] child;
+      word = node_table[level][index];
+      child = (key_field(key, word[62:60]) < word[31:0]) ? word[40:32] : word[56:48];
+      if (child[8] || level == LEVELS - 1)
+        return int'(child[7:0]);
+      index = int'(child[7:0]) & level_mask(level + 1);
+    end
+    return -1;
+  endfunction
+
+  // a few pool keys whose walk ends in the bucket, in either partition
+  task automatic probe_bucket(int bucket, int count);
+    int sent;
+    int start;
+    sent = 0;
+    start = random_range(0, pool_count - 1);
+    for (int step = 0; step < pool_count && sent < count; step++) begin
+      logic [103:0] key;
+      key = pool_keys[(start + step) % pool_count];
+      if (walk_bucket(key, 0) == bucket || walk_bucket(key, 1) == bucket) begin
+        send_key(key, next_tag(), 2);
+        sent++;
+      end
+    end
+  endtask
+
+  // core reset in each handshake state: an access starts and the reset follows after offset cycles.
+  // the data registers survive the reset, so every cut-off write lands with the value it was given.
   task automatic core_reset_handshake(int kind, int offset);
     int index;
     int bucket;
+    int pick;
     logic [31:0] value;
     logic [31:0] command;
     logic [31:0] previous;
+    logic [255:0] word;
     bit acked_before;
     bit requested_after;
     index = random_range(0, 7);
     value = random_word() | 32'h100;
     previous = data_shadow[index];
-    bucket = free_bucket(random_range(0, 255));
-    command = {16'h0, 8'(bucket), 4'h0, 4'(LEVELS + random_range(0, 4))};
+    bucket = 0;
+    command = '0;
     if (kind == 2) begin
+      find_reachable();
+      pick = random_range(0, pool_count - 1);
+      bucket = walk_bucket(pool_keys[pick], random_range(0, 1));
+
+      // source port bounds of every slot open or closed, whichever differs from the table
+      word = {8{32'hFFFF_0000}};
+      if (leaf_table[2][bucket] == word)
+        word = {8{32'h0000_FFFF}};
+      for (int slot = 0; slot < 8; slot++)
+        if (data_shadow[slot] !== word[32 * slot +: 32])
+          register_write(ADDR_DATA + 6'(slot), word[32 * slot +: 32]);
+      command = {16'h0, 8'(bucket), 4'h0, 4'(LEVELS + 2)};
       start_traffic(2, 2);
       repeat (40)
         core_step();
@@ -1104,30 +1371,26 @@ module nacrite_pce_tb;
 
     case (kind)
       0: begin
-        data_known[index] = 1'b0;
-        ctl_access(1'b0, ADDR_DATA + 6'(index), 32'h0, REGISTER_BOUND);
-        if (access_rdata !== value && access_rdata !== 32'h0 || acked_before && access_rdata !== 32'h0
-            || requested_after && access_rdata !== value)
-          mismatch($sformatf("core reset %0d cycles into a DATA write: reads %h, wrote %h (acknowledged before the reset %b, request after it %b)",
-                             offset, access_rdata, value, acked_before, requested_after));
-        data_shadow[index] = access_rdata;
-        data_known[index] = 1'b1;
+        if (data_shadow[index] !== value)
+          mismatch("testbench: a DATA write around a core reset was not committed");
+        register_read(ADDR_DATA + 6'(index));
       end
       1: begin
-        if (access_rdata !== previous && access_rdata !== 32'h0 || acked_before && access_rdata !== previous
-            || requested_after && access_rdata !== 32'h0)
+        if (access_rdata !== previous)
           mismatch($sformatf("core reset %0d cycles into a DATA read: read %h, held %h (acknowledged before the reset %b, request after it %b)",
                              offset, access_rdata, previous, acked_before, requested_after));
       end
       2: begin
+        // COMMAND is zero only where the core had acknowledged before its reset
         ctl_access(1'b0, ADDR_COMMAND, 32'h0, REGISTER_BOUND);
         if (access_rdata !== (command & 32'hFF0F) && access_rdata !== 32'h0
             || acked_before && access_rdata !== 32'h0 || requested_after && access_rdata !== (command & 32'hFF0F))
           mismatch($sformatf("core reset %0d cycles into a table write: COMMAND reads %h (acknowledged before the reset %b, request after it %b)",
                              offset, access_rdata, acked_before, requested_after));
         command_shadow = access_rdata;
-        for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
-          leaf_known[table_number][bucket] = 1'b0;
+        if (pending_valid || leaf_table[2][bucket] !== word)
+          mismatch("testbench: a table write around a core reset was not committed");
+        probe_bucket(bucket, 4);
       end
       default: begin
         if (access_rdata !== ID_VALUE)
@@ -1135,9 +1398,7 @@ module nacrite_pce_tb;
       end
     endcase
     for (int slot = 0; slot < 8; slot++)
-      if (data_shadow[slot] == 32'h0) begin
-        register_write(ADDR_DATA + 6'(slot), random_word() | 32'h1);
-      end
+      register_read(ADDR_DATA + 6'(slot));
   endtask
 
   task automatic test_core_reset();
@@ -1146,10 +1407,10 @@ module nacrite_pce_tb;
     load_base(1'b0);
     start_traffic(2, 5);
 
-    // registers cleared, tables kept, mid-traffic
+    // STATUS and COMMAND cleared, data registers and tables kept, mid-traffic
+    table_write(LEVELS + 2, free_bucket(0), {8{32'h0000_FFFF}});
     for (int index = 0; index < 8; index++)
       register_write(ADDR_DATA + 6'(index), 32'h1111_1111 * (index + 1));
-    table_write(LEVELS + 2, free_bucket(0), {8{32'h0000_FFFF}});
     stop_traffic();
     overrun_keys(2);
     start_traffic(2, 5);
@@ -1223,7 +1484,45 @@ module nacrite_pce_tb;
   endtask
 
   // control reset in each handshake state
+  // an access cut off by a control reset leaves every data register and COMMAND either as it
+  // was or as the cut-off access would set it, and never takes the bus values shown in the reset
+  int capture_checks = 0;
+
+  task automatic capture_check(int kind, int index, logic [31:0] value, logic [31:0] command,
+                               bit repeated);
+    logic [31:0] held [8];
+    logic [31:0] command_before;
+    for (int slot = 0; slot < 8; slot++)
+      held[slot] = data_shadow[slot];
+    command_before = command_shadow;
+    for (int slot = 0; slot < 8; slot++) begin
+      bit allowed;
+
+      // the first access waits for the core side to end the cut-off access, a table write included
+      ctl_access(1'b0, ADDR_DATA + 6'(slot), 32'h0, slot == 0 ? 2 * TABLE_WRITE_BOUND : REGISTER_BOUND);
+      if (kind == 0 && slot == index)
+        allowed = (access_rdata === value) || (!repeated && data_known[slot] && access_rdata === held[slot]);
+      else
+        allowed = data_known[slot] && access_rdata === held[slot];
+      if (!allowed)
+        mismatch($sformatf("DATA%0d reads %h after a control reset cut off %s %h to address %h (held %h)",
+                           slot, access_rdata, kind == 1 ? "a read of" : "a write of", kind >= 2 ? command : value,
+                           kind >= 2 ? ADDR_COMMAND : ADDR_DATA + 6'(index), held[slot]));
+      data_shadow[slot] = access_rdata;
+      data_known[slot] = 1'b1;
+    end
+    ctl_access(1'b0, ADDR_COMMAND, 32'h0, REGISTER_BOUND);
+    if (!(kind >= 2 && access_rdata === (command & 32'hFF0F)) && !(!(kind >= 2 && repeated) && access_rdata === command_before))
+      mismatch($sformatf("COMMAND reads %h after a control reset cut off an access (held %h, requested %s %h)",
+                         access_rdata, command_before, kind >= 2 ? "COMMAND" : "none",
+                         kind >= 2 ? command & 32'hFF0F : 32'h0));
+    command_shadow = access_rdata;
+    capture_checks++;
+  endtask
+
   task automatic ctl_reset_handshake(int kind, int offset);
+    bit immediate;
+    logic [31:0] capture_read;
     int index;
     int other;
     int bucket;
@@ -1281,10 +1580,11 @@ module nacrite_pce_tb;
 
     reset_cases[access_cut ? 0 : 1]++;
     if (access_cut) begin
-      if (kind == 0)
-        data_known[index] = 1'b0;
-      if (random_bit())
+      immediate = random_bit();
+      if (!immediate) begin
         wait_ctl_running();
+        capture_check(kind, index, value, command, 1'b0);
+      end
       case (kind)
         0: ctl_access(1'b1, ADDR_DATA + 6'(index), value, 2 * TABLE_WRITE_BOUND);
         1: ctl_access(1'b0, ADDR_DATA + 6'(index), 32'h0, 2 * TABLE_WRITE_BOUND);
@@ -1292,8 +1592,17 @@ module nacrite_pce_tb;
       endcase
       if (access_cut)
         mismatch("testbench: a repeated access was cut off");
-    end else
+      if (kind == 1)
+        capture_read = access_rdata;
+      capture_check(kind, index, value, command, 1'b1);
+      if (kind == 1)
+        access_rdata = capture_read;
+    end else begin
+      capture_read = access_rdata;
       wait_ctl_running();
+      capture_check(kind, index, value, command, 1'b1);
+      access_rdata = capture_read;
+    end
     if (kind == 1 && access_rdata !== data_shadow[index])
       mismatch($sformatf("DATA%0d read around a control reset gives %h, expected %h", index,
                          access_rdata, data_shadow[index]));
@@ -1459,8 +1768,8 @@ module nacrite_pce_tb;
       end
       "ctl_reset": begin
         test_ctl_reset();
-        $display("control resets: %0d accesses cut off, %0d completed before", reset_cases[0],
-                 reset_cases[1]);
+        $display("control resets: %0d accesses cut off, %0d completed before; %0d capture checks; %0d of %0d pulses with a changing bus",
+                 reset_cases[0], reset_cases[1], capture_checks, ctl_reset_noisy, ctl_reset_pulses);
       end
       "late_inputs": test_late_inputs();
       "spacing": test_spacing();
