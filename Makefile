@@ -6,16 +6,27 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci signoff-function cases check-cases test-floorplan-check
+.PHONY: all ci signoff signoff-function signoff-whole views cases check-cases
 
-all: flow-place
+all: flow-final
 
 # landing checks, as CI runs them
 ci: signoff-function flow-ci
 
-# sign-off's function group: lock, design, bench and mutants
+# sign-off's function group: lock, design, bench, coverage and mutants
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# the whole design from a clean checkout to GDS and views, then sign-off and the own checks
+signoff: flow-final flow-views
+	$(MAKE) check-own test-own-checks flow-check-final flow-eqcheck-final
+	$(MAKE) signoff-whole
+
+signoff-whole:
+	signoff run $(SIGNOFF_CONFIG)
+
+# hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC under build/views
+views: flow-final flow-views
 
 # test inputs from the reference model
 cases:

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -81,7 +82,7 @@ class Program:
         self.tables.reachable()
 
     def save(self, name):
-        CASES.mkdir(exist_ok=True)
+        CASES.mkdir(parents=True, exist_ok=True)
         lines = [HEADER] + [f"{record:040x}" for record in self.records]
         (CASES / name).write_text("\n".join(lines) + "\n")
         keys = sum(1 for record in self.records if record >> 156 == OP_KEY)
@@ -751,6 +752,10 @@ def write_slot(program, bucket, slot, table, value):
 
 
 def main():
+    global CASES
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=CASES)
+    CASES = parser.parse_args().out
     directed()
     random_case(1)
     random_case(2)
