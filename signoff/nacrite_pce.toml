@@ -1,10 +1,17 @@
 include = "signoff/nacrite_pce.limits.toml"
+name = "nacrite_pce$revision"
+design = "$design"
+
+# the ECO revisions run as variants: -D revision=-eco1 -D design=build/eco1/design.json -D build=build/eco1
+[vars]
+revision = ""
 design = "design.json"
+build = "build/flow"
 
 [files]
-synth = "build/flow/synth/nacrite_pce.v"
-def = "build/flow/final/nacrite_pce.def"
-gds = "build/flow/final/nacrite_pce.gds"
+synth = "$build/synth/nacrite_pce.v"
+def = "$build/final/nacrite_pce.def"
+gds = "$build/final/nacrite_pce.gds"
 
 [[mode]]
 name = "func"
