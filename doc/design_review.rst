@@ -3,7 +3,7 @@ Nacrite-PCE design review
 
 The plan in the specification was reviewed before design work began, against the requirements and the plan only, in three independent reads that had no part in writing the plan. Each read looked for one kind of failure across the whole design (ordinary operation, then limits, errors and mode changes, then the budgets), worked concrete cases through it step by step and recomputed its budgets. Only faults that could be shown with a failing case were reported. The plan was then fixed, and each fix below is in the specification and the interface specification.
 
-The testbench runs are those of ``tb/nacrite_pce_tb.sv``, selected with ``+test=NAME``, and the flow runs are recorded under ``runs/``. A row is open until its test or run has landed and passes. Later work that changes the architecture, such as four leaf macros at six rules per bucket, gets the same review.
+The testbench runs are those of ``tb/nacrite_pce_tb.sv``, selected with ``+test=NAME``, and the flow runs are recorded under ``runs/``. A row is closed once its test or run has landed and passes. Every row below was closed by sign-off run signoff-2 (commit ce15817), in which each named run of the testbench passed. Later work that changes the architecture, such as four leaf macros at six rules per bucket, gets the same review.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -20,79 +20,79 @@ The testbench runs are those of ``tb/nacrite_pce_tb.sv``, selected with ``+test=
      - serious
      - A rule is never changed in place. Software either makes the slot inert through leaf table 2, writes the other tables and writes table 2 last, or fills a free bucket and switches the parent's child in one node write.
      - ``+test=update``, which updates rules under traffic and checks every result against the old or the new table
-     - open
+     - closed
    * - R2
      - A table write waits about 126 cycles for a free cycle while ``ctl_rst_n`` pulses low and clears the master's request. The core completes the write, and its acknowledge answers the master's next request, a status read, which never runs.
      - serious
      - Every control input is registered on ``ctl_clk`` and the request register is cleared by the control reset. A request is forwarded only while the synchronized core state is idle, and a withdrawn operation completes without an acknowledge.
      - ``+test=ctl_reset``, a control reset in each handshake state in mid-traffic and an access in the first ``ctl_clk`` cycle after it ends
-     - open
+     - closed
    * - R3
      - The acknowledge rises at core edge *a* and a core reset clears it at *a* + 2, a 1.67 ns pulse against the 4 ns ``ctl_clk``. The access then runs twice, or a later request is acknowledged without being executed.
      - serious
      - The acknowledge level and the held read data stay until the synchronized request falls.
      - ``+test=core_reset``, a core reset in each handshake state in mid-traffic and a key and a request in the first cycle after it ends
-     - open
+     - closed
    * - R4
      - Keys every second cycle without end keep every table read in every cycle, so a leaf write never finds a free cycle and ``ctl_ack`` never rises.
      - serious
      - The key port also limits keys to 126 in any 253 cycles (597.6 M/s), which leaves every table one free cycle in 253, and the worst-case write time is derived from it.
      - ``+test=workload``, keys at exactly that limit while table writes complete within the stated time, and ``+test=writes``
-     - open
+     - closed
    * - R5
      - With ``ctl_req`` at its minimum delay and one address bit at the 1.8 ns budget, the core samples the address before it settles. A ``COMMAND`` write lands in data register 7 and is acknowledged.
      - serious
      - The control inputs are registered on ``ctl_clk`` at the pins, and the data crossing has a ``set_max_delay`` of one core period.
      - sign-off crossing and timing checks, and ``+test=late_inputs``, which changes the address late within its budget
-     - open
+     - closed
    * - R6
      - At 46% with about 3,000 um2 of cells the core is about 272 by 170 um, while a stack of levels 7 to 10 or of two leaf macros is 168 um tall. One to three microns remain, with no rows for the control logic and no M2 or M4 crossing.
      - serious
      - The tree SRAMs form two facing columns of four, 127.2 um tall, under a north-west band for the input, levels 0 to 2 and the control port. The outline is derived from the synthesized area at the first floorplan, and the leaf columns span the height.
-     - the floorplan check ``scripts/check_floorplan.py`` and the placed trial run (``runs/``)
-     - open
+     - the floorplan check ``scripts/check_floorplan.py`` in CI, the trial placement record (``runs/trial-place.rst``), and sign-off run signoff-2: outline 269.568 by 168.480 um, 45.8% at the start of placement, leaf columns spanning the core height
+     - closed
    * - R7
      - The clock gates' test enable is ``scan_en``. Held at 1 in the flow, the timer passes no clock edge through the gates, and held at 0 it times no scan input, so the shift hops between clock-gate leaves (10 to 16 ps of hold margin at FF before skew) are never repaired and fail at sign-off.
      - serious
      - The flow's constraints leave ``scan_en`` free so that the hops are timed and hold-repaired. Only the sign-off modes hold it.
-     - sign-off timing in shift at FF, and the scan shift simulation through every chain
-     - open
+     - sign-off timing in ``shift`` at SS, TT and FF in run signoff-2 (hold +6.8 ps at FF), and ``make check-scan`` through all eight chains of the final netlist
+     - closed
    * - R8
      - Keys A and B are sampled at edges 0 and 2. Level 3's key register takes A at edge 8, and with its gate on the stage valid it loads again at edge 9 and takes B, so A's partition 1 compare at level 3 tests B's field.
      - minor
      - The key register's gate is enabled by the partition 0 slot's valid bit.
      - ``+test=spacing``, back-to-back keys with different fields at exactly two-cycle spacing
-     - open
+     - closed
    * - R9
      - With ``ctl_ack`` taken from the synchronizer and the read data register loaded on it, ``ctl_ack`` rises at edge *k* and ``ctl_rdata`` at *k* + 1, and a master sampling at *k* + 1 takes the old data.
      - minor
      - ``ctl_ack`` and ``ctl_rdata`` leave one ``ctl_clk`` register stage together.
      - ``+test=registers``, a read of every readable register checked in the first cycle that ``ctl_ack`` is seen high
-     - open
+     - closed
    * - R10
      - The two-flop reset synchronizer keeps the core in reset for two edges after ``rst_n`` rises. The key port has no ready, so keys sampled there vanish and the parser's delay line is misaligned.
      - minor
      - The interface states the first edge at which keys are accepted, *B* + 2.
      - ``+test=core_reset``, keys at that edge and the edge before it after each reset
-     - open
+     - closed
    * - R11
      - Seven rules are 1,120 bits, more than the 1,024 of four macros, so a plan of four leaf macros below eight rules fails at seven.
      - minor
      - Five field-sliced macros at seven and eight rules, four only at six, which is an architecture change.
      - trial synthesis record that sets ``RULES_PER_BUCKET``
-     - open
+     - closed
    * - R12
      - Over a macro only M5 to M7 are free, and M5 and M7 run north to south. Key bus crossings of the leaf columns planned on M5 to M7 have only M6 for every east-west signal.
      - minor
      - The leaf columns are crossed on M6, and the grid's M6 straps are kept sparse there.
-     - the global-route congestion report
-     - open
+     - global routing of run route-2 (``runs/route.rst``): no overflow, M6 at 16.5% with about 93% of its tracks over the leaf columns free
+     - closed
    * - R13
      - The compare-cycle margin was counted without the 50 ps hold of the fakeram address pins (about two buffers per pin), with less than a scan flop's 57 to 60 ps clock to output at SS, and with less than the 75 um between levels. Counted in full it is about 200 ps, and about 100 ps on level 10's path to the farthest leaf macro.
      - minor
      - The hold buffers sit ahead of the last multiplexer. A leaf address register in a spare edge between 25 and 29 is decided at the first placed timing, and the latency stays 30.
-     - placed timing at SS in the placed trial run (``runs/``)
-     - open
+     - the trial placement record (``runs/trial-place.rst``): level 10's farthest leaf address pin at +168 ps, so no leaf address register; sign-off setup +44.1 ps in run signoff-2
+     - closed
 
 Review of change A1
 -------------------
@@ -114,12 +114,12 @@ The implementation moved the field select and the 32-bit compare from the second
      - minor
      - The parameter and its branch are removed. Level 10's path to the leaf has about 290 ps, so the register is not needed, and bringing it back would be an architecture change with its own review.
      - the RTL (no such parameter) and the trial placement record
-     - open
+     - closed
    * - C2
      - The plan's budgets still call the compare cycle the main budget with about 200 ps of margin. After the change the read cycle is the tightest: 240 ps of derated macro read, 12 ps of OCV, 20 ps of wire, 170 ps of compare, 70 ps of select, 12 ps of OCV, 40 ps of setup and 25 ps of uncertainty leave about 245 ps, and that margin rests on the typical-only SRAM model.
      - minor
      - The specification derives both cycles again (read cycle about 244 ps, child cycle about 532 ps, level 10 to leaf macro 3 about 290 ps), marks the read-cycle figures as estimates, and closes R13 with them.
      - the specification (Read cycle, Child cycle) and placed timing at SS
-     - open
+     - closed
 
 Cases worked without a failure: the read cycle at SS with the extra load of the split bits, the child cycle from SRAM to SRAM, level 10 to leaf macro 3, the flop levels' compare cycle, hold at the SRAM address pins, keys exactly two and three cycles apart and keys on odd edges, the fixed latency, a table write meeting a lookup on one table and on a flop level, a key sampled after the acknowledge, a control reset and a core reset during a pending table write, the control handshake's state encoding with a fast master, and a control reset during a table write with stale idle samples.

@@ -123,7 +123,7 @@ A 16 um square at the block's south-east corner is kept for the chip's thermal a
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views for the base revision and for the revision with both ECOs. The file names below are provisional until the Makefile's hand-off target is in place.
+``make views`` builds the hand-off views of the base revision. The revision with both ECOs gets the same set when its ECOs are made.
 
 .. list-table:: Views of the base revision
    :header-rows: 1
@@ -133,23 +133,23 @@ The Makefile builds the hand-off views for the base revision and for the revisio
      - File
      - Contents
    * - GDS
-     - ``build/views/nacrite_pce.gds``
+     - ``build/flow/final/nacrite_pce.gds``
      - the layout with the kit's standard cells merged (the fakeram macros have no layout in the kit and stay empty cells)
    * - LEF
      - ``build/views/nacrite_pce.lef``
      - size, pins, supply straps and obstructions
    * - Liberty
-     - ``build/views/nacrite_pce_ss.lib``, ``build/views/nacrite_pce_ff.lib``
-     - timing model at the slow and the fast corner
+     - ``build/views/nacrite_pce_SS.lib``, ``build/views/nacrite_pce_TT.lib``, ``build/views/nacrite_pce_FF.lib``
+     - timing model at the slow, typical and fast corner, each written in a session of its own
    * - netlist
      - ``build/views/nacrite_pce.v``
      - the routed netlist with the scan chains stitched
    * - SPEF
-     - ``build/views/nacrite_pce.spef``
-     - parasitics of the routed block
+     - ``build/views/nacrite_pce_SS.spef``, ``build/views/nacrite_pce_TT.spef``, ``build/views/nacrite_pce_FF.spef``
+     - parasitics of the routed block by corner
    * - SDC
-     - ``build/views/nacrite_pce_func.sdc``, ``build/views/nacrite_pce_shift.sdc``
-     - the block's constraints in the functional and the shift mode
+     - ``build/views/nacrite_pce.sdc``, with the sources ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - the block's functional constraints as the flow wrote them, and the two sign-off modes
 
 The revision with both ECOs has the same views under the name ``nacrite_pce-eco2``. Its macros, pins, power grid and clock tree are those of the base revision, so its LEF is the same and the chip floorplan does not change. Its function differs in the rule's reserved bit (ECO 1) and in bit 1 of ``STATUS`` (ECO 2), as the specification describes under Late changes. The timing model and the figures rest on the fakeram macros' typical-only Liberty, derated by 10%, and are estimates on those paths.
 

@@ -407,7 +407,9 @@ The outline is a 1.6:1 rectangle, wider east to west, in the slot between the pa
 
    A = \frac{C + 18\,219}{0.46}, \qquad W = \sqrt{1.6\,A}, \qquad H = \sqrt{A / 1.6}
 
-The design is planned at 3,000 to 4,500 um2 of cells, from about 5,500 flops and 12,000 gates before buffering, clock tree, hold repair and taps. The first synthesis measures *C*, the outline is derived from it at the first floorplan and fixed at RTL freeze, and the measured figures then replace the planned ones below.
+The design was planned at 3,000 to 4,500 um2 of cells, from about 5,500 flops and 12,000 gates before buffering, clock tree, hold repair and taps. The first synthesis measures *C*, and the outline is derived from it at the first floorplan and fixed at RTL freeze.
+
+The frozen RTL synthesizes to 12,661 cells with 4,911 flops, and with scan flops swapped in *C* is 2,520 um2 plus an estimated 134 um2 of taps. That gives *A* = 45,375 um2 and *H* = 168.4 um, which the flow raises to the next row boundary at or above the leaf column, 168.480 um (624 rows of 0.27 um). The outline is therefore 269.568 by 168.480 um, a die and core area of 45,417 um2, and the utilization at the start of placement is 45.8% (sign-off run signoff-2 and ``scripts/check_floorplan.py``). The leaf columns (168.096 um with their 0.096 um gap) fit with 0.38 um to spare. The table below keeps the planned figures for comparison.
 
 .. list-table:: Outline and derived sizes (um, um2)
    :header-rows: 1
@@ -676,3 +678,8 @@ Late changes
 ------------
 
 ECO 1 makes the rule's reserved bit invert the destination port range match. The reserved bits are unused in the base, so the ECO adds their eight data flops and eight gates in the leaf compare. ECO 2 returns a miss for a lookup that leaves level 10 with a node child, and sets a sticky flag that the control port reads in bit 1 of ``STATUS`` and clears by writing 1 there. The flag is set and cleared from differently gated groups, so it goes on an ungated leaf of the clock tree. Each ECO adds at most 150 instances and moves at most 600. Macros, pins, power grid and clock tree stay frozen, and new flops join existing clock-gate leaves and scan chains. The base layout leaves room for both in the leaf compare and merge regions.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1634352, the last commit that changed ``rtl/``. The runs that led to it called for three changes after the first full pass: the control port's crossing registers were made to hold from one forward to the next (a failing ``+test=ctl_reset``), the data registers keep their contents through a core reset (the same bench's finding on restarted table writes), and the unused leaf address register was removed (review finding C1). After the freeze an RTL change needs a reason from a report, a review or a failing test, and the outline above stays fixed. Coverage is part of the landing checks from the freeze on.
