@@ -50,7 +50,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, then synthes
 | `make test-own-checks` | each own check run on a broken input, where it must fail |
 | `make cases` | the testbench's inputs in `tests/cases/`, from the reference model in `model/` |
 
-Each stage of the flow saves its database under `build/flow/` and is redone only when the content of its inputs changes. A whole rebuild and sign-off takes about 35 minutes on 14 cores.
+Each stage of the flow saves its database under `build/flow/` and is redone only when the content of its inputs changes.
 
 ## Tools
 
