@@ -26,6 +26,14 @@ Leaf address register (R13)
 
 Level 10's child address reaches the farthest leaf macro pin (``u_leaf.u_bank2.u_ram/addr_in[1]``) at 585 ps, 168 ps before its required time and before any hold buffer. The path is not short, so ``LEAF_ADDRESS_REGISTER`` stays 0 and the spare edges between 25 and 29 stay in the leaf compare.
 
+Picture
+-------
+
+.. image:: placed.png
+   :width: 600
+
+The placed design of the frozen RTL, written by ``make flow-picture`` (cells grey, macros green, the monitor square at the south-east corner).
+
 Unchecked
 ---------
 
