@@ -32,7 +32,7 @@ Picture
 .. image:: placed.png
    :width: 600
 
-The placed design of the frozen RTL, written by ``make flow-picture`` (cells grey, macros green, the monitor square at the south-east corner).
+The placed design of the frozen RTL (``3_place``), drawn by ``flow/picture.tcl`` as ``make flow-picture`` does and scaled to 800 pixels (cells grey, macros green, the monitor square at the south-east corner).
 
 Unchecked
 ---------
