@@ -46,6 +46,7 @@ flow-route: $(ORFS_RESULTS)/5_route.odb
 
 # routed, filled and merged with the cells' layouts
 flow-final: $(FLOW_BUILD)/final/nacrite_pce.gds
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-defs
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-check-final flow-routed-picture
 
 flow-views: $(VIEWS_DIR)/nacrite_pce.lef
