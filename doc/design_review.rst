@@ -49,7 +49,7 @@ The testbench runs are those of ``tb/nacrite_pce_tb.sv``, selected with ``+test=
      - At 46% with about 3,000 um2 of cells the core is about 272 by 170 um, while a stack of levels 7 to 10 or of two leaf macros is 168 um tall. One to three microns remain, with no rows for the control logic and no M2 or M4 crossing.
      - serious
      - The tree SRAMs form two facing columns of four, 127.2 um tall, under a north-west band for the input, levels 0 to 2 and the control port. The outline is derived from the synthesized area at the first floorplan, and the leaf columns span the height.
-     - the floorplan check ``scripts/check_floorplan.py`` in CI, the trial placement record (``runs/trial-place.rst``), and sign-off run signoff-2: outline 269.568 by 168.480 um, 45.8% at the start of placement, leaf columns spanning the core height
+     - the floorplan check ``scripts/check_floorplan.py`` in CI, the trial placement record (``runs/trial-place.rst``), and sign-off run signoff-2: outline 269.568 by 168.480 um, 46.0% at the start of placement (run signoff-3), leaf columns spanning the core height
      - closed
    * - R7
      - The clock gates' test enable is ``scan_en``. Held at 1 in the flow, the timer passes no clock edge through the gates, and held at 0 it times no scan input, so the shift hops between clock-gate leaves (10 to 16 ps of hold margin at FF before skew) are never repaired and fail at sign-off.

@@ -409,7 +409,7 @@ The outline is a 1.6:1 rectangle, wider east to west, in the slot between the pa
 
 The design was planned at 3,000 to 4,500 um2 of cells, from about 5,500 flops and 12,000 gates before buffering, clock tree, hold repair and taps. The first synthesis measures *C*, and the outline is derived from it at the first floorplan and fixed at RTL freeze.
 
-The frozen RTL synthesizes to 12,661 cells with 4,911 flops, and with scan flops swapped in *C* is 2,520 um2 plus an estimated 134 um2 of taps. That gives *A* = 45,375 um2 and *H* = 168.4 um, which the flow raises to the next row boundary at or above the leaf column, 168.480 um (624 rows of 0.27 um). The outline is therefore 269.568 by 168.480 um, a die and core area of 45,417 um2, and the utilization at the start of placement is 45.8% (sign-off run signoff-2 and ``scripts/check_floorplan.py``). The leaf columns (168.096 um with their 0.096 um gap) fit with 0.38 um to spare. The table below keeps the planned figures for comparison.
+The frozen RTL synthesizes to 12,661 cells with 4,911 flops, and with scan flops swapped in *C* is 2,520 um2 plus an estimated 134 um2 of taps. That gives *A* = 45,375 um2 and *H* = 168.4 um, which the flow raises to the next row boundary at or above the leaf column, 168.480 um (624 rows of 0.27 um). The outline is therefore 269.568 by 168.480 um, a die and core area of 45,417 um2, and the utilization at the start of placement is 46.0% (``scripts/check_floorplan.py`` in run signoff-3, a rebuild from a clean checkout). The leaf columns (168.096 um with their 0.096 um gap) fit with 0.38 um to spare. The table below keeps the planned figures for comparison.
 
 .. list-table:: Outline and derived sizes (um, um2)
    :header-rows: 1

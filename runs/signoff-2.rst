@@ -66,3 +66,17 @@ The lockup latches were listed under ``[[allow]]``, and the crossings with their
      - 100% lines and branches, 29 of 30 / 20 of 20
 
 Not judged here: antenna rules (the kit has none), the SRAMs' own timing beyond their typical view, glitch power, and DRC outside the 92 windows the deck drew. The surviving mutant inverts the enable of the clock gate on the core's capture registers for the control address and data. Those registers copy ``ctl_clk`` registers that hold still from one forward to the next, so in a simulation without delays the inverted enable changes nothing at the ports, and sign-off's proof did not show it equivalent. It stays listed as a weakness of the bench, since only the timing of the crossing would show it.
+
+Rebuild from a clean checkout (signoff-3)
+-----------------------------------------
+
+``make signoff`` in a fresh clone of commit 14411e5 first stopped at the routed design's floorplan check, because the final stage did not write the stage DEFs that the check reads. With that fixed, the same command rebuilt everything from synthesis to GDS in about 2 minutes, ran the own checks (scan shift through all eight chains, no unknown output after reset in the RTL and the netlist, SLVT 5.85%, port registers within the clock window), their failure tests and the routed netlist's equivalence, and then the whole sign-off run in 16 minutes:
+
+.. code-block:: text
+
+   own checks passed: check-scan check-xprop check-vt check-clocks
+   Verdict: EQUIVALENT (exit 0)
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS nacrite_pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equalled signoff-2's. The utilization at the start of placement read 46.01% in this run, against 45.77% from a stage DEF of the working build that the flow had not rewritten since an earlier netlist.

@@ -8,7 +8,7 @@ The picture is written by `make flow-routed-picture` from the routed design of s
 
 ## Targets and results
 
-The base revision is signed off: sign-off run signoff-2 at commit ce15817 ended in SIGNOFF PASS, and the project's own checks passed on the same layout. Its report lines are in [runs/signoff-2.rst](runs/signoff-2.rst). The two ECO revisions have not been made yet, so the job as a whole (both revisions signed off) is not done. Figures that rest on the fakeram macros' typical-only Liberty (SRAM paths, power, IR drop) are estimates.
+The base revision is signed off: sign-off run signoff-2 at commit ce15817 ended in SIGNOFF PASS, and run signoff-3, `make signoff` from a clean checkout of commit 14411e5 (same RTL and layout scripts), rebuilt the design to GDS, passed the project's own checks and ended in SIGNOFF PASS with the same figures. The report lines are in [runs/signoff-2.rst](runs/signoff-2.rst). The two ECO revisions have not been made yet, so the job as a whole (both revisions signed off) is not done. Figures that rest on the fakeram macros' typical-only Liberty (SRAM paths, power, IR drop) are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -20,7 +20,7 @@ The base revision is signed off: sign-off run signoff-2 at commit ce15817 ended 
 | throughput | at least 595 M lookups/s | 597.9 M lookups/s at 126 keys in 253 cycles | signoff-2 (bench workload) |
 | latency | fixed, at most 30 cycles | 30 cycles | signoff-2 (bench) |
 | SLVT share | at most 35% of instances | 5.85% of standard cells (3.98% with taps and fill) | `make check-vt` on signoff-2's layout |
-| outline | 1.6:1, 46% at the start of placement | 269.568 x 168.480 um (1.600:1, 45,417 um2), 45.8% | `scripts/check_floorplan.py`, signoff-2 |
+| outline | 1.6:1, 46% at the start of placement | 269.568 x 168.480 um (1.600:1, 45,417 um2), 46.0% | `scripts/check_floorplan.py` in signoff-3 |
 | monitor square | 16 um at the south-east corner, no cells, no M1 to M5 shapes | none found, blockages kept through routing | `make flow-check-final` |
 | routing layers | signals on M1 to M7, chip grid on M8 and M9 | no signal above M7 | signoff-2 |
 | static IR drop | at most 2% per rail, macros at 4 and 1.5 mW | 1.07% VDD, 1.03% VSS (estimate) | signoff-2 |
