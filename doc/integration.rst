@@ -26,7 +26,7 @@ Every key, result and control port is registered next to its pin. The pin edges 
      - the west part of the edge, above the north-west band (about 63 um)
    * - south
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - the west half of the edge, where no macro meets it
+     - the west half of the edge, on M5, below the tree channel (about 19 to 45 um from the west corner)
 
 The block routes its signals on M1 to M7 and leaves M8 and M9 to the chip grid.
 
