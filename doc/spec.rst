@@ -672,7 +672,11 @@ The block grid uses M1 and M2 rails and M5, M6 and M7 straps, and it carries the
      -
      - 32.0
 
-The macros draw about 51 mA at 0.63 V. The standard-cell power comes from the activity of the sustained workload run and is added here when it is measured. The leaf columns draw 8 mW each in 33 by 168 um, and their supply comes down through the sparse M6 straps, so they are where the static drop is checked first.
+The macros draw about 51 mA at 0.63 V. The leaf columns draw 8 mW each in 33 by 168 um, and their supply comes down through the M6 straps that are kept sparse for the signal crossings, so they are where the static drop was expected first.
+
+The grid as built (``flow/pdn.tcl``) has M5 straps every 2.7 um, offset so that no strap pair sits on a macro edge, M6 straps every 10.8 um, M6 and M7 every 5.4 um over the tree macros only, and 1.6 um M8 and M9 straps every 21.6 um. About 93% of the M6 tracks over the leaf columns stay free. The block is fed at its M9 pins, which are the chip grid's own straps running on over the block from the bumps, so the block's share of the drop starts there and the chip's share lies above them. Each M9 strap then carries about 10 mA and the M8 and M9 layers add under 0.5 mV.
+
+Sign-off run signoff-2 measured 90.5 mW at the typical corner over the sustained workload, 76.3 mW of it in the macros (their Liberty power and the counts above), and a static drop of 1.07% on VDD and 1.03% on VSS, worst at level 6's macro. The first grid, with 0.12 um M5 straps every 5.4 um and M6 every 21.6 um, had dropped 3.91% and 3.15%, limited by the climb from the macros' M4 pins through M5. The figures rest on the macros' typical-only models and are estimates.
 
 Late changes
 ------------
