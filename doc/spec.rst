@@ -313,7 +313,7 @@ A key reads each table in two consecutive cycles, one per partition. Any 253 con
      -
      - **231.7**
 
-The planned stages take about 232 ns, 58 ``ctl_clk`` cycles at 4 ns. the interface specification states 64 cycles (256 ns), which allows the wait of 210.7 ns plus 40 ns for the crossings and register stages. A key stream above 126 keys in 253 cycles does not disturb lookups, but a table write can then wait without bound (R4).
+The planned stages take about 232 ns, 58 ``ctl_clk`` cycles at 4 ns. The interface specification states 64 cycles (256 ns), which allows the wait of 210.7 ns plus 40 ns for the crossings and register stages. A key stream above 126 keys in 253 cycles does not disturb lookups, but a table write can then wait without bound (R4).
 
 Clocking and reset
 ------------------
@@ -333,13 +333,13 @@ Clocking and reset
    * - ``ctl_clk``
      - 4 ns (250 MHz at most)
      - north edge
-     - a small tree to the control port's registers and its side of the synchronizers, about 80 flops
+     - a small tree to the control port's registers and its side of the synchronizers, 121 flops
    * - both, in ``shift``
      - 10 ns
      - from the tester
      - the same trees
 
-The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. ``core_clk`` and ``ctl_clk`` are asynchronous. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
+The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run signoff-2 ``core_clk`` reached its registers 259 ps after the pin at SS on average, with 18 ps of skew, the 13 SRAM clock pins lay inside the registers' spread, and every port register was within 8.6 ps of the mean arrival (``make check-clocks`` reports the same tree by register group). ``core_clk`` and ``ctl_clk`` are asynchronous. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
