@@ -339,7 +339,7 @@ Clocking and reset
      - from the tester
      - the same trees
 
-The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run signoff-2 ``core_clk`` reached its registers 259 ps after the pin at SS on average, with 18 ps of skew, the 13 SRAM clock pins lay inside the registers' spread, and every port register was within 8.6 ps of the mean arrival (``make check-clocks`` reports the same tree by register group). ``core_clk`` and ``ctl_clk`` are asynchronous. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
+The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run signoff-2 ``core_clk`` reached its registers 259 ps after the pin at SS on average, with 18 ps of skew, the 13 SRAM clock pins lay inside the registers' spread, and every port register was within 8.6 ps of the mean arrival (sign-off's figures, on extracted wires; ``make check-clocks`` reads the same tree by register group on estimated wires, 283 ps on average with 17 ps of skew). ``core_clk`` and ``ctl_clk`` are asynchronous. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
