@@ -143,12 +143,12 @@ flow-timing:
 
 # equivalence of the last placed netlist, or of the routed one, with the source
 EQUIVALENCE_ODB ?= $(ORFS_RESULTS)/$(LAST_STAGE).odb
-.PHONY: flow-eqcheck flow-eqcheck-final
-flow-eqcheck-final:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eqcheck EQUIVALENCE_ODB=$(FINAL_DIR)/nacrite_pce.odb \
+.PHONY: flow-equivalence flow-equivalence-final
+flow-equivalence-final:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-equivalence EQUIVALENCE_ODB=$(FINAL_DIR)/nacrite_pce.odb \
 		EQUIVALENCE_DIR=$(realpath $(FLOW_BUILD))/eqcheck_final
 
-flow-eqcheck:
+flow-equivalence:
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	gatesyn ref --top nacrite_pce -I $(PROJECT_ROOT)/rtl -f $(FLOW_BUILD)/eqcheck_files.f \
 		$(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
@@ -169,4 +169,4 @@ $(FLOW_BUILD)/eqcheck_files.f: $(RTL_SOURCES)
 	if [ -f $(PROJECT_ROOT)/rtl/files.f ]; then \
 		sed -e '/^\s*#/d' -e '/^\s*$$/d' -e 's|^|$(PROJECT_ROOT)/rtl/|' $(PROJECT_ROOT)/rtl/files.f > $@; \
 	else ls $(PROJECT_ROOT)/rtl/*.sv | sort > $@; fi
-flow-eqcheck: $(FLOW_BUILD)/eqcheck_files.f
+flow-equivalence: $(FLOW_BUILD)/eqcheck_files.f
