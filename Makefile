@@ -19,7 +19,7 @@ signoff-function:
 
 # the whole design from a clean checkout to GDS and views, then sign-off and the own checks
 signoff: flow-final flow-views
-	$(MAKE) check-own test-own-checks flow-check-final flow-eqcheck-final
+	$(MAKE) check-own test-own-checks flow-check-final flow-equivalence-final
 	$(MAKE) signoff-whole
 
 signoff-whole:

@@ -101,5 +101,5 @@ flow-early:
 flow-ci: flow-floorplan
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-orfs-global-place
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-defs
-	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-sdc-check flow-check-floorplan flow-check-floorplan-test flow-eqcheck flow-early \
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-sdc-check flow-check-floorplan flow-check-floorplan-test flow-equivalence flow-early \
 		LAST_STAGE=$(CI_STAGE)
