@@ -58,7 +58,7 @@ The testbench runs are those of ``tb/nacrite_pce_tb.sv``, selected with ``+test=
      - sign-off timing in ``shift`` at SS, TT and FF in run signoff-2 (hold +6.8 ps at FF), and ``make check-scan`` through all eight chains of the final netlist
      - closed
    * - R8
-     - Keys A and B are sampled at edges 0 and 2. Level 3's key register takes A at edge 8, and with its gate on the stage valid it loads again at edge 9 and takes B, so A's partition 1 compare at level 3 tests B's field.
+     - Keys A and B are sampled at edges 0 and 2. Level 3's key register takes A at edge 7, and with its gate on the stage valid it loads again at edge 8 and takes B, so A's partition 1 compare at level 3 tests B's field.
      - minor
      - The key register's gate is enabled by the partition 0 slot's valid bit.
      - ``+test=spacing``, back-to-back keys with different fields at exactly two-cycle spacing

@@ -17,7 +17,7 @@ Every key, result and control port is registered next to its pin. The pin edges 
      - Placement
    * - west
      - ``core_clk``, ``rst_n``, ``key_valid``, ``key_data``, ``key_tag``
-     - the north part of the edge, beside the north-west band (about 43 to 49 um)
+     - the north part of the edge, beside the north-west band (y from 129.5 to 166.5 um)
    * - east
      - ``result_valid``, ``result_hit``, ``result_rule``, ``result_tag``
      - from 16 um above the south-east corner, clear of the monitor square, to the bottom of leaf macro 3
@@ -93,7 +93,7 @@ Resets
 
 ``rst_n`` resets the ``core_clk`` domain and ``ctl_rst_n`` the ``ctl_clk`` domain. Both are active low and asynchronous, and each enters a two-flop synchronizer in its own domain, so either can be asserted alone at any time. The flops are reset synchronously behind the synchronizer, and a reset therefore acts only while its clock runs. The clock must keep running for at least two edges after the reset is first sampled low.
 
-A core reset clears the lookup pipeline, the registers and the write controller and keeps every table. Keys are accepted again from the second edge after the edge at which ``rst_n`` is first sampled high. A control reset clears the control port's own side only, and an access cut off by it may or may not have been performed. The outcome of each reset in every handshake state is given in the interface specification (Resets).
+A core reset clears the lookup pipeline, ``STATUS``, ``COMMAND`` and the write controller, and keeps every table and the data registers. Keys are accepted again from the second edge after the edge at which ``rst_n`` is first sampled high. A control reset clears the control port's own side only, and an access cut off by it may or may not have been performed. The outcome of each reset in every handshake state is given in the interface specification (Resets).
 
 Power
 -----
@@ -113,7 +113,7 @@ The block's own static IR drop is within 2% on each rail (12.6 mV at the 0.63 V 
    * - eight tree macros (64-bit), 1.5 mW each
      - 12.0
    * - standard cells
-     - from the sustained workload run, added when measured
+     - 14.2 over the sustained workload at TT (sign-off run signoff-2, 90.5 mW in all with the macros' own Liberty power)
 
 Monitor square
 --------------
@@ -158,4 +158,4 @@ Scan
 
 The block has eight scan chains, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge and ``scan_en`` beside them. In shift, ``scan_en`` is held at 1 and both clocks run at 10 ns (100 MHz) from the tester. In functional operation ``scan_en`` is held at 0. Every clock gate is open while ``scan_en`` is 1.
 
-The chains hold about 690 flops each and include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.
+The chains hold 613 to 615 flops each and include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.

@@ -305,7 +305,7 @@ Table writes
      - word of leaf table 0 to 4
      - ``DATA7`` to ``DATA0`` (bits 255:0)
 
-Writing ``COMMAND`` copies it and the staged word into the write controller, and the write is acknowledged only once the table holds the new word. Levels 0 to 2 are written at once. Every other table is written in the first cycle in which it is not read by a lookup. A key sampled after ``ctl_ack`` rises sees the new entry, and a lookup that is in flight during the write may see either the old or the new entry.
+Writing ``COMMAND`` starts a table write of the staged word to the named entry, and the write is acknowledged only once the table holds the new word. Levels 0 to 2 are written at once. Every other table is written in the first cycle in which it is not read by a lookup. A key sampled after ``ctl_ack`` rises sees the new entry, and a lookup that is in flight during the write may see either the old or the new entry.
 
 One command writes one whole table word. The tables have no write mask and cannot be read back, so a leaf write replaces one field of all eight rules of the bucket, and software keeps its own copy of every word it has written. A rule spans all five leaf tables, so a rule is never changed in place. Software uses one of two procedures, and every lookup then sees the old rule, no rule or the new rule, never a mixture:
 

@@ -45,7 +45,7 @@ A key takes two consecutive slots, the first for partition 0 and the second for 
    * - 23, 24
      - leaf key registers
    * - 24
-     - leaf data register, 1,280 bits
+     - leaf data register, 1,272 bits (the rule's reserved bit is not read in the base revision)
    * - 25 to 29
      - field match, rule match and priority within the bucket, then the partition merge, where partition 1's bucket result arrives one edge after partition 0's
    * - 30
@@ -291,10 +291,13 @@ A key reads each table in two consecutive cycles, one per partition. Any 253 con
    * - Step
      - Bound
      - ns
+   * - request forwarded from the ``ctl_clk`` pin register
+     - 1 ``ctl_clk`` cycle
+     - 4.0
    * - request crosses into ``core_clk`` (two-flop synchronizer)
      - 3 core cycles
      - 2.5
-   * - address and data sampled, ``COMMAND`` copied into the write controller
+   * - address and data sampled, write controller started
      - 2 core cycles
      - 1.7
    * - wait for a free cycle, including the write
@@ -311,9 +314,9 @@ A key reads each table in two consecutive cycles, one per partition. Any 253 con
      - 4.0
    * - **total**
      -
-     - **231.7**
+     - **235.7**
 
-The planned stages take about 232 ns, 58 ``ctl_clk`` cycles at 4 ns. The interface specification states 64 cycles (256 ns), which allows the wait of 210.7 ns plus 40 ns for the crossings and register stages. A key stream above 126 keys in 253 cycles does not disturb lookups, but a table write can then wait without bound (R4).
+The stages take about 236 ns, 59 ``ctl_clk`` cycles at 4 ns. The interface specification states 64 cycles (256 ns), which allows the wait of 210.7 ns plus 40 ns for the crossings and register stages. The testbench's sustained workload measured 52 cycles at most. A key stream above 126 keys in 253 cycles does not disturb lookups, but a table write can then wait without bound (R4).
 
 Clocking and reset
 ------------------
@@ -339,7 +342,7 @@ Clocking and reset
      - from the tester
      - the same trees
 
-The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run signoff-2 ``core_clk`` reached its registers 259 ps after the pin at SS on average, with 18 ps of skew, the 13 SRAM clock pins lay inside the registers' spread, and every port register was within 8.6 ps of the mean arrival (sign-off's figures, on extracted wires; ``make check-clocks`` reads the same tree by register group on estimated wires, 283 ps on average with 17 ps of skew). ``core_clk`` and ``ctl_clk`` are asynchronous. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
+The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run signoff-2 ``core_clk`` reached its registers 259 ps after the pin at SS on average, with 18 ps of skew, and every port register was within 8.6 ps of the mean arrival (sign-off's figures, on extracted wires). ``make check-clocks`` reads the same tree on estimated wires: registers from 277 to 292 ps at SS and the 13 SRAM clock pins from 286 to 294 ps, so the SRAMs sit at the late end of the registers' spread, within 3 ps of the latest register. ``core_clk`` and ``ctl_clk`` are asynchronous. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -366,7 +369,7 @@ The SRAM clock pins are balanced with the flops around them on the register tree
 
 Every control input is registered on ``ctl_clk`` at its pin, so the bus is settled for a full ``ctl_clk`` cycle before the request leaves its register. The data crossing's bound of one core period then ensures that the address and data reach the core before the synchronized request can sample them (R5). ``ctl_ack`` and ``ctl_rdata`` leave one register stage together (R9).
 
-The reset pins ``rst_n`` and ``ctl_rst_n`` are asynchronous inputs, each into a two-flop synchronizer in its own domain, and their paths to the first stage are bounded by ``set_max_delay`` of 833 ps. Every flop is reset synchronously from the synchronized reset. A core reset clears the pipeline, the register map and the write controller and keeps every table, but it does not cut an acknowledge short (R3). A control reset clears the ``ctl_clk`` side only, including the registered request (R2). The first edges at which keys and requests are accepted again, and the outcome in every handshake state, are in the interface specification (Resets).
+The reset pins ``rst_n`` and ``ctl_rst_n`` are asynchronous inputs, each into a two-flop synchronizer in its own domain, and their paths to the first stage are bounded by ``set_max_delay`` of 833 ps. Every flop that needs a reset is reset synchronously from the synchronized reset, and data registers behind a valid bit need none. A core reset clears the pipeline's valid bits, ``STATUS``, ``COMMAND`` and the write controller and keeps every table and the data registers, but it does not cut an acknowledge short (R3). A control reset clears the ``ctl_clk`` side only, including the registered request (R2). The first edges at which keys and requests are accepted again, and the outcome in every handshake state, are in the interface specification (Resets).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -391,7 +394,7 @@ The test enable of every clock gate is ``scan_en``. Clock gates, synchronizers a
 Scan
 ----
 
-All flops are replaced by scan flops after the floorplan, and placement stitches them into eight chains of near equal length after the first global placement. About 5,500 flops make chains of about 690 flops. A chain that crosses from ``ctl_clk`` to ``core_clk`` does so through a lockup latch, to absorb the skew between the two trees. No chain ends on a synchronizer's first stage, because that flop samples another domain and its captured value can be metastable. In ``shift`` both clocks run at 10 ns from the tester with ``scan_en`` at 1, and the clock gates are open through their test enable. Reset is synchronous everywhere, so scan needs no reset bypass.
+All flops are replaced by scan flops after the floorplan, and placement stitches them into eight chains of near equal length after the first global placement. The 4,911 flops of the frozen RTL make chains of 613 to 615 flops. A chain that crosses from ``ctl_clk`` to ``core_clk`` does so through a lockup latch, to absorb the skew between the two trees. No chain ends on a synchronizer's first stage, because that flop samples another domain and its captured value can be metastable. In ``shift`` both clocks run at 10 ns from the tester with ``scan_en`` at 1, and the clock gates are open through their test enable. Reset is synchronous everywhere, so scan needs no reset bypass.
 
 The flow's constraints leave ``scan_en`` free, so that each hop from a scan output to the next scan input is timed and hold-repaired with the functional paths. Only the sign-off modes hold it, at 0 in ``func`` and at 1 in ``shift``. Held at 0, the scan inputs are not timed. Held at 1 in the flow, the timer passes no clock edge through the clock gates and leaves the gated registers untimed in shift. A hop between clock-gate leaves has about 10 to 16 ps of hold margin at FF before skew, so it must be repaired in the flow (R7).
 
@@ -409,7 +412,7 @@ The outline is a 1.6:1 rectangle, wider east to west, in the slot between the pa
 
 The design was planned at 3,000 to 4,500 um2 of cells, from about 5,500 flops and 12,000 gates before buffering, clock tree, hold repair and taps. The first synthesis measures *C*, and the outline is derived from it at the first floorplan and fixed at RTL freeze.
 
-The frozen RTL synthesizes to 12,661 cells with 4,911 flops, and with scan flops swapped in *C* is 2,520 um2 plus an estimated 134 um2 of taps. That gives *A* = 45,375 um2 and *H* = 168.4 um, which the flow raises to the next row boundary at or above the leaf column, 168.480 um (624 rows of 0.27 um). The outline is therefore 269.568 by 168.480 um, a die and core area of 45,417 um2, and the utilization at the start of placement is 46.0% (``scripts/check_floorplan.py`` in run signoff-3, a rebuild from a clean checkout). The leaf columns (168.096 um with their 0.096 um gap) fit with 0.38 um to spare. The table below keeps the planned figures for comparison.
+The frozen RTL synthesizes to 12,661 cells with 4,911 flops, and with scan flops swapped in *C* is 2,520 um2 plus an estimated 134 um2 of taps. That gives *A* = 45,375 um2 and *H* = 168.4 um, which the flow rounds up to the row and placement grid, 168.480 um (624 rows of 0.27 um). The outline is therefore 269.568 by 168.480 um, a die and core area of 45,417 um2, and the utilization at the start of placement is 46.0% (``scripts/check_floorplan.py`` in run signoff-3, a rebuild from a clean checkout). The leaf columns (168.12 um with their gaps) fit with 0.36 um to spare, and ``flow/floorplan.py`` would raise the outline to the leaf column if the area ever gave less. The table below keeps the planned figures for comparison.
 
 .. list-table:: Outline and derived sizes (um, um2)
    :header-rows: 1
@@ -441,14 +444,14 @@ The frozen RTL synthesizes to 12,661 cells with 4,911 flops, and with scan flops
      - 113.2
    * - share of the free area taken by cells
      - 11%
-     - 15%
+     - 14%
 
-The core fills the die, so these are the die's dimensions as well. A column of two leaf macros is 168 um tall, so it spans the core's height with only a few microns to spare. The column fits at 46% only while *C* is at least 2,554 um2 (*H* = 168 um). The macros set the utilization, and the cells cover only 11 to 15% of the area left to them, so routing rather than placement limits the design.
+The core fills the die, so these are the die's dimensions as well. A column of two leaf macros is 168 um tall, so it spans the core's height with only a few microns to spare. The column fits at 46% only while *C* is at least 2,554 um2 (*H* = 168 um). The macros set the utilization, and the cells cover only 11 to 14% of the area left to them, so routing rather than placement limits the design.
 
 Regions
 ~~~~~~~
 
-Macros sit flush with the core edges and with each other. Any row strip under 14 um is blocked for placement, because such rows get no tap cells. This includes the strip above each leaf column.
+Macros sit against the core edges and next to each other, with the small gaps given below the macro table. Any row strip under 14 um is blocked for placement, because such rows get no tap cells. This includes the strip above each leaf column.
 
 .. list-table:: Regions (x from the west edge, y from the south edge, um)
    :header-rows: 1
@@ -483,11 +486,11 @@ Macros sit flush with the core edges and with each other. Any row strip under 14
      - 0 to *H*
      - leaf macro 3 at the north-east corner with its comparators and the reserved-bit logic, then priority, merge and the result registers, and the monitor square at the south-east corner
 
-The tree block is 2 x 21.6 + 2 x 42.0 = 127.2 um tall and 16.72 + 30 + 16.72 = 63.44 um wide. The widths from the west edge add up as 63.44 + 33.25 + 38 + 33.25 = 167.94 um, and the east band takes the rest of *W*.
+The tree block is 2 x 21.6 + 2 x 42.0 = 127.2 um tall and 16.72 + 30 + 16.72 = 63.44 um wide. The widths from the west edge add up as 63.44 + 33.25 + 38 + 33.25 = 167.94 um, and the east band takes the rest of *W*. These are the planned sizes. The gaps between macros in the final layout, given with the macro table, make the tree block 127.488 um tall and move the leaf columns 0.096 um east.
 
-.. list-table:: Macro placement (lower-left corner in um, orientation as in LEF/DEF)
+.. list-table:: Macro placement in the final layout (lower-left corner in um, orientation as in LEF/DEF)
    :header-rows: 1
-   :widths: 22 24 14 14 12 14
+   :widths: 16 24 14 14 12 20
 
    * - Macro
      - Place
@@ -498,19 +501,19 @@ The tree block is 2 x 21.6 + 2 x 42.0 = 127.2 um tall and 16.72 + 30 + 16.72 = 6
    * - level 3
      - west column, top
      - 0
-     - 105.6
+     - 105.888
      - MY
      - east
    * - level 5
      - west column
      - 0
-     - 84.0
+     - 84.192
      - MY
      - east
    * - level 7
      - west column
      - 0
-     - 42.0
+     - 42.096
      - MY
      - east
    * - level 9
@@ -522,19 +525,19 @@ The tree block is 2 x 21.6 + 2 x 42.0 = 127.2 um tall and 16.72 + 30 + 16.72 = 6
    * - level 4
      - east column, top
      - 46.72
-     - 105.6
+     - 105.888
      - R0
      - west
    * - level 6
      - east column
      - 46.72
-     - 84.0
+     - 84.192
      - R0
      - west
    * - level 8
      - east column
      - 46.72
-     - 42.0
+     - 42.096
      - R0
      - west
    * - level 10
@@ -545,36 +548,36 @@ The tree block is 2 x 21.6 + 2 x 42.0 = 127.2 um tall and 16.72 + 30 + 16.72 = 6
      - west
    * - leaf 0
      - column C, south
-     - 63.44
-     - 0
-     - MY
-     - east
+     - 63.536
+     - 0.024
+     - R180
+     - east, address pins south
    * - leaf 4
      - column C, north
-     - 63.44
-     - 84.0
-     - MY
-     - east
+     - 63.536
+     - 84.12
+     - R180
+     - east, address pins south
    * - leaf 2
      - column D, south
-     - 134.69
-     - 0
-     - R0
-     - west
+     - 134.786
+     - 0.024
+     - MX
+     - west, address pins south
    * - leaf 1
      - column D, north
-     - 134.69
-     - 84.0
-     - R0
-     - west
+     - 134.786
+     - 84.12
+     - MX
+     - west, address pins south
    * - leaf 3
      - north-east corner
-     - *W* - 33.25
-     - *H* - 84.0
+     - 236.318
+     - 84.456
      - MX
-     - west
+     - west, address pins south
 
-The tree path zigzags across the tree channel from level 3 at the top to level 10 at the bottom. Macro 3 is flipped (MX) to bring its address pins to its south end, nearer level 10 (see Compare cycle).
+The tree path zigzags across the tree channel from level 3 at the top to level 10 at the bottom. All five leaf macros are turned so that their address pins are at their south ends, nearest level 10 (see Child cycle). Neighbouring macros stand 0.096 um apart, because abutting macros broke the M4 wide-metal spacing at every joint, and the turned leaf macros sit 0.024 um (half an M4 pitch) off the grid, because on the grid 2,607 of their pins had no track to connect to. The tree block is therefore 127.488 um tall and a leaf column 168.12 um.
 
 Pins and the monitor
 ~~~~~~~~~~~~~~~~~~~~

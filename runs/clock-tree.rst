@@ -18,8 +18,8 @@ Two ways of clocking the 13 SRAMs were tried on the placed design of the RTL dra
      - dropped
    * - B
      - left on ``core_clk`` for the tree builder, which gives each SRAM its own leaf below the common trunk
-     - 283 to 293 ps, 9.8 ps of skew
-     - 284 to 293 ps
+     - 282.8 to 293.1 ps, 9.0 ps of skew
+     - 284.4 to 293.1 ps
      - kept
 
 Trial A failed because a fakeram clock pin loads 25 fF, as much as a full leaf of registers, and the ungated leaves near the macros are few: the copies were driven from 80 to 115 um away. After routing it left fast-corner hold misses of up to 26 ps at the SRAM address and write-data pins. In trial B every SRAM clock pin lies inside the registers' own spread, which is what the plan asks for (SRAM clock pins balanced with the flops around them), without a separate macro tree.

@@ -1,7 +1,7 @@
 Routing and closure
 ===================
 
-The first routed run (RTL draft of 23:03, ``make flow-final``) reached detailed routing with no global-route overflow and no router violations. Sign-off's timing groups (``signoff run ... --only slack,electrical,clocks``) then failed:
+The first routed run (RTL draft of 23:03, ``make flow-final``) reached detailed routing with no global-route overflow and no router violations. Sign-off's timing groups (``signoff run ... --only slack,electrical,clocks``) then failed. The lines below summarize that run's verdicts as they were read at the time; its report folder was reused by later runs and is not kept.
 
 .. code-block:: text
 
@@ -41,4 +41,4 @@ The flow's own stage timing had read a -22.5 ps hold miss at FF that sign-off di
      - 0, 0
      - 0, 0
 
-In route-2 the sign-off groups slack, electrical, clocks, sdc, constrained and exceptions pass, as do power, ir and grid, and drc, lvs, routing, placement and macros (antenna is not applicable on this kit). The power at the typical corner with the workload's activity was 90.7 mW, 76.3 mW of it in the macros. DRC ran on 92 of 459 windows, and its 61,657 markers fall in the 13 rules that stock blocks also break. Power and drop rest on the macros' typical-only models and are estimates.
+In route-2 the sign-off groups slack, electrical, clocks, sdc, constrained and exceptions pass, as do power, ir and grid, and drc, lvs, routing, placement and macros (antenna is not applicable on this kit). These groups ran on two layouts of the same commit: timing, power and drop on one, and the decks on the next one after a grid change, which is why route-2's setup (+28.2 ps) differs from the +44.1 ps that the whole run signoff-1 measured on the final layout of the same RTL and flow. The power at the typical corner with the workload's activity was 90.7 mW, 76.3 mW of it in the macros. DRC ran on 92 of 459 windows, and its 61,657 markers fall in the 13 rules that stock blocks also break. Power and drop rest on the macros' typical-only models and are estimates.

@@ -1,7 +1,7 @@
 Sign-off run signoff-2
 ======================
 
-The first whole sign-off run of the routed design, at commit ce15817 (``signoff run signoff/nacrite_pce.toml -j 11 --record``, 15 minutes). It follows run signoff-1 at commit df8098c, which failed three checks:
+The first whole sign-off run of the routed design, at commit ce15817 (``signoff run signoff/nacrite_pce.toml -j 11 --record``, 15 minutes). It follows run signoff-1 at commit 3f2b1f2 (the same RTL, flow and layout), which failed three checks:
 
 .. code-block:: text
 

@@ -23,4 +23,4 @@ The first synthesis of the full-size RTL (all eleven levels, 13 macros, eight ru
 
 A later RTL draft (committed as the first RTL) gave 12,003 cells and 4,713 flops with the same script.
 
-The cell area is below the plan's 3,000 to 4,500 um2. At 46% utilization and 1.6:1 the outline then comes out at 269.6 by 168.5 um, only 0.5 um taller than a column of two leaf macros, so ``flow/floorplan.py`` raises the core height to the leaf column when the area falls below it.
+The cell area is below the plan's 3,000 to 4,500 um2. At 46% utilization and 1.6:1 the outline of a later draft came out at 268.7 by 167.9 um, below a column of two leaf macros, so ``flow/floorplan.py`` raises the core height to the leaf column when the area falls below it. The frozen RTL gives 269.4 by 168.4 um before rounding to the grid, just above the column.
