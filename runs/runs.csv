@@ -7,3 +7,4 @@ route-1,2026-12-19,draft of 23:03 (uncommitted),detailed route + GDS,+48.4,0,-25
 route-2,2026-12-20,df8098c,detailed route + GDS + views,+28.2,0,+7.6,0,0,,47.4,"sign-off timing, power/IR/grid and decks groups pass, on two successive layouts of the commit; IR 1.08% VDD, 1.03% VSS"
 signoff-1,2026-12-20,3f2b1f2,whole sign-off,+44.1,0,+6.8,0,0,3126,47.3,"FAIL: structure (lockup latches not listed), crossings (not listed), record (no row)"
 signoff-2,2026-12-20,ce15817,whole sign-off,+44.1,0,+6.8,0,0,3126,47.3,"SIGNOFF PASS; IR 1.07% VDD, 1.03% VSS; 90.5 mW at TT"
+signoff-3,2026-12-20,98fb7b3,fresh clone: make signoff (synthesis to GDS and views, own checks, whole sign-off),+44.1,0,+6.8,0,0,3126,47.3,"SIGNOFF PASS, 29 passed incl. record; own checks pass; 18 min in all; 46.0% at the start of placement"

@@ -70,13 +70,14 @@ Not judged here: antenna rules (the kit has none), the SRAMs' own timing beyond 
 Rebuild from a clean checkout (signoff-3)
 -----------------------------------------
 
-``make signoff`` in a fresh clone of commit 14411e5 first stopped at the routed design's floorplan check, because the final stage did not write the stage DEFs that the check reads. With that fixed, the same command rebuilt everything from synthesis to GDS in about 2 minutes, ran the own checks (scan shift through all eight chains, no unknown output after reset in the RTL and the netlist, SLVT 5.85%, port registers within the clock window), their failure tests and the routed netlist's equivalence, and then the whole sign-off run in 16 minutes:
+A first ``make signoff`` in a fresh clone of commit 5b7fb7c rebuilt the design from synthesis to GDS in about 2 minutes and then stopped at the routed design's floorplan check, because the final stage did not write the stage DEFs that the check reads. Commit 14411e5 fixed that. Run signoff-3 is ``make signoff`` in a fresh clone of commit 98fb7b3, with an empty build folder. It rebuilt everything from synthesis to GDS and the views, ran the own checks (scan shift through all eight chains, no unknown output after reset in the RTL and the netlist, SLVT 5.85%, port registers within the clock window), their failure tests, the routed netlist's equivalence and the whole sign-off run, 18 minutes in all, 14.6 of them in the sign-off run:
 
 .. code-block:: text
 
+   pass  utilization at the start of placement 46.01% (target 46.0% +- 1.0)
    own checks passed: check-scan check-xprop check-vt check-clocks
    Verdict: EQUIVALENT (exit 0)
    PASS  record       19 of 19 items passed
    SIGNOFF PASS nacrite_pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every figure equalled signoff-2's. The utilization at the start of placement read 46.01% in this run, against 45.77% from a stage DEF of the working build that the flow had not rewritten since an earlier netlist.
+Every sign-off figure equalled signoff-2's, since the flow gives the same layout from the same inputs. The utilization at the start of placement read 46.01% here, against 45.77% from a stage DEF of the working build that the flow had not rewritten since an earlier netlist.

@@ -8,7 +8,7 @@ The picture is written by `make flow-routed-picture` from the routed design of s
 
 ## Targets and results
 
-The base revision is signed off: sign-off run signoff-2 at commit ce15817 ended in SIGNOFF PASS, and run signoff-3, `make signoff` from a clean checkout of commit 14411e5 (same RTL and layout scripts), rebuilt the design to GDS, passed the project's own checks and ended in SIGNOFF PASS with the same figures. The report lines are in [runs/signoff-2.rst](runs/signoff-2.rst). The two ECO revisions have not been made yet, so the job as a whole (both revisions signed off) is not done. Figures that rest on the fakeram macros' typical-only Liberty (SRAM paths, power, IR drop) are estimates.
+The base revision is signed off: sign-off run signoff-2 at commit ce15817 ended in SIGNOFF PASS, and run signoff-3, `make signoff` in a fresh clone of commit 98fb7b3 (the same RTL and layout scripts), rebuilt the design from synthesis to GDS, passed the project's own checks and ended in SIGNOFF PASS with the same figures, in 18 minutes. The report lines are in [runs/signoff-2.rst](runs/signoff-2.rst). The two ECO revisions have not been made yet, so the job as a whole (both revisions signed off) is not done. Figures that rest on the fakeram macros' typical-only Liberty (SRAM paths, power, IR drop) are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
