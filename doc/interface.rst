@@ -277,7 +277,7 @@ Registers
    * - 0x01
      - ``STATUS``
      - read, write 1 to clear
-     - bit 0: key overrun (a key was dropped because it followed an accepted key by one cycle), bit 1: reserved, reads zero, other bits zero. A new overrun in the cycle of a write that clears bit 0 leaves it set
+     - bit 0: key overrun (a key was dropped because it followed an accepted key by one cycle), bit 1: reserved, reads zero in the base revision (walk failure in ECO 2), other bits zero. A new overrun in the cycle of a write that clears bit 0 leaves it set
    * - 0x02
      - ``COMMAND``
      - read, write
@@ -307,10 +307,13 @@ Table writes
 
 Writing ``COMMAND`` starts a table write of the staged word to the named entry, and the write is acknowledged only once the table holds the new word. Levels 0 to 2 are written at once. Every other table is written in the first cycle in which it is not read by a lookup. A key sampled after ``ctl_ack`` rises sees the new entry, and a lookup that is in flight during the write may see either the old or the new entry.
 
-One command writes one whole table word. The tables have no write mask and cannot be read back, so a leaf write replaces one field of all eight rules of the bucket, and software keeps its own copy of every word it has written. A rule spans all five leaf tables, so a rule is never changed in place. Software uses one of two procedures, and every lookup then sees the old rule, no rule or the new rule, never a mixture:
+One command writes one whole table word. The tables have no write mask and cannot be read back, so a leaf write replaces one field of all eight rules of the bucket, and software keeps its own copy of every word it has written. A rule spans all five leaf tables, and its five words are written by five commands, between which hundreds of keys can pass. Every lookup must give the result of the old table or of the new one, so software changes the rule set only in these ways:
 
-- In place: make the slot inert by writing leaf table 2 with the slot's source port low bound above its high bound, write leaf tables 0, 1, 3 and 4, then write leaf table 2 with the new bounds.
-- By a free bucket: write the new bucket into a bucket that no node points to, then change the parent node's child in one node write.
+- Add a rule to an inert slot: write leaf tables 0, 1, 3 and 4 with the new rule's fields while leaf table 2 keeps the slot inert, then write leaf table 2 with the rule's source port bounds. Only the last write changes what any key matches.
+- Delete a rule: write leaf table 2 with the slot's source port low bound above its high bound. The slot is inert from that write on.
+- Replace or change a live rule, or change several rules of a bucket at once: build the new bucket in a bucket that no node points to, then change the parent node's child to it in one node write. The old bucket may be reused once that node write has been acknowledged.
+
+A live rule is never rewritten in place, one leaf table after another. While its slot is inert or half written, a key that both the old and the new rule match can take a lower-priority rule of the same bucket, which neither table gives (for example a deny rule on destination port 80 that is widened to ports 80 and 81, with an allow rule for every port below it). The node write is safe because a lookup reads each node once, at its level, and then follows either the old or the new child. A lookup that read the old parent reads its bucket at most 22 core cycles (18.3 ns) after the node write. The acknowledge leaves the block at least two ``ctl_clk`` cycles after the write, and the next request is forwarded to the core at least four cycles after the acknowledge, so the next table write comes at least 24 ns after the node write, when the old bucket is no longer read.
 
 Resets
 ------
@@ -321,6 +324,7 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 - Keys sampled at edge *B* + 1 or earlier, down to *A*, are ignored or lost. The first key accepted after the reset is one sampled at edge *B* + 2 or later.
+- The key port has no ready signal, and the key source cannot know edge *B*, because ``rst_n`` is asynchronous. Count edges from the rise of ``rst_n`` at the pin, edge 1 being the first ``core_clk`` edge after it. Edge *B* is one of edges 0 to 3: edge 0 because the clock reaches the synchronizer later than the pin, and edge 3 because the pin's wire may take up to one core period (833 ps) and the first synchronizer stage may resolve late. Keys sampled at edge 1 or earlier are ignored. Keys sampled at edges 2, 3 and 4 may be accepted or ignored, each on its own. Every key from edge 5 on is accepted, so the key source sends its first key after a core reset at edge 5 or later.
 - ``result_valid`` is low from edge *A* + 2 until the first result of a key accepted after the reset. Results presented before edge *A* + 2 are unaffected. The result outputs are zero from edge *A* + 2.
 - The tables and the data registers keep their contents. ``STATUS`` and ``COMMAND`` are cleared.
 - The control port, by handshake state:
@@ -346,3 +350,23 @@ Control reset alone
 - ``ctl_req`` is ignored from edge *A* + 2 to edge *B* + 1. A request sampled at edge *A* or *A* + 1 may still be forwarded, and is then an access cut off by the reset. A request that is high at edge *B* + 2 or later is taken once the core side has ended any access that was cut off.
 - An access that the core had started completes without an acknowledge. An access cut off by a control reset may or may not have been performed, and software repeats it. It is never performed with other address or data than the master presented with its request, whatever the master drives while the control reset is asserted.
 - Lookups and the core registers are not affected.
+
+Revisions
+---------
+
+The block is delivered in two revisions: the base revision, which the sections above describe, and the revision with both late changes, ECO 1 and ECO 2. Each change is also built and signed off alone on top of the one before, so the revisions are base, ECO 1, and ECO 2 (which contains ECO 1). They differ only as given here. Ports, pins, timing at the ports, tables and registers are the same in all three.
+
+ECO 1: inverted destination port range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 10 of a rule's leaf table 4 slice, reserved in the base, inverts the rule's destination port condition. With the bit set, that condition holds when the destination port is below the low bound or above the high bound, and the other four conditions are unchanged. An inert slot stays inert, because its source port bounds decide that. Software writes the bit as zero for every rule that must behave as in the base.
+
+ECO 2: walks that leave level 10 without a bucket
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's walk fails when it has not reached its bucket before level 10 and the child that level 10 chooses has its leaf bit clear. In the base that child's index is taken as the bucket anyway.
+
+- A key whose walk fails in either partition gives a miss: ``result_hit`` and ``result_rule`` are zero, whatever the other partition's bucket matches, because the failed partition's rules were never searched. The result is still presented at edge *n* + 30 with the key's tag.
+- Each such key sets bit 1 of ``STATUS`` (walk failure) in the cycle in which its result is presented. A register read that reaches the core after that cycle returns the bit set. The bit stays set until software writes ``STATUS`` with bit 1 set, and a failure in the cycle of that write leaves it set. A core reset clears it.
+- Keys whose walks do not fail give the same results as in the base.
+
