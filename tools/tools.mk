@@ -4,7 +4,8 @@ FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 THREADS ?= 8
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
-RTL_SOURCES = $(wildcard $(PROJECT_ROOT)/rtl/files.f $(PROJECT_ROOT)/rtl/*.sv)
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+RTL_SOURCES = $(wildcard $(RTL_DIR)/files.f $(RTL_DIR)/*.sv)
 SYNTH_DIR = $(FLOW_BUILD)/synth
 NETLIST = $(SYNTH_DIR)/nacrite_pce.v
 
@@ -49,7 +50,7 @@ FORCE:
 $(eval $(call stage_inputs,synth,$(RTL_SOURCES) $(TOOLS_DIR)/synth.tcl $(CONSTRAINTS)))
 $(NETLIST): $(STAMP_DIR)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
-	gatesyn $(TOOLS_DIR)/synth.tcl $(PROJECT_ROOT)/rtl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	gatesyn $(TOOLS_DIR)/synth.tcl $(RTL_DIR) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@! grep -E "SDC-00[0-9]" $(SYNTH_DIR)/synth.log
 
@@ -150,7 +151,7 @@ flow-equivalence-final:
 
 flow-equivalence:
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	gatesyn ref --top nacrite_pce -I $(PROJECT_ROOT)/rtl -f $(FLOW_BUILD)/eqcheck_files.f \
+	gatesyn ref --top nacrite_pce -I $(RTL_DIR) -f $(FLOW_BUILD)/eqcheck_files.f \
 		$(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(EQUIVALENCE_DIR)/in/ref.v > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
 	ODB=$(EQUIVALENCE_ODB) VERILOG=$(EQUIVALENCE_DIR)/in/net.v \
@@ -166,7 +167,7 @@ EQUIVALENCE_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_22
 
 $(FLOW_BUILD)/eqcheck_files.f: $(RTL_SOURCES)
 	mkdir -p $(FLOW_BUILD)
-	if [ -f $(PROJECT_ROOT)/rtl/files.f ]; then \
-		sed -e '/^\s*#/d' -e '/^\s*$$/d' -e 's|^|$(PROJECT_ROOT)/rtl/|' $(PROJECT_ROOT)/rtl/files.f > $@; \
-	else ls $(PROJECT_ROOT)/rtl/*.sv | sort > $@; fi
+	if [ -f $(RTL_DIR)/files.f ]; then \
+		sed -e '/^\s*#/d' -e '/^\s*$$/d' -e 's|^|$(RTL_DIR)/|' $(RTL_DIR)/files.f > $@; \
+	else ls $(RTL_DIR)/*.sv | sort > $@; fi
 flow-equivalence: $(FLOW_BUILD)/eqcheck_files.f
