@@ -3,6 +3,7 @@ SIGNOFF_CONFIG ?= signoff/nacrite_pce.toml
 PYTHON ?= python3
 
 include flow/flow.mk
+include flow/eco.mk
 
 .DEFAULT_GOAL := all
 

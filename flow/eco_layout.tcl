@@ -1,0 +1,166 @@
+# Cell edits on a routed database, and the incremental placement and routing after them.
+# Cells that were there before stay where they are; only the new cells are legalized.
+
+set ::eco_block [ord::get_db_block]
+set ::eco_new_cells {}
+set ::eco_touched_nets {}
+
+proc eco_cell {master name} {
+  set cell [odb::dbInst_create $::eco_block [[ord::get_db] findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    error "cannot create $name ($master)"
+  }
+  lappend ::eco_new_cells $cell
+  return $cell
+}
+
+proc eco_net {name} {
+  set net [odb::dbNet_create $::eco_block $name]
+  if {$net eq "NULL"} {
+    error "cannot create net $name"
+  }
+  lappend ::eco_touched_nets $net
+  return $net
+}
+
+proc eco_find_cell {name} {
+  set cell [$::eco_block findInst $name]
+  if {$cell eq "NULL"} {
+    error "no instance $name"
+  }
+  return $cell
+}
+
+proc eco_find_net {name} {
+  set net [$::eco_block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  return $net
+}
+
+proc eco_pin_net {cell pin} {
+  set term [$cell findITerm $pin]
+  if {$term eq "NULL"} {
+    error "no pin $pin on [$cell getName]"
+  }
+  return [$term getNet]
+}
+
+# moves a pin to another net; both nets are routed again
+proc eco_connect {cell pin net} {
+  set term [$cell findITerm $pin]
+  if {$term eq "NULL"} {
+    error "no pin $pin on [$cell getName]"
+  }
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    $term disconnect
+    lappend ::eco_touched_nets $old
+  }
+  $term connect $net
+  lappend ::eco_touched_nets $net
+}
+
+# a new scan flop goes into the chain just ahead of a neighbouring scan flop
+proc eco_scan_insert {cell neighbour} {
+  set shift_net [eco_pin_net $neighbour SI]
+  set output_net [eco_pin_net $cell QN]
+  eco_connect $cell SI $shift_net
+  eco_connect $cell SE [eco_pin_net $neighbour SE]
+  eco_connect $neighbour SI $output_net
+}
+
+# A new cell starts at the middle of the drivers of its inputs and the loads of its outputs,
+# clock and scan pins aside, or on the cell that it is anchored to.
+proc eco_place_near {cell} {
+  if {[dict exists $::eco_anchor [$cell getName]]} {
+    lassign [[dict get $::eco_anchor [$cell getName]] getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    return
+  }
+  set xs {}
+  set ys {}
+  foreach term [$cell getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[[$term getMTerm] getName] in {CLK SE SI}} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $cell} continue
+      if {[$term isOutputSignal] == [$other isOutputSignal]} continue
+      if {[lsearch -exact $::eco_new_cells $inst] >= 0 && [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[[$inst getMaster] isBlock]} continue
+      # a new register's output has a cycle to spare, so it does not pull its loads
+      if {[lsearch -exact $::eco_new_cells $inst] >= 0 && [[$inst getMaster] isSequential]} continue
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$xs eq {}} {
+    error "[$cell getName] connects to no placed cell"
+  }
+  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+set ::eco_anchor [dict create]
+proc eco_anchor {cell anchor} {
+  dict set ::eco_anchor [$cell getName] $anchor
+}
+
+proc eco_place_and_route {fill_cells} {
+  # new cells first at their connections, then legalized with every old cell locked
+  # cells that touch old cells first, then those that touch only new ones
+  set waiting $::eco_new_cells
+  while {$waiting ne {}} {
+    set left {}
+    foreach cell $waiting {
+      if {[catch {eco_place_near $cell}]} {
+        lappend left $cell
+      }
+    }
+    if {[llength $left] == [llength $waiting]} {
+      error "cells with nothing placed to connect to: [lmap cell $left {$cell getName}]"
+    }
+    set waiting $left
+  }
+  set locked {}
+  foreach cell [$::eco_block getInsts] {
+    if {[lsearch -exact $::eco_new_cells $cell] >= 0} continue
+    if {[$cell getPlacementStatus] eq "PLACED"} {
+      $cell setPlacementStatus LOCKED
+      lappend locked $cell
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach cell $locked {
+    $cell setPlacementStatus PLACED
+  }
+
+  # power pins of the new cells
+  global_connect
+
+  # every net whose pins changed is routed again
+  set done {}
+  foreach net $::eco_touched_nets {
+    set name [$net getName]
+    if {[dict exists $done $name]} continue
+    dict set done $name 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $::eco_new_cells] cells added, [dict size $done] nets to route again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
+  filler_placement $fill_cells
+  global_connect
+}
