@@ -1,7 +1,7 @@
 # ECO 1: the rule's reserved bit inverts the destination port range match.
 # Each rule gets a flop for bit 10 of leaf macro 4's slice, on the clock of its other
-# info flops, and a gate that inverts the range match at the points that the netlist
-# analysis found (flow/eco_points).
+# info flops, and a gate that inverts the range match where scripts/eco_points.py found it
+# in the routed netlist.
 
 read_db $::env(START_ODB)
 source $::env(FLOW_DIR)/eco_layout.tcl
@@ -17,21 +17,16 @@ foreach rule {0 1 2 3 4 5 6 7} {
   set point $::eco_match($rule)
 
   # reserved bit flop, beside the rule's wildcard flop, on its clock and ahead of it in the chain
-  set wildcard [eco_find_cell "u_leaf.info_q\[[expr {31 * $rule + 10}]\]\$_DFF_P_"]
-  set flop [eco_cell SDFHx1_ASAP7_75t_L "u_leaf.destination_invert_q\[$rule\]\$_DFF_P_"]
-  eco_anchor $flop $wildcard
-  set reserved [eco_pin_net $bank "rd_out\[[expr {32 * $rule + 10}]\]"]
+  set bit [expr {32 * $rule + 10}]
+  set reserved [eco_pin_net $bank "rd_out\[$bit\]"]
   if {$reserved eq "NULL"} {
     set reserved [eco_net eco1_reserved_$rule]
-    eco_connect $bank "rd_out\[[expr {32 * $rule + 10}]\]" $reserved
+    eco_connect $bank "rd_out\[$bit\]" $reserved
   }
-  eco_connect $flop D $reserved
-  eco_connect $flop CLK [eco_pin_net $wildcard CLK]
-  eco_connect $flop QN [eco_net eco1_invert_n_$rule]
-  eco_scan_insert $flop $wildcard
-  set invert_n [eco_pin_net $flop QN]
+  set wildcard [eco_register "u_leaf.info_q\[[expr {31 * $rule + 10}]\]"]
+  set invert_n [eco_flop "u_leaf.destination_invert_q\[$rule\]\$_DFF_P_" $reserved $wildcard]
 
-  # the range match, in true polarity, from the nets that carry it or its two bounds
+  # the range match, in true polarity, from the net that carries it or from its two bounds
   set sources [dict get $point sources]
   if {[llength $sources] == 1} {
     lassign [lindex $sources 0] name polarity
@@ -42,18 +37,11 @@ foreach rule {0 1 2 3 4 5 6 7} {
       lassign $source name polarity
       set net [eco_find_net $name]
       if {$polarity eq "true"} {
-        set inverter [eco_cell INVx2_ASAP7_75t_SL eco1_bound_n_${rule}_[llength $inputs]]
-        eco_connect $inverter A $net
-        set net [eco_net eco1_bound_n_${rule}_[llength $inputs]]
-        eco_connect $inverter Y $net
+        set net [eco_gate INVx2_ASAP7_75t_SL eco1_bound_n_${rule}_[llength $inputs] [list A $net]]
       }
       lappend inputs $net
     }
-    set gate [eco_cell NOR2x1_ASAP7_75t_SL eco1_match_$rule]
-    eco_connect $gate A [lindex $inputs 0]
-    eco_connect $gate B [lindex $inputs 1]
-    set match [eco_net eco1_match_$rule]
-    eco_connect $gate Y $match
+    set match [eco_gate NOR2x1_ASAP7_75t_SL eco1_match_$rule [list A [lindex $inputs 0] B [lindex $inputs 1]]]
     set polarity true
   }
 
@@ -61,11 +49,8 @@ foreach rule {0 1 2 3 4 5 6 7} {
   foreach {kind loads} [list true [dict get $point true_loads] complement [dict get $point complement_loads]] {
     if {$loads eq {}} continue
     set same [expr {($kind eq "true") == ($polarity eq "true")}]
-    set gate [eco_cell [expr {$same ? "XNOR2x2_ASAP7_75t_SL" : "XOR2x2_ASAP7_75t_SL"}] eco1_range_${kind}_$rule]
-    eco_connect $gate A $match
-    eco_connect $gate B $invert_n
-    set net [eco_net eco1_range_${kind}_$rule]
-    eco_connect $gate Y $net
+    set master [expr {$same ? "XNOR2x2_ASAP7_75t_SL" : "XOR2x2_ASAP7_75t_SL"}]
+    set net [eco_gate $master eco1_range_${kind}_$rule [list A $match B $invert_n]]
     foreach load $loads {
       lassign $load name pin
       eco_connect [eco_find_cell $name] $pin $net

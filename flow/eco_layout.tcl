@@ -5,7 +5,10 @@ set ::eco_block [ord::get_db_block]
 set ::eco_new_cells {}
 set ::eco_touched_nets {}
 
+# Names read from the netlist keep their brackets escaped, as in the rest of the database.
 proc eco_cell {master name} {
+  set name [string map {\\\[ \[ \\\] \]} $name]
+  set name [string map {\[ \\\[ \] \\\]} $name]
   set cell [odb::dbInst_create $::eco_block [[ord::get_db] findMaster $master] $name]
   if {$cell eq "NULL"} {
     error "cannot create $name ($master)"
@@ -93,7 +96,7 @@ proc eco_place_near {cell} {
       if {[lsearch -exact $::eco_new_cells $inst] >= 0 && [$inst getPlacementStatus] ne "PLACED"} continue
       if {[[$inst getMaster] isBlock]} continue
       # a new register's output has a cycle to spare, so it does not pull its loads
-      if {[lsearch -exact $::eco_new_cells $inst] >= 0 && [[$inst getMaster] isSequential]} continue
+      if {[$other isOutputSignal] && [lsearch -exact $::eco_new_cells $inst] >= 0 && [string match SDF* [[$inst getMaster] getName]]} continue
       lassign [$inst getLocation] x y
       lappend xs $x
       lappend ys $y
@@ -163,4 +166,43 @@ proc eco_place_and_route {fill_cells} {
     -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
   filler_placement $fill_cells
   global_connect
+}
+
+# a new gate from {pin net ...}, whose output drives a new net of the same name
+proc eco_gate {master name inputs {output Y}} {
+  set cell [eco_cell $master $name]
+  foreach {pin net} $inputs {
+    eco_connect $cell $pin $net
+  }
+  set net [eco_net ${name}_y]
+  eco_connect $cell $output $net
+  return $net
+}
+
+# a new flop on the clock of a neighbouring register, and ahead of it in its scan chain
+proc eco_flop {name data neighbour} {
+  set flop [eco_cell SDFHx1_ASAP7_75t_L $name]
+  eco_anchor $flop $neighbour
+  eco_connect $flop D $data
+  eco_connect $flop CLK [eco_pin_net $neighbour CLK]
+  set base [string map {. _ [ _ ] {}} [lindex [split $name \$] 0]]
+  eco_connect $flop QN [eco_net eco_${base}_n]
+  eco_scan_insert $flop $neighbour
+  return [eco_pin_net $flop QN]
+}
+
+# registers by their source name, whatever suffix synthesis gave them
+proc eco_register {name} {
+  if {![info exists ::eco_registers]} {
+    set ::eco_registers [dict create]
+    foreach cell [$::eco_block getInsts] {
+      if {![string match SDF* [[$cell getMaster] getName]]} continue
+      set base [string map {\\\[ \[ \\\] \]} [lindex [split [$cell getName] \$] 0]]
+      dict lappend ::eco_registers $base $cell
+    }
+  }
+  if {![dict exists $::eco_registers $name] || [llength [dict get $::eco_registers $name]] != 1} {
+    error "no single register named $name"
+  }
+  return [lindex [dict get $::eco_registers $name] 0]
 }

@@ -210,10 +210,12 @@ class Simulator:
         return self.sources[instance]
 
     def register_instance(self, name):
-        for candidate in (name, name + "$_DFF_P_", name + "$_DFFE_PP_", name + "$_SDFF_PP0_"):
-            if candidate in self.registers:
-                return candidate
-        raise SystemExit(f"error: no register {name}")
+        if name in self.registers:
+            return name
+        matches = [instance for instance in self.registers if instance.startswith(name + "$")]
+        if len(matches) != 1:
+            raise SystemExit(f"error: {len(matches)} registers named {name}")
+        return matches[0]
 
     def set_register(self, name, value):
         self.sources[self.register_instance(name)] = value & MASK
@@ -573,26 +575,33 @@ def override_value(simulator, root, overrides):
         simulator.values = saved_values
 
 
-# ECO 2: the status register's write select
+# ECO 2: the reset, the status register's select and its write strobe, near the status flags
 
 def eco2(netlist, simulator):
     address = [simulator.register_state(f"u_control.access_address[{bit}]") for bit in range(6)]
     write = simulator.register_state("u_control.access_write")
-    flag = simulator.register_state("u_control.overrun_flag")
-    status = MASK
-    for bit in range(6):
-        status &= address[bit] if bit == 0 else MASK ^ address[bit]
-    register = simulator.register_instance("u_control.overrun_flag")
-    cone = simulator.cone(netlist.instances[register][1]["D"])
-    wanted = {}
+    reset = MASK ^ simulator.register_state("u_core_reset_sync.stage2")
+    perform = simulator.net_value(netlist.instances["u_control.u_read_gate.u_icg"][1]["ENA"])
+    select = address[0]
+    for bit in range(1, 6):
+        select &= MASK ^ address[bit]
+    targets = {"reset": reset, "status_select": select, "status_strobe": perform & write & select}
+    cone = []
+    for register in ("u_control.overrun_flag", "u_control.read_data[0]", "u_control.read_data[1]"):
+        cone += simulator.cone(netlist.instances[simulator.register_instance(register)][1]["D"])
+    points = {}
     for net in cone:
         value = simulator.net_value(net)
-        for candidate, name in ((status & write, "status_write"), (status, "status_select")):
-            for polarity, target in (("true", candidate), ("complement", MASK ^ candidate)):
-                if value == target and name not in wanted:
-                    wanted[name] = {"net": net, "polarity": polarity}
-    del flag
-    return wanted
+        for name, target in targets.items():
+            if name in points:
+                continue
+            if value == target:
+                points[name] = {"net": net, "polarity": "true"}
+            elif value == MASK ^ target:
+                points[name] = {"net": net, "polarity": "complement"}
+    if "reset" not in points:
+        raise SystemExit("error: no net near the status register carries the core reset")
+    return points
 
 
 def write_tcl(path, eco, points):
