@@ -7,24 +7,42 @@ include flow/eco.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci signoff signoff-function signoff-whole views cases check-cases
+.PHONY: all ci signoff signoff-function signoff-whole eco-function ecos views cases check-cases
 
 all: flow-final
 
 # landing checks, as CI runs them
-ci: signoff-function flow-ci
+ci: signoff-function flow-ci eco-function
 
 # sign-off's function group: lock, design, bench, coverage and mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# the whole design from a clean checkout to GDS and views, then sign-off and the own checks
+# the late revisions' patched sources and their benches
+eco-function:
+	for eco in $(ECOS); do \
+		$(MAKE) --no-print-directory eco-source ECO=$$eco || exit 1; \
+		signoff run signoff/nacrite_pce-$$eco.toml --only lock,design,bench --out build/signoff/$$eco-function || exit 1; \
+	done
+
+# the late changes, each on the routed database of the revision before it
+ecos: flow-final
+	for eco in $(ECOS); do $(MAKE) --no-print-directory eco ECO=$$eco || exit 1; done
+
+# every revision from a clean checkout to GDS and views, then the own checks and sign-off of each
 signoff: flow-final flow-views
+	$(MAKE) ecos
+	$(MAKE) eco-views ECO=eco2
 	$(MAKE) check-own test-own-checks flow-check-final flow-equivalence-final
+	for eco in $(ECOS); do $(MAKE) --no-print-directory eco-checks eco-check-final eco-equivalence ECO=$$eco || exit 1; done
 	$(MAKE) signoff-whole
 
+# one whole run at a time; every revision is run, and any failure fails the target
 signoff-whole:
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	for config in $(SIGNOFF_CONFIG) $(foreach eco,$(ECOS),signoff/nacrite_pce-$(eco).toml); do \
+		signoff run $$config || status=1; \
+	done; exit $$status
 
 # hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC under build/views
 views: flow-final flow-views

@@ -18,7 +18,7 @@ ECO_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 
 	OA_$(vt)_SS_nldm_211120,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(foreach macro,fakeram7_128x64 fakeram_256x64 fakeram7_256x256,$(ASAP7)/lib/NLDM/$(macro).lib)
 
-.PHONY: eco eco-source eco-synth eco-layout eco-views eco-equivalence eco-check-final
+.PHONY: eco eco-source eco-synth eco-layout eco-timing eco-views eco-equivalence eco-check-final eco-checks
 
 # the patched sources, with the cases that the patched generator writes
 $(eval $(call stage_inputs,$(ECO)_source,$(ECO_PATCHES) $(foreach item,$(ECO_COPIED),$(shell find $(PROJECT_ROOT)/$(item) -type f | sort))))
@@ -82,5 +82,10 @@ eco-views:
 eco-check-final:
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --start $(DEF_DIR)/3_1_place_gp_skip_io.def \
 		--placed $(ECO_BUILD)/final/nacrite_pce.def --config $(FLOW_DIR)/config.mk --lef $(FLOORPLAN_LEFS)
+
+# scan shift, reset, threshold mix and clock checks on the revision's netlist and layout
+eco-checks:
+	$(MAKE) -f $(PROJECT_ROOT)/Makefile check-own FLOW_BUILD=$(ECO_BUILD) XPROP_RTL_DIR=$(ECO_SOURCE)/rtl \
+		CHECKS_BUILD=$(ECO_BUILD)/checks
 
 eco: eco-synth eco-layout

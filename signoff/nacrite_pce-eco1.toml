@@ -22,3 +22,9 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 600
+
+# the copy's runs carry the folder of its own cases
+[power]
+workload = "test=workload,cases=cases"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -72,8 +72,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from ctl_clk registers to core_clk registers"
-
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"

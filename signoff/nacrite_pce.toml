@@ -6,3 +6,8 @@ design = "design.json"
 synth = "build/flow/synth/nacrite_pce.v"
 def = "build/flow/final/nacrite_pce.def"
 gds = "build/flow/final/nacrite_pce.gds"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
