@@ -104,7 +104,7 @@ $(VIEWS_DIR)/nacrite_pce.lef: $(STAMP_DIR)/views.sha256
 		ODB=$(FINAL_DIR)/nacrite_pce.odb LIB_CORNER=$$corner OUT=$(VIEWS_DIR) SDC=$(PROJECT_ROOT)/constraints/func.sdc \
 			$(ROUTER) $(PROJECT_ROOT)/flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/nacrite_pce.v $(VIEWS_DIR)/nacrite_pce.v
+	cp $(FINAL_DIR)/nacrite_pce.v $(FINAL_DIR)/nacrite_pce.gds $(VIEWS_DIR)/
 	ODB=$(FINAL_DIR)/nacrite_pce.odb LEF=$@ $(ROUTER) $(PROJECT_ROOT)/flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
