@@ -99,13 +99,19 @@ $(FINAL_DIR)/nacrite_pce.gds: $(STAMP_DIR)/final.sha256
 # hand-off views, each corner in a session of its own
 VIEW_CORNERS = SS TT FF
 $(VIEWS_DIR)/nacrite_pce.lef: $(STAMP_DIR)/views.sha256
+	$(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk views-from-final FLOW_BUILD=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR)
+
+# the views of whatever layout lies in FINAL_DIR, with nothing rebuilt first
+.PHONY: views-from-final
+views-from-final:
+	@test -f $(FINAL_DIR)/nacrite_pce.odb || { echo "error: no final database in $(FINAL_DIR)"; exit 1; }
 	mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 		ODB=$(FINAL_DIR)/nacrite_pce.odb LIB_CORNER=$$corner OUT=$(VIEWS_DIR) SDC=$(PROJECT_ROOT)/constraints/func.sdc \
 			$(ROUTER) $(PROJECT_ROOT)/flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(FINAL_DIR)/nacrite_pce.v $(FINAL_DIR)/nacrite_pce.gds $(VIEWS_DIR)/
-	ODB=$(FINAL_DIR)/nacrite_pce.odb LEF=$@ $(ROUTER) $(PROJECT_ROOT)/flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	ODB=$(FINAL_DIR)/nacrite_pce.odb LEF=$(VIEWS_DIR)/nacrite_pce.lef $(ROUTER) $(PROJECT_ROOT)/flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
 # one DEF for each saved stage
