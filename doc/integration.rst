@@ -93,7 +93,7 @@ Resets
 
 ``rst_n`` resets the ``core_clk`` domain and ``ctl_rst_n`` the ``ctl_clk`` domain. Both are active low and asynchronous, and each enters a two-flop synchronizer in its own domain, so either can be asserted alone at any time. The flops are reset synchronously behind the synchronizer, and a reset therefore acts only while its clock runs. The clock must keep running for at least two edges after the reset is first sampled low.
 
-A core reset clears the lookup pipeline, ``STATUS``, ``COMMAND`` and the write controller, and keeps every table and the data registers. Keys are accepted again from the second edge after the edge at which ``rst_n`` is first sampled high. A control reset clears the control port's own side only, and an access cut off by it may or may not have been performed. The outcome of each reset in every handshake state is given in the interface specification (Resets).
+A core reset clears the lookup pipeline, ``STATUS``, ``COMMAND`` and the write controller, and keeps every table and the data registers. Because ``rst_n`` is asynchronous, the parser cannot know the edge at which the synchronizer first samples it high. Counting edges of ``core_clk`` from the rise of ``rst_n`` at the block's pin, keys at edge 1 or earlier are ignored, keys at edges 2 to 4 may be accepted or ignored, and every key from edge 5 on is accepted, so the parser sends its first key after a core reset at edge 5 or later. A control reset clears the control port's own side only, and an access cut off by it may or may not have been performed. The outcome of each reset in every handshake state is given in the interface specification (Resets).
 
 Power
 -----
@@ -123,39 +123,39 @@ A 16 um square at the block's south-east corner is kept for the chip's thermal a
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of the base revision. The revision with both ECOs gets the same set when its ECOs are made.
+Two revisions are handed off: the base revision and the revision with both late changes (ECO 2, which contains ECO 1). ``make views`` builds the base revision's views, and ``make signoff`` builds both. Each folder holds the same set of files.
 
-.. list-table:: Views of the base revision
+.. list-table:: Views
    :header-rows: 1
    :widths: 14 44 42
 
    * - View
-     - File
+     - File (base in ``build/views``, both changes in ``build/views-eco2``)
      - Contents
    * - GDS
-     - ``build/flow/final/nacrite_pce.gds``
+     - ``nacrite_pce.gds``
      - the layout with the kit's standard cells merged (the fakeram macros have no layout in the kit and stay empty cells)
    * - LEF
-     - ``build/views/nacrite_pce.lef``
+     - ``nacrite_pce.lef``
      - size, pins, supply straps and obstructions
    * - Liberty
-     - ``build/views/nacrite_pce_SS.lib``, ``build/views/nacrite_pce_TT.lib``, ``build/views/nacrite_pce_FF.lib``
+     - ``nacrite_pce_SS.lib``, ``nacrite_pce_TT.lib``, ``nacrite_pce_FF.lib``
      - timing model at the slow, typical and fast corner, each written in a session of its own
    * - netlist
-     - ``build/views/nacrite_pce.v``
+     - ``nacrite_pce.v``
      - the routed netlist with the scan chains stitched
    * - SPEF
-     - ``build/views/nacrite_pce_SS.spef``, ``build/views/nacrite_pce_TT.spef``, ``build/views/nacrite_pce_FF.spef``
+     - ``nacrite_pce_SS.spef``, ``nacrite_pce_TT.spef``, ``nacrite_pce_FF.spef``
      - parasitics of the routed block by corner
    * - SDC
-     - ``build/views/nacrite_pce.sdc``, with the sources ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``nacrite_pce.sdc``, with the sources ``constraints/func.sdc`` and ``constraints/shift.sdc``
      - the block's functional constraints as the flow wrote them, and the two sign-off modes
 
-The revision with both ECOs has the same views under the name ``nacrite_pce-eco2``. Its macros, pins, power grid and clock tree are those of the base revision, so its LEF is the same and the chip floorplan does not change. Its function differs in the rule's reserved bit (ECO 1) and in bit 1 of ``STATUS`` (ECO 2), as the specification describes under Late changes. The timing model and the figures rest on the fakeram macros' typical-only Liberty, derated by 10%, and are estimates on those paths.
+The late changes added cells only. Macros, pins, outline, power grid and clock tree are those of the base revision, and no cell of the base layout moved, so the LEF of both revisions has the same size, pins and supply straps, and the chip floorplan does not change. The function differs in the rule's reserved bit (ECO 1) and in walks that leave level 10 without a bucket, with bit 1 of ``STATUS`` (ECO 2), as the interface specification describes under Revisions.
 
 Scan
 ----
 
 The block has eight scan chains, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge and ``scan_en`` beside them. In shift, ``scan_en`` is held at 1 and both clocks run at 10 ns (100 MHz) from the tester. In functional operation ``scan_en`` is held at 0. Every clock gate is open while ``scan_en`` is 1.
 
-The chains hold 613 to 615 flops each and include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.
+The chains hold 613 to 615 flops each in the base revision and 613 to 620 with both late changes, whose 18 new flops join the chains beside the registers of their stage. They include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.

@@ -684,7 +684,27 @@ Sign-off run signoff-2 measured 90.5 mW at the typical corner over the sustained
 Late changes
 ------------
 
-ECO 1 makes the rule's reserved bit invert the destination port range match. The reserved bits are unused in the base, so the ECO adds their eight data flops and eight gates in the leaf compare. ECO 2 returns a miss for a lookup that leaves level 10 with a node child, and sets a sticky flag that the control port reads in bit 1 of ``STATUS`` and clears by writing 1 there. The flag is set and cleared from differently gated groups, so it goes on an ungated leaf of the clock tree. Each ECO adds at most 150 instances and moves at most 600. Macros, pins, power grid and clock tree stay frozen, and new flops join existing clock-gate leaves and scan chains. The base layout leaves room for both in the leaf compare and merge regions.
+ECO 1 makes the rule's reserved bit invert the destination port range match. ECO 2 returns a miss for a key whose walk leaves level 10 with a node child in either partition, and sets a sticky flag in bit 1 of ``STATUS``. The interface specification gives both under Revisions. Each ECO adds at most 150 instances and moves at most 600. Macros, pins, power grid and clock tree stay frozen, and new flops join existing clock-gate leaves and scan chains.
+
+Each change is an RTL patch in ``eco/``, applied by make to a copy of the sources, and a script on the routed database of the revision before it (``flow/eco1.tcl``, ``flow/eco2.tcl``, with the shared steps in ``flow/eco_layout.tcl``). The base revision's RTL and scripts are unchanged, so make rebuilds the base database first and the changes on top of it. ECO 2 starts from the ECO 1 database, so its revision holds both changes.
+
+.. list-table:: Cells of each change
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Change
+     - New flops, and the clock leaf they join
+     - Logic
+   * - ECO 1
+     - eight reserved-bit flops, on the gated clock of each rule's other info flops (leaf macro 4's data register)
+     - for each rule, the range match rebuilt from its two bound compares where the netlist keeps them apart, and an XOR with the reserved bit
+   * - ECO 2
+     - two leaf bits of level 10's node register (its node clock), a failure bit beside the partition bit in each of the leaf read, data and match stages and the two priority rounds and the bucket (the ungated clock), one beside the waiting bucket (its gated clock), and the flag beside the overrun flag (ungated)
+     - the failure from the chosen child's leaf bit, an inverter between stages (the scan flops have only an inverted output), the failure gating the eleven hit and rule inputs of the result register, the flag's set and clear, and bit 1 of the read data
+
+Gate and net names of the routed netlist follow no source name, so ECO 1's splice points are found by function. ``scripts/eco_points.py`` simulates the routed netlist from 4,096 random register and macro values, chosen so that each condition of a rule holds about half the time, and takes the nets whose values equal a rule's destination port match or its two bound compares (in either polarity). It accepts a cut only when driving those nets' loads with the inverted match gives the changed rule at the match register, and when all eight cuts together change no other register input or output. In the base layout one rule's match is a single net, and the other seven rules take their two bound compares at gate pins of their own. ECO 2 needs only the core reset and the status address decode from it, the rest is found by register and pin name.
+
+New flops are placed on a register of the same stage, on its clock net, and go into its scan chain just ahead of it. New gates start at the middle of the drivers of their inputs and the loads of their outputs, and are legalized with every cell of the start database locked, so no start cell moves. The nets whose pins changed are routed again incrementally. The proof of each revision against its patched RTL is ``make eco-equivalence ECO=eco1`` (and ``eco2``), and sign-off checks it again (equiv, rtl and frozen).
 
 RTL freeze
 ----------

@@ -77,7 +77,7 @@ eco-equivalence:
 		EQUIVALENCE_ODB=$(ECO_BUILD)/final/nacrite_pce.odb EQUIVALENCE_DIR=$(realpath $(ECO_BUILD))/eqcheck_final
 
 eco-views:
-	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-views FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(PROJECT_ROOT)/build/views-$(ECO)
+	$(MAKE) -f $(PROJECT_ROOT)/tools/tools.mk views-from-final FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(PROJECT_ROOT)/build/views-$(ECO)
 
 eco-check-final:
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --start $(DEF_DIR)/3_1_place_gp_skip_io.def \
