@@ -64,6 +64,8 @@ module nacrite_pce_tb;
 
   // run settings
   string test_name = "directed";
+  string cases_dir = "tests/cases";
+  string procedure_name = "bucket";
   int seed = 1;
   real core_period_ns = 0.833;
   real ctl_drive_ns = 0.2;
@@ -109,6 +111,8 @@ module nacrite_pce_tb;
   logic [7:0] pending_entry = '0;
   logic [255:0] pending_word = '0;
   int commits = 0;
+  int commit_edge = 0;
+  int commit_gap_low = NEVER;
   bit reach_node [LEVELS][256];
   bit reach_bucket [256];
 
@@ -135,18 +139,66 @@ module nacrite_pce_tb;
     end
   end
 
-  // scoreboard
-  function automatic logic [63:0] node_word(int level, int index, bit with_pending, inout bit unknown);
-    if (with_pending && pending_valid && int'(pending_table) == level && int'(pending_entry) == index)
+  // rule change: the entries that it writes, as they were before it and as it leaves them
+  localparam int PLAN = 64;
+  int plan_count = 0;
+  int plan_commands = 0;
+  logic [3:0] plan_table [PLAN];
+  logic [7:0] plan_entry [PLAN];
+  logic [255:0] plan_before [PLAN];
+  bit plan_known [PLAN];
+  logic [255:0] plan_after [PLAN];
+  bit procedure_active = 1'b0;
+  bit procedure_start = 1'b0;
+  int plan_first_op = -1;
+  int procedure_commit_end = 0;
+  int procedures = 0;
+  int procedure_results = 0;
+
+  // steps of a rule change that the testbench makes itself: table writes, or data register writes
+  int step_count = 0;
+  int step_begin = NEVER;
+  bit step_data [PLAN];
+  int step_table [PLAN];
+  int step_entry [PLAN];
+  logic [255:0] step_word [PLAN];
+  bit step_at_once [PLAN];
+
+  // scoreboard views of the tables
+  localparam int VIEW_COMMITTED = 0;
+  localparam int VIEW_PENDING = 1;
+  localparam int VIEW_BEFORE = 2;
+  localparam int VIEW_AFTER = 3;
+
+  function automatic bit plan_word(int table_number, int entry, int view, output logic [255:0] word,
+                                   inout bit unknown);
+    word = '0;
+    for (int index = 0; index < plan_count; index++)
+      if (int'(plan_table[index]) == table_number && int'(plan_entry[index]) == entry) begin
+        word = (view == VIEW_BEFORE) ? plan_before[index] : plan_after[index];
+        if (view == VIEW_BEFORE && !plan_known[index])
+          unknown = 1'b1;
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [63:0] node_word(int level, int index, int view, inout bit unknown);
+    logic [255:0] planned;
+    if (view >= VIEW_BEFORE && plan_word(level, index, view, planned, unknown))
+      return planned[63:0];
+    if (view == VIEW_PENDING && pending_valid && int'(pending_table) == level && int'(pending_entry) == index)
       return pending_word[63:0];
     if (!node_known[level][index])
       unknown = 1'b1;
     return node_table[level][index];
   endfunction
 
-  function automatic logic [255:0] leaf_word(int table_number, int bucket, bit with_pending,
-                                             inout bit unknown);
-    if (with_pending && pending_valid && int'(pending_table) == LEVELS + table_number
+  function automatic logic [255:0] leaf_word(int table_number, int bucket, int view, inout bit unknown);
+    logic [255:0] planned;
+    if (view >= VIEW_BEFORE && plan_word(LEVELS + table_number, bucket, view, planned, unknown))
+      return planned;
+    if (view == VIEW_PENDING && pending_valid && int'(pending_table) == LEVELS + table_number
         && int'(pending_entry) == bucket)
       return pending_word;
     if (!leaf_known[table_number][bucket])
@@ -155,7 +207,7 @@ module nacrite_pce_tb;
   endfunction
 
   // result of a lookup: {unknown entry reached, hit, rule ID}
-  function automatic logic [11:0] classify(logic [103:0] key, bit with_pending);
+  function automatic logic [11:0] classify(logic [103:0] key, int view);
     bit unknown;
     bit hit;
     logic [9:0] rule;
@@ -171,7 +223,7 @@ module nacrite_pce_tb;
       for (int level = 0; level < LEVELS && bucket < 0; level++) begin
         logic [63:0] word;
         logic [8:0] child;
-        word = node_word(level, index, with_pending, unknown);
+        word = node_word(level, index, view, unknown);
         child = (key_field(key, word[62:60]) < word[31:0]) ? word[40:32] : word[56:48];
         if (child[8] || level == LEVELS - 1)
           bucket = int'(child[7:0]);
@@ -179,7 +231,7 @@ module nacrite_pce_tb;
           index = int'(child[7:0]) & level_mask(level + 1);
       end
       for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
-        words[table_number] = leaf_word(table_number, bucket, with_pending, unknown);
+        words[table_number] = leaf_word(table_number, bucket, view, unknown);
       for (int slot = 0; slot < 8; slot++) begin
         logic [31:0] misc;
         misc = words[4][32 * slot +: 32];
@@ -192,6 +244,15 @@ module nacrite_pce_tb;
       end
     end
     return {unknown, hit, rule};
+  endfunction
+
+  // one key in a range of table views. every lookup goes through this loop, because the simulator
+  // inlines classify at each place that calls it
+  logic [11:0] view_results [4];
+
+  function automatic void classify_views(logic [103:0] key, int first, int last);
+    for (int view = first; view <= last; view++)
+      view_results[view] = classify(key, view);
   endfunction
 
   function automatic void find_reachable();
@@ -271,7 +332,10 @@ module nacrite_pce_tb;
       leaf_known[int'(pending_table) - LEVELS][pending_entry] = 1'b1;
     end
     pending_valid = 1'b0;
+    if (commits > 0 && core_edge - commit_edge < commit_gap_low)
+      commit_gap_low = core_edge - commit_edge;
     commits++;
+    commit_edge = core_edge;
   endfunction
 
   function automatic void register_commit(logic [5:0] addr, logic [31:0] value);
@@ -323,6 +387,9 @@ module nacrite_pce_tb;
   bit expect_file [SLOTS];
   logic [10:0] expect_file_result [SLOTS];
   int expect_commits [SLOTS];
+  bit expect_procedure [SLOTS];
+  logic [11:0] expect_before [SLOTS];
+  logic [11:0] expect_after [SLOTS];
   int expect_head = 0;
   int expect_tail = 0;
 
@@ -343,6 +410,8 @@ module nacrite_pce_tb;
   int window_results = 0;
   real window_start_time = 0.0;
   real window_end_time = 0.0;
+  bit watch_tags = 1'b0;
+  bit tags_seen [logic [15:0]];
 
   function automatic void check_result();
     int slot;
@@ -356,6 +425,8 @@ module nacrite_pce_tb;
       window_start_time = core_edge_time;
     if (core_edge == window_last)
       window_end_time = core_edge_time;
+    if (watch_tags && result_valid === 1'b1)
+      tags_seen[result_tag] = 1'b1;
     if (expect_head == expect_tail || expect_edge[expect_head % SLOTS] != core_edge) begin
       if (result_valid !== 1'b0)
         mismatch($sformatf("result_valid is %b at edge %0d, where no result is due", result_valid,
@@ -369,17 +440,32 @@ module nacrite_pce_tb;
     slot = expect_head % SLOTS;
     expect_head++;
     seen = {result_hit, result_rule};
-    now_old = classify(expect_key[slot], 1'b0);
-    now_new = pending_valid ? classify(expect_key[slot], 1'b1) : now_old;
+    classify_views(expect_key[slot], VIEW_COMMITTED, pending_valid ? VIEW_PENDING : VIEW_COMMITTED);
+    now_old = view_results[VIEW_COMMITTED];
+    now_new = pending_valid ? view_results[VIEW_PENDING] : now_old;
     if (expect_old[slot][11] || expect_new[slot][11] || now_old[11] || now_new[11])
       mismatch($sformatf("testbench: key %h reaches a table entry that the testbench never wrote",
                          expect_key[slot]));
-    if (commits - expect_commits[slot] > 1)
-      mismatch("testbench: more than one table write landed during one lookup");
     if (expect_old[slot][10:0] != now_new[10:0])
       results_changing++;
     matched = (seen === expect_old[slot][10:0]) || (seen === expect_new[slot][10:0])
               || (seen === now_old[10:0]) || (seen === now_new[10:0]);
+
+    // during a rule change the result is also held to the rule set before it or after it
+    if (expect_procedure[slot]) begin
+      procedure_results++;
+      if (expect_before[slot][11] || expect_after[slot][11])
+        mismatch($sformatf("testbench: key %h reaches a table entry that the testbench never wrote",
+                           expect_key[slot]));
+      if (commits - expect_commits[slot] > 1)
+        matched = 1'b1;
+      if (result_valid === 1'b1 && seen !== expect_before[slot][10:0] && seen !== expect_after[slot][10:0])
+        mismatch($sformatf("tag %h key %h: result hit %b rule %0d during a rule change, where the rules before it give %b %0d and those after it %b %0d",
+                           expect_tag[slot], expect_key[slot], seen[10], seen[9:0], expect_before[slot][10],
+                           expect_before[slot][9:0], expect_after[slot][10], expect_after[slot][9:0]));
+    end else if (commits - expect_commits[slot] > 1)
+      mismatch("testbench: more than one table write landed during one lookup");
+
     if (result_valid !== 1'b1)
       mismatch($sformatf("no result at edge %0d for the key of tag %h sampled at edge %0d",
                          core_edge, expect_tag[slot], expect_sample[slot]));
@@ -413,6 +499,18 @@ module nacrite_pce_tb;
     last_tag = result_tag;
   endfunction
 
+  // keys in flight when a rule change starts
+  function automatic void mark_in_flight();
+    for (int position = expect_head; position < expect_tail; position++) begin
+      int slot;
+      slot = position % SLOTS;
+      classify_views(expect_key[slot], VIEW_BEFORE, VIEW_AFTER);
+      expect_procedure[slot] = 1'b1;
+      expect_before[slot] = view_results[VIEW_BEFORE];
+      expect_after[slot] = view_results[VIEW_AFTER];
+    end
+  endfunction
+
   function automatic void accept_key();
     int slot;
     if (expect_tail - expect_head >= SLOTS) begin
@@ -425,14 +523,85 @@ module nacrite_pce_tb;
     expect_sample[slot] = core_edge;
     expect_key[slot] = key_data;
     expect_tag[slot] = key_tag;
-    expect_old[slot] = classify(key_data, 1'b0);
-    expect_new[slot] = pending_valid ? classify(key_data, 1'b1) : expect_old[slot];
+    expect_procedure[slot] = procedure_active && commits < procedure_commit_end;
+    classify_views(key_data, VIEW_COMMITTED, expect_procedure[slot] ? VIEW_AFTER : VIEW_PENDING);
+    expect_old[slot] = view_results[VIEW_COMMITTED];
+    expect_new[slot] = pending_valid ? view_results[VIEW_PENDING] : expect_old[slot];
+    expect_before[slot] = view_results[VIEW_BEFORE];
+    expect_after[slot] = view_results[VIEW_AFTER];
     expect_file[slot] = drive_file_valid;
     expect_file_result[slot] = drive_file_result;
     expect_commits[slot] = commits;
     last_accepted = core_edge;
     keys_accepted++;
   endfunction
+
+  // rule change plans
+  function automatic void plan_clear();
+    plan_count = 0;
+    plan_commands = 0;
+    step_count = 0;
+    step_begin = NEVER;
+  endfunction
+
+  function automatic void plan_write(int table_number, int entry, logic [255:0] word);
+    int index;
+    entry = (table_number < LEVELS) ? entry & level_mask(table_number) : entry & 255;
+    if (table_number < LEVELS)
+      word[255:64] = '0;
+    index = plan_count;
+    for (int other = 0; other < plan_count; other++)
+      if (int'(plan_table[other]) == table_number && int'(plan_entry[other]) == entry)
+        index = other;
+    if (index == plan_count) begin
+      if (plan_count >= PLAN) begin
+        mismatch("testbench: a rule change writes too many entries");
+        return;
+      end
+      plan_count++;
+      plan_table[index] = 4'(table_number);
+      plan_entry[index] = 8'(entry);
+      if (table_number < LEVELS) begin
+        plan_before[index] = {192'h0, node_table[table_number][entry]};
+        plan_known[index] = node_known[table_number][entry];
+      end else begin
+        plan_before[index] = leaf_table[table_number - LEVELS][entry];
+        plan_known[index] = leaf_known[table_number - LEVELS][entry];
+      end
+    end
+    plan_after[index] = word;
+    plan_commands++;
+  endfunction
+
+  function automatic void plan_step(bit data, int table_number, int entry, logic [255:0] word,
+                                    bit at_once = 1'b0);
+    if (step_count >= PLAN) begin
+      mismatch("testbench: a rule change has too many steps");
+      return;
+    end
+    step_data[step_count] = data;
+    step_table[step_count] = table_number;
+    step_entry[step_count] = entry;
+    step_word[step_count] = word;
+    step_at_once[step_count] = at_once;
+    step_count++;
+  endfunction
+
+  // the steps from here on make the rule change
+  function automatic void plan_mark();
+    step_begin = step_count;
+  endfunction
+
+  // keys in flight when the change starts, and keys accepted before its last write is
+  // acknowledged, get the rule set before it or after it. the monitor plans the change and marks
+  // the keys in flight at the next core edge, before any write of the change can reach the tables.
+  task automatic procedure_begin(int first_op);
+    while (core_edge < commit_edge + LATENCY + 2)
+      core_step();
+    plan_first_op = first_op;
+    procedure_start = 1'b1;
+    procedures++;
+  endtask
 
   function automatic void core_observe();
     core_edge++;
@@ -460,6 +629,9 @@ module nacrite_pce_tb;
       command_shadow = '0;
       status_shadow = '0;
     end
+
+    if (procedure_start)
+      procedure_plan();
 
     if (core_judge && key_valid === 1'b1) begin
       if (core_edge >= core_reset_a && core_edge < core_run_from)
@@ -599,9 +771,10 @@ module nacrite_pce_tb;
     end
   endtask
 
-  // one four-phase access; bound 0 skips the time check, and first_edge 0 starts at once
+  // one four-phase access; bound 0 skips the time check, first_edge 0 starts at once, and at_once
+  // moves the request as early as the handshake allows
   task automatic ctl_access(bit write, logic [5:0] addr, logic [31:0] wdata, int bound,
-                            int first_edge = 0);
+                            int first_edge = 0, bit at_once = 1'b0);
     if (first_edge != 0) begin
       if (ctl_edge > first_edge - 1 || ctl_edge == first_edge - 1 && $realtime > ctl_edge_time + 0.1)
         mismatch("testbench: a request slot was missed");
@@ -609,7 +782,7 @@ module nacrite_pce_tb;
         ctl_step();
       #(ctl_edge_time + (ctl_split ? 0.1 : ctl_drive_ns) - $realtime);
     end else
-      ctl_drive_point(random_bit());
+      ctl_drive_point(at_once || random_bit());
     ctl_cut = 1'b0;
     access_active = 1'b1;
     access_acked = 1'b0;
@@ -663,7 +836,7 @@ module nacrite_pce_tb;
       mismatch($sformatf("access to address %h acknowledged %0d control cycles after the request, bound %0d",
                          addr, access_latency, bound));
 
-    ctl_drive_point(random_bit());
+    ctl_drive_point(at_once || random_bit());
     ctl_req = 1'b0;
     ctl_scramble();
     forever begin
@@ -686,8 +859,8 @@ module nacrite_pce_tb;
     return (write && addr == ADDR_COMMAND) ? TABLE_WRITE_BOUND : REGISTER_BOUND;
   endfunction
 
-  task automatic register_write(logic [5:0] addr, logic [31:0] value);
-    ctl_access(1'b1, addr, value, access_bound(1'b1, addr));
+  task automatic register_write(logic [5:0] addr, logic [31:0] value, bit at_once = 1'b0);
+    ctl_access(1'b1, addr, value, access_bound(1'b1, addr), 0, at_once);
     if (access_cut)
       mismatch("testbench: a write was cut off outside a reset");
   endtask
@@ -703,13 +876,35 @@ module nacrite_pce_tb;
       mismatch($sformatf("read of address %h gives %h, expected %h", addr, access_rdata, expected));
   endtask
 
-  task automatic table_write(int table_number, int entry, logic [255:0] word);
+  task automatic table_write(int table_number, int entry, logic [255:0] word, bit at_once = 1'b0);
     int slices;
     slices = (table_number < LEVELS) ? 2 : 8;
     for (int index = 0; index < slices; index++)
       if (!data_known[index] || data_shadow[index] !== word[32 * index +: 32])
         register_write(ADDR_DATA + 6'(index), word[32 * index +: 32]);
-    register_write(ADDR_COMMAND, {16'h0, 8'(entry), 4'h0, 4'(table_number)});
+    register_write(ADDR_COMMAND, {16'h0, 8'(entry), 4'h0, 4'(table_number)}, at_once);
+  endtask
+
+  // the last keys of a rule change get their results before anything else is written
+  task automatic procedure_end();
+    procedure_active = 1'b0;
+    repeat (LATENCY + 2)
+      core_step();
+    plan_clear();
+  endtask
+
+  task automatic play_steps();
+    for (int step = 0; step < step_count; step++) begin
+      if (step == step_begin)
+        procedure_begin(-1);
+      if (step_data[step])
+        register_write(ADDR_DATA + 6'(step_table[step]), step_word[step][31:0], step_at_once[step]);
+      else
+        table_write(step_table[step], step_entry[step], step_word[step], step_at_once[step]);
+    end
+    if (step_begin < step_count)
+      procedure_end();
+    plan_clear();
   endtask
 
   // key driver
@@ -784,10 +979,47 @@ module nacrite_pce_tb;
   task automatic load_ops(string name);
     for (int index = 0; index < OPS; index++)
       ops[index] = '0;
-    $readmemh(name, ops);
-    if (ops[0][159:156] !== OP_WRITE && ops[0][159:156] !== OP_KEY)
-      mismatch($sformatf("testbench: %s holds no operations", name));
+    $readmemh({cases_dir, "/", name}, ops);
+    if (ops[0][159:156] !== OP_WRITE && ops[0][159:156] !== OP_KEY && ops[0][159:156] !== OP_MARK)
+      mismatch($sformatf("testbench: %s/%s holds no operations", cases_dir, name));
   endtask
+
+  // the table writes of a rule change in a case file, with the data registers they find
+  function automatic void plan_from_ops(int first);
+    logic [31:0] data [8];
+    plan_count = 0;
+    plan_commands = 0;
+    for (int index = 0; index < 8; index++)
+      data[index] = data_shadow[index];
+    for (int index = first + 1; index < OPS && ops[index][159:156] === OP_WRITE; index++) begin
+      logic [5:0] addr;
+      logic [255:0] word;
+      addr = ops[index][37:32];
+      if (addr >= ADDR_DATA && addr < ADDR_DATA + 6'd8)
+        data[addr - ADDR_DATA] = ops[index][31:0];
+      else if (addr == ADDR_COMMAND) begin
+        for (int slice = 0; slice < 8; slice++)
+          word[32 * slice +: 32] = data[slice];
+        plan_write(int'(ops[index][3:0]), int'(ops[index][15:8]), word);
+      end
+    end
+  endfunction
+
+  function automatic void procedure_plan();
+    if (plan_first_op >= 0)
+      plan_from_ops(plan_first_op);
+    else begin
+      plan_count = 0;
+      plan_commands = 0;
+      for (int step = step_begin; step < step_count; step++)
+        if (!step_data[step])
+          plan_write(step_table[step], step_entry[step], step_word[step]);
+    end
+    procedure_active = 1'b1;
+    procedure_commit_end = commits + plan_commands;
+    procedure_start = 1'b0;
+    mark_in_flight();
+  endfunction
 
   function automatic void collect_pool();
     for (int index = 0; index < OPS; index++)
@@ -810,9 +1042,14 @@ module nacrite_pce_tb;
         if (play_writes) begin
           if (drain_writes)
             wait_drain();
-          register_write(op[37:32], op[31:0]);
+          register_write(op[37:32], op[31:0], op[40]);
           ops_played++;
         end
+      end else if (op[159:156] === OP_MARK) begin
+        if (play_writes && op[0])
+          procedure_begin(index);
+        else if (play_writes)
+          procedure_end();
       end else if (op[159:156] === OP_KEY) begin
         if (play_keys) begin
           send_key(op[103:0], op[119:104], int'(op[139:132]), op[131], op[130:120]);
@@ -828,12 +1065,19 @@ module nacrite_pce_tb;
   bit traffic_running = 1'b0;
   int traffic_min_gap = 2;
   int traffic_max_gap = 5;
+  bit port_traffic = 1'b0;
+  logic [103:0] port_keys [16];
+
+  function automatic logic [103:0] traffic_key();
+    if (port_traffic)
+      return port_keys[random_range(0, 15)];
+    return pool_keys[random_range(0, pool_count - 1)];
+  endfunction
 
   task automatic traffic();
     traffic_running = 1'b1;
     while (traffic_on)
-      send_key(pool_keys[random_range(0, pool_count - 1)], next_tag(),
-               random_range(traffic_min_gap, traffic_max_gap));
+      send_key(traffic_key(), next_tag(), random_range(traffic_min_gap, traffic_max_gap));
     traffic_running = 1'b0;
   endtask
 
@@ -950,18 +1194,18 @@ module nacrite_pce_tb;
   // tests
   task automatic test_directed();
     start_up();
-    load_ops("tests/cases/directed.hex");
+    load_ops("directed.hex");
     play_ops(1'b1, 1'b1);
   endtask
 
   task automatic test_random();
     start_up();
-    load_ops($sformatf("tests/cases/random_%0d.hex", seed));
+    load_ops($sformatf("random_%0d.hex", seed));
     play_ops(1'b1, 1'b1);
   endtask
 
   task automatic load_base(bit play_keys);
-    load_ops("tests/cases/base.hex");
+    load_ops("base.hex");
     collect_pool();
     play_ops(1'b1, play_keys);
   endtask
@@ -979,7 +1223,7 @@ module nacrite_pce_tb;
   task automatic test_writes();
     start_up();
     load_base(1'b1);
-    load_ops("tests/cases/writes.hex");
+    load_ops("writes.hex");
     start_traffic(2, 2);
     for (int index = 0; index < OPS; index++) begin
       if (ops[index][159:156] !== OP_WRITE)
@@ -1113,10 +1357,105 @@ module nacrite_pce_tb;
              early_latency_high);
   endtask
 
+  // rule 5 (destination port 80) above rule 9 (every port) is widened to ports 80 and 81 while keys
+  // for port 80 come at the full rate. in place, the slot is inert between the first and the last
+  // write, so port 80 takes rule 9, which neither rule set gives.
+  task automatic replace_live_rule(bit in_place);
+    int bucket;
+    int empty;
+    int spare;
+    int narrow;
+    int broad;
+    logic [255:0] rules [LEAF_TABLES];
+    logic [255:0] widened [LEAF_TABLES];
+    logic [255:0] reused [LEAF_TABLES];
+    logic [255:0] word;
+    logic [63:0] root;
+    int results_before;
+
+    stop_traffic();
+    wait_drain();
+    bucket = free_bucket(random_range(0, 255));
+    empty = free_bucket(bucket);
+    spare = free_bucket(empty);
+    narrow = random_range(0, 7);
+    broad = (narrow + random_range(1, 7)) % 8;
+    for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
+      rules[table_number] = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      rules[2][32 * slot +: 32] = 32'h0000_FFFF;
+      rules[3][32 * slot +: 32] = 32'hFFFF_0000;
+    end
+    rules[2][32 * narrow +: 32] = 32'hFFFF_0000;
+    rules[3][32 * narrow +: 32] = {16'd80, 16'd80};
+    rules[4][32 * narrow +: 32] = 32'h0000_0805;
+    rules[2][32 * broad +: 32] = 32'hFFFF_0000;
+    rules[4][32 * broad +: 32] = 32'h0000_0809;
+    widened = rules;
+    widened[3][32 * narrow +: 32] = {16'd81, 16'd80};
+
+    // the bucket behind partition 0 and an empty one behind partition 1
+    plan_clear();
+    for (int table_number = 0; table_number < LEAF_TABLES; table_number++) begin
+      plan_step(1'b0, LEVELS + table_number, bucket, rules[table_number]);
+      plan_step(1'b0, LEVELS + table_number, empty, table_number == 2 ? {8{32'h0000_FFFF}} : 256'h0);
+    end
+    plan_step(1'b0, 0, 0, {192'h0, 4'h5, 3'h0, 1'b1, 8'(bucket), 7'h0, 1'b1, 8'(bucket), 32'h0});
+    plan_step(1'b0, 0, 1, {192'h0, 4'h5, 3'h0, 1'b1, 8'(empty), 7'h0, 1'b1, 8'(empty), 32'h0});
+
+    plan_mark();
+    if (in_place) begin
+      word = rules[2];
+      word[32 * narrow +: 32] = 32'h0000_FFFF;
+      plan_step(1'b0, LEVELS + 2, bucket, word);
+      for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
+        if (table_number != 2)
+          plan_step(1'b0, LEVELS + table_number, bucket, widened[table_number]);
+      plan_step(1'b0, LEVELS + 2, bucket, widened[2]);
+    end else begin
+      // the new bucket, then the root, then the old bucket reused at once: its first word carries
+      // the root in its low 64 bits, so its COMMAND follows the root's with no data write between
+      for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
+        plan_step(1'b0, LEVELS + table_number, spare, widened[table_number]);
+      root = {4'h5, 3'h0, 1'b1, 8'(spare), 7'h0, 1'b1, 8'(spare), 32'h0};
+      for (int slot = 0; slot < 8; slot++) begin
+        reused[0][32 * slot +: 32] = random_word();
+        reused[1][32 * slot +: 32] = random_word();
+        reused[2][32 * slot +: 32] = 32'hFFFF_0000;
+        reused[3][32 * slot +: 32] = 32'hFFFF_0000;
+        reused[4][32 * slot +: 32] = 32'h0000_0800;
+      end
+      reused[4][63:0] = root;
+      for (int slot = 2; slot < 8; slot++)
+        plan_step(1'b1, slot, 0, {224'h0, reused[4][32 * slot +: 32]});
+      plan_step(1'b0, 0, 0, {192'h0, root}, 1'b1);
+      plan_step(1'b0, LEVELS + 4, bucket, reused[4], 1'b1);
+      for (int table_number = 0; table_number < 4; table_number++)
+        plan_step(1'b0, LEVELS + table_number, bucket, reused[table_number]);
+    end
+
+    for (int index = 0; index < 16; index++)
+      port_keys[index] = {random_word(), random_word(), 16'(random_word()), index < 14 ? 16'd80 : 16'd81,
+                          8'(random_word())};
+    port_traffic = 1'b1;
+    start_traffic(2, 2);
+    results_before = procedure_results;
+    play_steps();
+    repeat (100)
+      core_step();
+    stop_traffic();
+    port_traffic = 1'b0;
+    wait_drain();
+    $display("rule change %s under keys at the full rate: %0d results checked against the rules before and after it",
+             in_place ? "in place" : "through a free bucket", procedure_results - results_before);
+  endtask
+
   task automatic test_update();
     start_up();
     load_base(1'b1);
-    writes_under_traffic("tests/cases/update.hex", 2, 3);
+    if (procedure_name != "in_place")
+      writes_under_traffic("update.hex", 2, 3);
+    replace_live_rule(procedure_name == "in_place");
   endtask
 
   task automatic overrun_keys(int count);
@@ -1197,7 +1536,7 @@ module nacrite_pce_tb;
 
   task automatic test_spacing();
     start_up();
-    load_ops("tests/cases/spacing.hex");
+    load_ops("spacing.hex");
     collect_pool();
     play_ops(1'b1, 1'b1);
 
@@ -1401,6 +1740,185 @@ module nacrite_pce_tb;
       register_read(ADDR_DATA + 6'(slot));
   endtask
 
+  // a bucket behind both roots whose two catch-all rules, 77 and 78, are turned on by the source
+  // port word, so that lookups tell the staged word from the old one and from zero
+  int own_bucket = 0;
+  int own_slots [2] = '{0, 0};
+  logic [103:0] own_keys [4];
+
+  task automatic own_bucket_setup();
+    logic [255:0] words [LEAF_TABLES];
+    stop_traffic();
+    wait_drain();
+    own_bucket = free_bucket(random_range(0, 255));
+    own_slots[0] = random_range(0, 7);
+    own_slots[1] = (own_slots[0] + random_range(1, 7)) % 8;
+    for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
+      words[table_number] = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      words[2][32 * slot +: 32] = 32'h0000_FFFF;
+      words[3][32 * slot +: 32] = 32'hFFFF_0000;
+    end
+    words[4][32 * own_slots[0] +: 32] = 32'h0000_084D;
+    words[4][32 * own_slots[1] +: 32] = 32'h0000_084E;
+    plan_clear();
+    for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
+      plan_step(1'b0, LEVELS + table_number, own_bucket, words[table_number]);
+    for (int partition = 0; partition < 2; partition++)
+      plan_step(1'b0, 0, partition, {192'h0, 4'h6, 3'h0, 1'b1, 8'(own_bucket), 7'h0, 1'b1, 8'(own_bucket), 32'h0});
+    play_steps();
+    for (int index = 0; index < 4; index++)
+      own_keys[index] = {random_word(), random_word(), 16'(random_word()) | 16'h1, 16'(random_word()),
+                         8'(random_word())};
+  endtask
+
+  function automatic logic [255:0] own_word(int rule);
+    logic [255:0] word;
+    for (int slot = 0; slot < 8; slot++)
+      word[32 * slot +: 32] = (slot == own_slots[rule]) ? 32'hFFFF_0000 : 32'h0000_FFFF;
+    return word;
+  endfunction
+
+  task automatic stage_word(logic [255:0] word);
+    for (int index = 0; index < 8; index++)
+      register_write(ADDR_DATA + 6'(index), word[32 * index +: 32]);
+  endtask
+
+  task automatic probe_own();
+    stop_traffic();
+    wait_drain();
+    for (int index = 0; index < 4; index++)
+      send_key(own_keys[index], next_tag(), 2);
+    wait_drain();
+  endtask
+
+  // a leaf word staged before a core reset and written by a COMMAND after it
+  task automatic staged_across_reset();
+    stage_word(own_word(0));
+    core_reset_pulse(random_range(3, 8));
+    wait_core_running();
+    register_write(ADDR_COMMAND, {16'h0, 8'(own_bucket), 4'h0, 4'(LEVELS + 2)});
+    probe_own();
+  endtask
+
+  // keys at the limit leave the leaf tables one free cycle in 253. the write is requested 60
+  // cycles after one and the core reset follows 120 cycles later, before the next.
+  task automatic write_waiting_across_reset();
+    int previous;
+    int gap_edge;
+    int request_edge;
+    stage_word(own_word(1));
+    start_traffic(2, 2);
+    previous = last_key_edge;
+    gap_edge = -1;
+    for (int cycle = 0; cycle < 1000 && gap_edge < 0; cycle++) begin
+      core_step();
+      if (last_key_edge != previous) begin
+        if (last_key_edge - previous == 3)
+          gap_edge = last_key_edge;
+        previous = last_key_edge;
+      end
+    end
+    if (gap_edge < 0)
+      mismatch("testbench: keys at the limit left no gap");
+    repeat (60)
+      core_step();
+    request_edge = NEVER;
+    fork
+      ctl_access(1'b1, ADDR_COMMAND, {16'h0, 8'(own_bucket), 4'h0, 4'(LEVELS + 2)}, 0);
+      begin
+        wait (access_active);
+        request_edge = core_edge;
+        repeat (120)
+          @(posedge core_clk);
+        if (access_acked)
+          mismatch($sformatf("a table write under keys at the limit was acknowledged within %0d core cycles of its request, %0d cycles after the last free cycle",
+                             core_edge - request_edge, core_edge - gap_edge));
+        core_reset_pulse(random_range(2, 6));
+      end
+    join
+    if (access_cut)
+      mismatch("testbench: the table write was cut off");
+    if (access_ack_time <= core_run_time)
+      mismatch("a table write cut off by a core reset was acknowledged before the reset ended");
+    $display("table write waiting through a core reset: requested %0d cycles after a free cycle, acknowledged %0.1f ns after the reset ended",
+             request_edge - gap_edge, access_ack_time - core_run_time);
+    probe_own();
+  endtask
+
+  // the key window after a core reset. edges count from the rise of rst_n at the source, and the
+  // pin of the block rises so that its synchronizer first samples it high at edge 0, 1, 2 or 3.
+  int window_accepted = 0;
+  int window_ignored = 0;
+
+  task automatic core_reset_skewed(int low_cycles, int high_edge, output int zero);
+    core_step();
+    rst_n = 1'b0;
+    repeat (low_cycles - 1)
+      core_step();
+    if (high_edge == 0) begin
+      #(0.2);
+      rst_n = 1'b1;
+    end
+    core_step();
+    zero = core_edge;
+    if (high_edge == 1)
+      rst_n = 1'b1;
+    else if (high_edge > 1)
+      fork
+        begin
+          repeat (high_edge - 1)
+            @(posedge core_clk);
+          #(0.2);
+          rst_n = 1'b1;
+        end
+      join_none
+  endtask
+
+  // keys at edges 1 and 2 break the spacing rule on purpose: the key at edge 1 must leave no trace
+  task automatic key_window();
+    int patterns [3][3] = '{'{1, 3, 5}, '{2, 4, 6}, '{1, 2, 5}};
+    stop_traffic();
+    wait_drain();
+    for (int high_edge = 0; high_edge < 4; high_edge++)
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        int zero;
+        logic [15:0] tags [3];
+        core_reset_skewed(random_range(4, 7), high_edge, zero);
+        tags_seen.delete();
+        watch_tags = 1'b1;
+        for (int index = 0; index < 3; index++) begin
+          tags[index] = next_tag();
+          send_key_at(pool_keys[random_range(0, pool_count - 1)], tags[index], zero + patterns[pattern][index]);
+        end
+        wait (rst_n === 1'b1);
+        wait_drain();
+        repeat (4)
+          core_step();
+        watch_tags = 1'b0;
+        for (int index = 0; index < 3; index++) begin
+          int edge_number;
+          edge_number = patterns[pattern][index];
+          if (edge_number <= 1 && tags_seen.exists(tags[index]))
+            mismatch($sformatf("a key at edge %0d after the rise of rst_n gave a result (synchronizer high at edge %0d)",
+                               edge_number, high_edge));
+          if (edge_number >= 5 && !tags_seen.exists(tags[index]))
+            mismatch($sformatf("a key at edge %0d after the rise of rst_n gave no result (synchronizer high at edge %0d)",
+                               edge_number, high_edge));
+          if (edge_number > 1 && edge_number < 5 && tags_seen.exists(tags[index]))
+            window_accepted++;
+          else if (edge_number > 1 && edge_number < 5)
+            window_ignored++;
+        end
+        register_read(ADDR_STATUS);
+        if (access_rdata[0] !== 1'b0)
+          mismatch($sformatf("STATUS reads %h after keys at edges %0d, %0d and %0d of the key window",
+                             access_rdata, patterns[pattern][0], patterns[pattern][1], patterns[pattern][2]));
+      end
+    $display("key window: keys at edges 2 to 4 after the rise of rst_n, %0d accepted and %0d ignored",
+             window_accepted, window_ignored);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     start_up();
@@ -1439,12 +1957,20 @@ module nacrite_pce_tb;
       wait_drain();
       start_traffic(2, 5);
     end
+    key_window();
+    start_traffic(2, 5);
 
     // each handshake state
     for (int index = 0; index < 8; index++)
       register_write(ADDR_DATA + 6'(index), random_word() | 32'h1);
     for (int step = 0; step < 48; step++)
       core_reset_handshake(step % 4, step);
+
+    // table writes across a core reset
+    own_bucket_setup();
+    staged_across_reset();
+    write_waiting_across_reset();
+    start_traffic(2, 5);
 
     // a request raised during the reset waits for its end
     value = random_word();
@@ -1677,7 +2203,7 @@ module nacrite_pce_tb;
       register_read(ADDR_STATUS);
       register_read(ADDR_DATA + 6'd7);
     end
-    load_ops("tests/cases/update.hex");
+    load_ops("update.hex");
     play_ops(1'b0, 1'b0);
     ctl_split = 1'b0;
     for (int index = 0; index < 8; index++)
@@ -1692,7 +2218,7 @@ module nacrite_pce_tb;
     load_base(1'b1);
     wait_drain();
     periods = 64;
-    load_ops("tests/cases/writes.hex");
+    load_ops("writes.hex");
     start_traffic(2, 2);
     while (keys_sent == 0 || last_key_edge < core_edge)
       core_step();
@@ -1744,6 +2270,10 @@ module nacrite_pce_tb;
       test_name = "directed";
     if ($value$plusargs("seed=%d", seed) == 0)
       seed = 1;
+    if ($value$plusargs("cases=%s", cases_dir) == 0)
+      cases_dir = "tests/cases";
+    if ($value$plusargs("procedure=%s", procedure_name) == 0)
+      procedure_name = "bucket";
     if ($value$plusargs("period_ns=%f", core_period_ns) == 0)
       core_period_ns = 0.833;
     verbose = $test$plusargs("verbose");
@@ -1785,6 +2315,9 @@ module nacrite_pce_tb;
              results_changing);
     $display("control: %0d accesses, %0d table writes; slowest register access %0d cycles, slowest table write %0d cycles",
              accesses, table_writes, latency_register_high, latency_table_high);
+    if (procedures > 0)
+      $display("rule changes: %0d, with %0d results held to the rules before and after them; closest table writes %0d core cycles apart",
+               procedures, procedure_results, commit_gap_low);
     if (results_checked == 0 && test_name != "registers")
       mismatch("no result was checked");
     if (errors != 0)

@@ -13,6 +13,7 @@ package nacrite_pce_tb_pkg;
   // case records, as tests/gen_cases.py writes them
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_KEY = 4'd2;
+  localparam logic [3:0] OP_MARK = 4'd3;
 
   function automatic int level_mask(int level);
     case (level)
