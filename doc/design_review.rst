@@ -123,3 +123,45 @@ The implementation moved the field select and the 32-bit compare from the second
      - closed
 
 Cases worked without a failure: the read cycle at SS with the extra load of the split bits, the child cycle from SRAM to SRAM, level 10 to leaf macro 3, the flop levels' compare cycle, hold at the SRAM address pins, keys exactly two and three cycles apart and keys on odd edges, the fixed latency, a table write meeting a lookup on one table and on a flop level, a key sampled after the acknowledge, a control reset and a core reset during a pending table write, the control handshake's state encoding with a fast master, and a control reset during a table write with stale idle samples.
+
+Second review of the plan
+-------------------------
+
+A second read of the plan and the requirements, made without running anything and after the first full pass, reported four cases. Each was checked against the design as built, with a directed test where the design could show it, and the specification now settles each one.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A bucket holds a narrow rule 5 (destination port 80) and rule 9 for every port. Rule 5 is widened to ports 80 and 81 in place: the slot is made inert, four leaf tables are written, then leaf table 2. For dozens of handshakes a key to port 80 gets rule 9, which neither the old nor the new table gives.
+     - serious
+     - Only three procedures are allowed: adding a rule to an inert slot (leaf table 2 written last), deleting a rule (one leaf table 2 write), and replacing any live rule through a free bucket and one write of the parent node. The old bucket may be reused once that write is acknowledged, because the next table write comes at least 24 ns after it, later than any lookup that read the old parent.
+     - ``+test=update`` holds every result during a rule change to the rules before or after it, with three changes by each procedure under traffic and the old bucket rewritten as soon as the handshake allows (33 core cycles apart at the closest). The in-place replacement, run with ``+test=update +procedure=in_place`` outside the run list, fails that check: 1,015 of 1,436 keys during the change got rule 9 (runs/review-2.rst)
+     - fixed in the specification
+   * - S2
+     - A word is staged for leaf macro 2 and its command waits for a free cycle when ``rst_n`` alone is asserted. If the data registers were cleared, the restarted command would write zeros and be acknowledged normally.
+     - serious
+     - Already handled before this review: the data registers keep their contents through a core reset, and a command cut off by it is started again from them.
+     - ``+test=core_reset``, with a core reset between staging and the command, and another 120 cycles into a command's wait behind keys at 126 in 253, after which lookups show the staged word
+     - already handled
+   * - S3
+     - ``rst_n`` rises 100 ps before an edge and its wire takes 400 ps, so the synchronizer sees it an edge late and a key sent at the first edge that the specification allowed is dropped. The parser's delay line then waits for a result that never comes. Simulation without delays always shows the early case.
+     - serious
+     - Edges are counted from the rise of ``rst_n`` at the pin. Keys at edge 1 or earlier are ignored, keys at edges 2 to 4 may or may not be accepted, and every key from edge 5 on is accepted, so the key source starts at edge 5.
+     - ``+test=core_reset``, with the block's ``rst_n`` delayed against the key source so that the first high sample falls on each of edges 0 to 3, and keys at edges 1 to 6: none at edge 1 gives a result or an overrun, every key at edge 5 gives its exact result
+     - fixed in the specification
+   * - S4
+     - With ECO 2, partition 0's walk leaves level 10 with a node child while partition 1 hits rule 7. Read as one partition's walk, "a lookup" returns a miss only for partition 0, and the merge returns a hit from an incomplete search.
+     - serious
+     - A failed walk in either partition makes the whole key a miss (hit and rule zero, tag kept) and sets the flag. The failure bit travels with each partition's slot to the merge.
+     - the ECO 2 revision's bench (``eco/eco2/bench.patch``), with partition 0 failing while partition 1 hits, the reverse, both, neither and an early exit at level 4, and the flag's set, keep, clear and reset through ``STATUS``
+     - fixed in the specification and in ECO 2
+
+When a failure and a ``STATUS`` write that clears bit 1 fall in the same core cycle, the ports cannot show which came first, so the bench accepts either outcome there and would not catch a clear that wins. The overrun flag has the same gap.

@@ -323,7 +323,7 @@ Each reset is synchronized into its own domain through two flops, and has its ef
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-- Keys sampled at edge *B* + 1 or earlier, down to *A*, are ignored or lost. The first key accepted after the reset is one sampled at edge *B* + 2 or later.
+- Keys sampled at edge *B* + 1 or earlier, down to *A*, are ignored or lost. The first key accepted after the reset is one sampled at edge *B* + 2 or later. A key that is ignored is not accepted, so it gives no result and cannot cause an overrun.
 - The key port has no ready signal, and the key source cannot know edge *B*, because ``rst_n`` is asynchronous. Count edges from the rise of ``rst_n`` at the pin, edge 1 being the first ``core_clk`` edge after it. Edge *B* is one of edges 0 to 3: edge 0 because the clock reaches the synchronizer later than the pin, and edge 3 because the pin's wire may take up to one core period (833 ps) and the first synchronizer stage may resolve late. Keys sampled at edge 1 or earlier are ignored. Keys sampled at edges 2, 3 and 4 may be accepted or ignored, each on its own. Every key from edge 5 on is accepted, so the key source sends its first key after a core reset at edge 5 or later.
 - ``result_valid`` is low from edge *A* + 2 until the first result of a key accepted after the reset. Results presented before edge *A* + 2 are unaffected. The result outputs are zero from edge *A* + 2.
 - The tables and the data registers keep their contents. ``STATUS`` and ``COMMAND`` are cleared.
@@ -367,6 +367,6 @@ ECO 2: walks that leave level 10 without a bucket
 A partition's walk fails when it has not reached its bucket before level 10 and the child that level 10 chooses has its leaf bit clear. In the base that child's index is taken as the bucket anyway.
 
 - A key whose walk fails in either partition gives a miss: ``result_hit`` and ``result_rule`` are zero, whatever the other partition's bucket matches, because the failed partition's rules were never searched. The result is still presented at edge *n* + 30 with the key's tag.
-- Each such key sets bit 1 of ``STATUS`` (walk failure) in the cycle in which its result is presented. A register read that reaches the core after that cycle returns the bit set. The bit stays set until software writes ``STATUS`` with bit 1 set, and a failure in the cycle of that write leaves it set. A core reset clears it.
+- Each such key sets bit 1 of ``STATUS`` (walk failure) in the cycle in which its result is presented. A read of ``STATUS`` whose ``ctl_req`` is first sampled high after that cycle returns the bit set. The bit stays set until software writes ``STATUS`` with bit 1 set, and a failure in the cycle of that write leaves it set. A core reset clears it.
 - Keys whose walks do not fail give the same results as in the base.
 
