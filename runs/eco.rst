@@ -1,0 +1,80 @@
+Late changes ECO 1 and ECO 2
+============================
+
+Both changes were made as scripts on routed databases: ECO 1 on the base layout of commit 314de3a (the layout of sign-off runs signoff-2 and signoff-3), and ECO 2 on the ECO 1 layout. Each script adds cells only, legalizes them with every old cell locked and routes the touched nets again. The runs below were made with ``make eco ECO=eco1`` and ``make eco ECO=eco2``, the stage timing with ``make eco-timing`` (extracted, SS and FF, the flow's own timer), and sign-off with ``signoff run signoff/nacrite_pce-eco1.toml --only logic,timing,layout,decks`` (and eco2), each with its own ``--out``.
+
+ECO 1: the splice and its timing
+--------------------------------
+
+No net of the routed netlist is named after the destination port match, so the splice points come from simulating the netlist (``scripts/eco_points.py``). A first search for one net per rule that carries the match found it for rule 0 only. The other rules take the two bound compares at gate pins of their own, in either polarity, for example rule 6:
+
+.. code-block:: text
+
+   rule 0: cut at [('_09928_', 'true'), ('_09912_', 'true')], 2 true and 0 complemented loads
+   rule 1: cut at [('net3137', 'complement'), ('_10374_', 'complement')], 0 true and 2 complemented loads
+   rule 2: cut at [('_10683_', 'complement')], 0 true and 1 complemented loads
+   rule 6: cut at [('net3129', 'complement'), ('_11823_', 'complement')], 0 true and 2 complemented loads
+   cuts checked together at 8 register inputs and outputs
+
+The search now cuts at the match net where there is one and at the two bound compares otherwise, and the ECO rebuilds the match from them with a NOR2 before the XOR with the reserved bit.
+
+The first layout of the change missed setup in the flow's timer by 12.7 ps at ``u_leaf.match_hit[6]``:
+
+.. code-block:: text
+
+     1    9.4   97.6   61.1  943.7 v eco1_match_6/Y (NOR2x1_ASAP7_75t_L)
+     2    2.1   42.9   54.2  997.9 v eco1_range_complement_6/Y (XOR2x1_ASAP7_75t_L)
+     1    0.9   79.5   48.5 1046.4 ^ remap3177/Y (NOR5xp2_ASAP7_75t_SL)
+                             -12.7   slack (VIOLATED)
+
+Each new gate had started at the middle of every cell on its nets, so the XOR was drawn towards the new reserved-bit flop, which sits beside the rule's info flops, and the NOR2 drove 9.4 fF of wire. The fix places each flop on the register that it joins, and starts each gate at the drivers of its inputs and the loads of its outputs, where a new flop's output does not count because it has a whole cycle. The two gates on the compare path are SLVT.
+
+.. list-table:: ECO 1, worst setup slack at SS (func)
+   :header-rows: 1
+
+   * - Layout
+     - Flow's timer
+     - Sign-off
+   * - base (``build/flow``)
+     - +18.9 ps
+     - +44.1 ps (signoff-2)
+   * - ECO 1, first placement
+     - -12.7 ps
+     - not run
+   * - ECO 1, SLVT gates, flops on their registers
+     - -7.5 ps
+     - not run
+   * - ECO 1, new flops do not pull their loads
+     - +5.3 ps
+     - +44.1 ps
+
+The flow's timer reads the base about 25 ps worse than sign-off. Sign-off's worst path is the same level 5 read path as in the base, and the match registers are no longer the worst.
+
+Results
+-------
+
+.. list-table:: Both revisions (sign-off groups logic, timing, layout and decks)
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1
+     - ECO 2
+   * - cells added, removed, resized, moved
+     - 33, 0, 0, 0
+     - 41, 0, 0, 0
+   * - nets routed again
+     - 80
+     - 87
+   * - setup (func, SS), hold (FF)
+     - +44.1 ps, +6.8 ps
+     - +44.1 ps, +6.7 ps
+   * - router violations
+     - 0
+     - 0
+   * - equivalence with the patched RTL (``make eco-equivalence``)
+     - EQUIVALENT
+     - EQUIVALENT
+
+Not run here: the bench, coverage, mutant and gate-level checks of the revisions, which need the revisions' own bench patches, and the power and drop checks, which run the workload of that bench.
+
+A build fault was found on the way: the first ``make eco-views ECO=eco2`` went through the flow's make rules with the revision's folder, which rebuilt the base flow there and overwrote the ECO 2 layout with a base one. A sign-off run on it failed frozen and rtl (the ECO 1 cells "removed", 18 registers of the RTL without a partner). The views now come from a target that only reads the finished layout, and ECO 2 was made again.
