@@ -8,3 +8,8 @@ route-2,2026-12-20,df8098c,detailed route + GDS + views,+28.2,0,+7.6,0,0,,47.4,"
 signoff-1,2026-12-20,3f2b1f2,whole sign-off,+44.1,0,+6.8,0,0,3126,47.3,"FAIL: structure (lockup latches not listed), crossings (not listed), record (no row)"
 signoff-2,2026-12-20,ce15817,whole sign-off,+44.1,0,+6.8,0,0,3126,47.3,"SIGNOFF PASS; IR 1.07% VDD, 1.03% VSS; 90.5 mW at TT"
 signoff-3,2026-12-20,98fb7b3,fresh clone: make signoff (synthesis to GDS and views, own checks, whole sign-off),+44.1,0,+6.8,0,0,3126,47.3,"SIGNOFF PASS, 29 passed incl. record; own checks pass; 18 min in all; 46.0% at the start of placement"
+eco-1,2026-12-20,2d5e6d2 (eco/eco1/rtl.patch),ECO 1 on the routed base + sign-off logic/timing/layout/decks,+44.1,0,+6.8,0,0,3131,47.4,"33 cells added, 0 moved; first placement -12.7 ps in the flow's timer (runs/eco.rst), fixed by placing gates at their drivers and loads"
+eco-2,2026-12-20,4162609 (eco/eco2/rtl.patch),ECO 2 on the ECO 1 layout + sign-off logic/timing/layout/decks,+44.1,0,+6.7,0,0,3137,47.4,"41 cells added, 0 moved, 87 nets routed again; a first sign-off read a base layout that make eco-views had rebuilt in the ECO folder"
+fresh-1,2026-12-20,3855502,fresh clone: make signoff (three revisions to GDS and views; own checks; three whole sign-off runs),+44.1,0,+6.8,0,0,3126,47.3,"base SIGNOFF PASS; ECO 1 and ECO 2 FAIL in bench and the checks that run it (their bench patches were not yet written); 43 min"
+signoff-eco1,2026-12-20,1ec5ab1,whole sign-off of ECO 1 (--record),+44.1,0,+6.8,0,0,3131,47.4,"SIGNOFF PASS; 90.6 mW; IR 1.08%; mutants 28 of 30 and 19 of 20"
+signoff-eco2,2026-12-20,0117052,whole sign-off of ECO 2 (--record),+44.1,0,+6.7,0,0,3137,47.4,"SIGNOFF PASS; 90.7 mW; IR 1.08%; mutants 28 of 30 and 20 of 20"

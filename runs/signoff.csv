@@ -16,3 +16,37 @@ nacrite_pce,setup_slack_ns,0.044054
 nacrite_pce,synth_cells,12661
 nacrite_pce,timed_endpoints,23780
 nacrite_pce,wire_length_um,263724
+nacrite_pce-eco1,bench_latency_cycles,30
+nacrite_pce-eco1,bench_mlookups_per_s,597.9
+nacrite_pce-eco1,bench_workload_end_ns,27012.1
+nacrite_pce-eco1,bench_workload_start_ns,13524.2
+nacrite_pce-eco1,cell_area_um2,3131.49
+nacrite_pce-eco1,core_area_um2,45416.8
+nacrite_pce-eco1,die_area_um2,45416.8
+nacrite_pce-eco1,excepted_endpoints,322
+nacrite_pce-eco1,exceptions,10
+nacrite_pce-eco1,hold_slack_ns,0.006817
+nacrite_pce-eco1,max_delays_ns,0.833
+nacrite_pce-eco1,period_ns,0.833
+nacrite_pce-eco1,power_mw,90.5938
+nacrite_pce-eco1,setup_slack_ns,0.044054
+nacrite_pce-eco1,synth_cells,13135
+nacrite_pce-eco1,timed_endpoints,23812
+nacrite_pce-eco1,wire_length_um,264066
+nacrite_pce-eco2,bench_latency_cycles,30
+nacrite_pce-eco2,bench_mlookups_per_s,597.9
+nacrite_pce-eco2,bench_workload_end_ns,27014.6
+nacrite_pce-eco2,bench_workload_start_ns,13526.7
+nacrite_pce-eco2,cell_area_um2,3137.48
+nacrite_pce-eco2,core_area_um2,45416.8
+nacrite_pce-eco2,die_area_um2,45416.8
+nacrite_pce-eco2,excepted_endpoints,322
+nacrite_pce-eco2,exceptions,10
+nacrite_pce-eco2,hold_slack_ns,0.006691
+nacrite_pce-eco2,max_delays_ns,0.833
+nacrite_pce-eco2,period_ns,0.833
+nacrite_pce-eco2,power_mw,90.6529
+nacrite_pce-eco2,setup_slack_ns,0.044054
+nacrite_pce-eco2,synth_cells,12719
+nacrite_pce-eco2,timed_endpoints,23852
+nacrite_pce-eco2,wire_length_um,264556

@@ -8,30 +8,33 @@ The picture is written by `make flow-routed-picture` from the routed design of s
 
 ## Targets and results
 
-The base revision is signed off: sign-off run signoff-2 at commit ce15817 ended in SIGNOFF PASS, and run signoff-3, `make signoff` in a fresh clone of commit 98fb7b3 (the same RTL and layout scripts), rebuilt the design from synthesis to GDS, passed the project's own checks and ended in SIGNOFF PASS with the same figures, in 18 minutes. The report lines are in [runs/signoff-2.rst](runs/signoff-2.rst). The two ECO revisions have not been made yet, so the job as a whole (both revisions signed off) is not done. Figures that rest on the fakeram macros' typical-only Liberty (SRAM paths, power, IR drop) are estimates.
+Three revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, and ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1. The base revision and the revision with both changes are handed off. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. Figures that rest on the fakeram macros' typical-only Liberty (SRAM paths, power, IR drop) are estimates.
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| core clock, setup | 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV | +44.1 ps worst slack (func, SS) | signoff-2 |
-| hold | at FF too, 8 ps uncertainty | +6.8 ps worst slack (func and shift, FF) | signoff-2 |
-| control clock | 250 MHz, asynchronous | met; every crossing bounded by 833 ps and listed with its scheme | signoff-2 |
-| scan shift | 100 MHz, 8 chains | setup +498 ps, hold +6.8 ps; chains of 613 to 615 flops shift correctly | signoff-2, `make check-scan` |
-| port budgets | key in 340 ps, result out 420 ps, control 1.8 ns each way | met; port registers within 8.6 ps of the mean clock arrival | signoff-2 |
-| throughput | at least 595 M lookups/s | 597.9 M lookups/s at 126 keys in 253 cycles | signoff-2 (bench workload) |
-| latency | fixed, at most 30 cycles | 30 cycles | signoff-2 (bench) |
-| SLVT share | at most 35% of instances | 5.85% of standard cells (3.98% with taps and fill) | `make check-vt` on signoff-2's layout |
-| outline | 1.6:1, 46% at the start of placement | 269.568 x 168.480 um (1.600:1, 45,417 um2), 46.0% | `scripts/check_floorplan.py` in signoff-3 |
-| monitor square | 16 um at the south-east corner, no cells, no M1 to M5 shapes | none found, blockages kept through routing | `make flow-check-final` |
-| routing layers | signals on M1 to M7, chip grid on M8 and M9 | no signal above M7 | signoff-2 |
-| static IR drop | at most 2% per rail, macros at 4 and 1.5 mW | 1.07% VDD, 1.03% VSS (estimate) | signoff-2 |
-| power | not bounded | 90.5 mW at TT over the workload, 76.3 mW of it in the macros (estimate) | signoff-2 |
-| DRC, LVS | no class of error beyond a stock block's | pass, no router violations | signoff-2 |
-| clock gating, reset | every stage gated, synchronous reset | 78 clock gates, no asynchronous reset | synthesis of commit 1634352 |
-| size | about 48,000 instances planned | 12,661 synthesized cells, 4,911 flops, 19,572 placed cells | signoff-2 |
-| rules per bucket | 8, 6 to 8 accepted | 8 | trial synthesis |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 20 of 20 | signoff-2 |
+Sign-off status: the base revision passed in run fresh-1, `make signoff` in a fresh clone of commit 3855502 (SIGNOFF PASS, 43 minutes for all three revisions from synthesis). ECO 1 passed in run signoff-eco1 (SIGNOFF PASS) and ECO 2 in run signoff-eco2 (SIGNOFF PASS), whole sign-off runs at commits 1ec5ab1 and 0117052, which differ in documents only. The reports' lines are in [runs/eco.rst](runs/eco.rst) and [runs/signoff-2.rst](runs/signoff-2.rst).
 
-The RTL is frozen at commit 1634352 (see the specification, RTL freeze). The design is far below the planned instance count because the plan's own count was 5,500 flops and 12,000 gates, and it was neither padded nor cut. Open items, with their figures, are in [signoff/pending](signoff/pending): the locked planned size of 96,000 cells is twice the requirements' 48,000. One mutant survives (the enable of the core's control capture gate), as [runs/signoff-2.rst](runs/signoff-2.rst) explains.
+| Target | Requirement | Base | ECO 1 | ECO 2 |
+|---|---|---|---|---|
+| core clock, setup | 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV | +44.1 ps | +44.1 ps | +44.1 ps |
+| hold | at FF too, 8 ps uncertainty | +6.8 ps | +6.8 ps | +6.7 ps |
+| scan shift | 100 MHz, 8 chains | setup +498 ps; chains of 613 to 615 flops | setup +498 ps; 613 to 619 flops | setup +498 ps; 613 to 620 flops |
+| control clock | 250 MHz, asynchronous | every crossing bounded by 833 ps and listed | same | same |
+| port budgets | key in 340 ps, result out 420 ps, control 1.8 ns | met; port registers within 8.6 ps of the mean arrival | met, 8.5 ps | met, 8.5 ps |
+| throughput | at least 595 M lookups/s | 597.9 M/s at 126 keys in 253 cycles | 597.9 M/s | 597.9 M/s |
+| latency | fixed, at most 30 cycles | 30 cycles | 30 | 30 |
+| clock tree | frozen through the changes | 259 ps insertion at SS, 18 ps skew | unchanged | unchanged |
+| late change size | at most 150 cells added and 600 moved, new flops on existing gate leaves and chains | | 33 added, 0 moved, 80 nets routed again | 41 added, 0 moved, 87 nets routed again |
+| equivalence | each change proved against its changed RTL | routed netlist = RTL | EQUIVALENT (own proof and sign-off's equiv and rtl) | EQUIVALENT (own proof and sign-off's equiv and rtl) |
+| SLVT share | at most 35% of instances | 5.85% of standard cells | 5.96% (`make eco-checks`) | 5.95% |
+| outline | 1.6:1, 46% at the start of placement | 269.568 x 168.480 um (45,417 um2), 46.0% | unchanged | unchanged |
+| monitor square | 16 um at the south-east corner, no cells, no M1 to M5 shapes | none found | none found | none found |
+| routing layers | signals on M1 to M7, chip grid on M8 and M9 | no signal above M7 | same | same |
+| static IR drop | at most 2% per rail | 1.07% VDD, 1.03% VSS (estimate) | 1.08% (estimate) | 1.08% (estimate) |
+| power | not bounded | 90.5 mW at TT, 76.3 mW in the macros (estimate) | 90.6 mW (estimate) | 90.7 mW (estimate) |
+| DRC, LVS | no class of error beyond a stock block's | pass, no router violations | pass | pass |
+| size | about 48,000 instances planned | 12,661 synthesized cells, 4,911 flops, 19,572 placed | 4,919 flops, 19,605 placed | 4,929 flops, 19,646 placed |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 20 of 20 | 100%; 28 of 30 and 19 of 20 | 100%; 28 of 30 and 20 of 20 |
+
+The RTL is frozen at commit 1634352 (see the specification, RTL freeze). The design is far below the planned instance count because the plan's own count was 5,500 flops and 12,000 gates, and it was neither padded nor cut. Open items, with their figures, are in [signoff/pending](signoff/pending): the locked planned size of 96,000 cells is twice the requirements' 48,000. Surviving mutants are listed in [runs/eco.rst](runs/eco.rst).
 
 ## Building and testing
 
@@ -39,13 +42,15 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks, then synthesis, the floorplan, the scan swap, global placement with the scan chains stitched, the constraints of every mode against the placed netlist, the floorplan and scan check with its failure test, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF.
+It runs sign-off's lock, design, bench, coverage and mutant checks, then synthesis, the floorplan, the scan swap, global placement with the scan chains stitched, the constraints of every mode against the placed netlist, the floorplan and scan check with its failure test, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. Last, it builds each late revision's patched sources and runs sign-off's lock, design and bench checks on them.
 
 | Target | What it does |
 |---|---|
 | `make flow-final` | RTL to the routed DEF, netlist, database and GDS under `build/flow/final/` |
-| `make views` | the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF by corner, SDC) under `build/views/`, with the GDS in `build/flow/final/` |
-| `make signoff` | everything from a clean checkout, the own checks, equivalence of the routed netlist, and the whole sign-off run |
+| `make views` | the base revision's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner, SDC) under `build/views/` |
+| `make ecos` | both late changes on the routed base: patched sources, synthesis of the changed RTL, the change on the database, final report and GDS under `build/eco1/` and `build/eco2/` |
+| `make eco-views ECO=eco2` | the hand-off views of the revision with both changes under `build/views-eco2/` |
+| `make signoff` | every revision from a clean checkout, the own checks and equivalence of each, and one whole sign-off run per revision |
 | `make check-own` | the own checks: scan shift through every chain, no unknown output after reset, SLVT share, clock insertion and skew |
 | `make test-own-checks` | each own check run on a broken input, where it must fail |
 | `make cases` | the testbench's inputs in `tests/cases/`, from the reference model in `model/` |
