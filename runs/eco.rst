@@ -75,6 +75,25 @@ Results
      - EQUIVALENT
      - EQUIVALENT
 
-Not run here: the bench, coverage, mutant and gate-level checks of the revisions, which need the revisions' own bench patches, and the power and drop checks, which run the workload of that bench.
+Whole sign-off
+--------------
+
+With the revisions' bench patches in place, whole sign-off runs of both configurations passed and recorded their figures in ``runs/signoff.csv`` (runs signoff-eco1 at commit 1ec5ab1 and signoff-eco2 at 0117052, ``signoff run signoff/nacrite_pce-eco2.toml --record``):
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 186 s
+   PASS  bench        15 of 15 items passed, 210 s
+   PASS  equiv        6 of 6 items passed, 215 s
+   PASS  rtl          6 of 6 items passed, 471 s
+   PASS  gatesim      22 of 22 items passed, 540 s
+   PASS  mutants      2 of 2 items passed, 796 s
+   PASS  drc          3 of 3 items passed, 860 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS nacrite_pce-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals are the specification's throughput and latency and the change's budget (at most 150 cells added and 600 moved). Power over the workload was 90.6 mW (ECO 1) and 90.7 mW (ECO 2) at TT, and the static drop 1.08% on VDD, both estimates on the macros' typical-only views.
+
+The mutant draws of the revisions differ from the base's, and two survivors were left in each, within the bars (28 of 30, and 19 or 20 of 20 in control logic): the core's control capture gate with its enable inverted, as in the base, and level 6's compare for field codes 5 to 7 with bit 28 of the split stuck at 1 in its zero test. ECO 1's draw also left level 2's node valid bit without its reset.
 
 A build fault was found on the way: the first ``make eco-views ECO=eco2`` went through the flow's make rules with the revision's folder, which rebuilt the base flow there and overwrote the ECO 2 layout with a base one. A sign-off run on it failed frozen and rtl (the ECO 1 cells "removed", 18 registers of the RTL without a partner). The views now come from a target that only reads the finished layout, and ECO 2 was made again.
