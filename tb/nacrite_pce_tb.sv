@@ -11,7 +11,7 @@ module nacrite_pce_tb;
   localparam real CTL_PERIOD_NS = 4.0;
   localparam int NEVER = 32'h3fff_ffff;
   localparam int SLOTS = 64;
-  localparam int OPS = 4096;
+  localparam int OPS = 8192;
   localparam int POOL = 1024;
   localparam int ACCESS_WATCHDOG = 2000;
   localparam int REGISTER_BOUND = 8;

@@ -22,6 +22,9 @@ OP_MARK = 3
 MARK_BEGIN = 1
 MARK_END = 2
 
+# size of the bench's record array
+RECORDS = 8192
+
 INERT = (0xFFFF, 0x0000)
 CATCH_ALL = dict(src_length=0, dst_length=0, wildcard=True)
 
@@ -95,6 +98,8 @@ class Program:
         self.tables.reachable()
 
     def save(self, name):
+        if len(self.records) > RECORDS:
+            raise SystemExit(f"{name}: {len(self.records)} records, more than the bench's {RECORDS}")
         CASES.mkdir(parents=True, exist_ok=True)
         lines = [HEADER] + [f"{record:040x}" for record in self.records]
         (CASES / name).write_text("\n".join(lines) + "\n")
@@ -201,6 +206,7 @@ def directed():
     program.node(0, 1, root)
     for key in spine_keys():
         program.key(key, gap=rng.choice([2, 2, 4]))
+    zero_field_walk(program, miss_root)
 
     # leaf compare, one bucket at a time behind partition 0's root
     def probe(bucket, keys):
@@ -421,6 +427,40 @@ def address_walk(program, rng):
             program.node(0, partition, make_node(6, 0, (0, 1), (entry + 4 * rng.randrange(64), 0)))
         for entry in range(8):
             program.key(keys[walk[entry]], gap=rng.choice([2, 3]))
+
+
+def zero_field_walk(program, miss_root):
+    """Codes 5 to 7 compare zero with the split, so the walk goes left exactly when the split is
+    not zero. Each level in turn, in each partition, holds such a node with a split of zero and
+    with every single bit set, and ends the walk in one of two buckets.
+
+    The levels above pass the walk down with both children equal."""
+    rng = random.Random(23)
+    left, right = (0x9A, 120), (0x69, 121)
+    for bucket, rule_id in (left, right):
+        program.bucket(bucket, slots({rng.randrange(8): catch_all(rule_id)}))
+
+    def child(level, entry):
+        entries = pm.LEVEL_ENTRIES[level]
+        return (entry + entries * rng.randrange(256 // entries), 0)
+
+    for partition in (0, 1):
+        program.node(0, 1 - partition, miss_root)
+        entries = [partition] + [partition * (size // 2) + (level + 3) % (size // 2)
+                                 for level, size in enumerate(pm.LEVEL_ENTRIES) if level > 0]
+        for level in range(pm.LEVELS):
+            codes = [5, 6, 7]
+            splits = [0, 0, 0] + [1 << bit for bit in range(32)]
+            codes += [5 + (bit + level + partition) % 3 for bit in range(32)]
+            for code, split in sorted(zip(codes, splits)):
+                word = make_node(code, split, (left[0], 1), (right[0], 1))
+                program.node(level, entries[level], word)
+                key = make_key(*(rng.getrandbits(width) for width in FIELD_WIDTHS))
+                program.key(key, gap=rng.choice([2, 3]))
+            if level < pm.LEVELS - 1:
+                down = child(level + 1, entries[level + 1])
+                program.node(level, entries[level],
+                             make_node(rng.randrange(5), rng.getrandbits(32), down, down))
 
 
 # random forests

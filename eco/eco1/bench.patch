@@ -70,7 +70,7 @@
  
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -273,7 +273,7 @@
+@@ -279,7 +279,7 @@
          0: Rule(62, protocol=0, wildcard=False),
          7: Rule(63, protocol=0xFF, wildcard=False),
          3: Rule(64, protocol=6, wildcard=True, src_prefix=0xC0000000, src_length=2),
@@ -79,7 +79,7 @@
      }))
      protocol_probes = [(0x01000000, 6), (0x01000000, 7), (0x0A0B0C0D, 17), (0x0B0B0C0D, 17),
                         (0x01000000, 0), (0x01000000, 0xFF), (0x01000000, 1),
-@@ -289,7 +289,7 @@
+@@ -295,7 +295,7 @@
          4: Rule(512, src_prefix=0x0A000000, src_length=8),
          5: Rule(300, src_ports=(150, 250)),
          6: Rule(0, dst_prefix=0x01020304, dst_length=32),
@@ -88,7 +88,7 @@
      }))
      priority_probes = [
          make_key(0x01000000, 0x02000000, 20, 20, 6),
-@@ -327,10 +327,39 @@
+@@ -333,10 +333,39 @@
          program.key(make_key(0x0C0C0C0C, 0x0D0D0D0D, sport, dport, 6), gap=rng.choice([2, 3, 4]))
      prefix_sweep(program, rng, miss_root)
      address_walk(program, rng)
@@ -128,7 +128,7 @@
  def prefix_sweep(program, rng, miss_root):
      """Every prefix length in every slot, probed at the last bit inside and the first bit outside.
  
-@@ -471,7 +500,7 @@
+@@ -511,7 +540,7 @@
                  dst_prefix=pool_value(rng, pools, 1), dst_length=rng.choice(lengths),
                  src_ports=ports[0], dst_ports=ports[1],
                  protocol=pool_value(rng, pools, 4), wildcard=rng.random() < 0.5,

@@ -455,7 +455,7 @@
  OP_WRITE = 1
  OP_KEY = 2
  OP_MARK = 3
-@@ -88,6 +89,7 @@
+@@ -91,6 +92,7 @@
          self.tag = (self.tag + 1) & 0xFFFF
          record = (OP_KEY << 156) | key | (self.tag << 104) | (rule_id << 120)
          record |= (int(hit) << 130) | (int(check) << 131) | (min(gap, 255) << 132)
@@ -463,7 +463,7 @@
          self.records.append(record)
          return hit, rule_id
  
-@@ -328,10 +330,47 @@
+@@ -334,10 +336,47 @@
      prefix_sweep(program, rng, miss_root)
      address_walk(program, rng)
      inverted_ports(program, rng, miss_root)
@@ -511,7 +511,7 @@
  def inverted_ports(program, rng, miss_root):
      """Destination port ranges with the invert bit set and clear, probed below, inside and above
      each range and at both bounds. The source port picks the slots under test."""
-@@ -534,12 +573,13 @@
+@@ -574,12 +613,13 @@
  
  
  def forest(program, rng, width, leaf_chance, buckets, rules_by_bucket, sample_keys,
@@ -527,7 +527,7 @@
      program.buckets({bucket: rules_by_bucket[bucket] for bucket in buckets[0] + buckets[1]},
                      inert=rng.choice([INERT, (0x8001, 0x8000)]))
      for partition in (0, 1):
-@@ -561,7 +601,7 @@
+@@ -601,7 +641,7 @@
                  children = []
                  for _ in range(2):
                      if level == pm.LEVELS - 1:
@@ -536,7 +536,7 @@
                      elif level > 0 and rng.random() < leaf_chance:
                          children.append((rng.choice(own_buckets), 1))
                      else:
-@@ -662,7 +702,7 @@
+@@ -702,7 +742,7 @@
              rules[bucket] = [None] * 8
              rules[bucket][rng.randrange(8)] = catch_all((0 if partition else 512) + number)
      keys = [make_key(*(rng.getrandbits(width) for width in FIELD_WIDTHS)) for _ in range(300)]
