@@ -96,4 +96,9 @@ The goals are the specification's throughput and latency and the change's budget
 
 The mutant draws of the revisions differ from the base's, and two survivors were left in each, within the bars (28 of 30, and 19 or 20 of 20 in control logic): the core's control capture gate with its enable inverted, as in the base, and level 6's compare for field codes 5 to 7 with bit 28 of the split stuck at 1 in its zero test. ECO 1's draw also left level 2's node valid bit without its reset.
 
+The bench then got a better test for the second: the directed case now walks codes 5, 6 and 7 with split zero and with each single-bit split at every level of both partitions, towards two buckets that tell the outcomes apart. On scratch copies of the RTL with bit 28 stuck at 1 or at 0 in each level's compare, all 22 runs failed, for example ``MISMATCH tag 0127 key 14c89f223ca0a83990ac058926: result hit 1 rule 120, expected 1 121`` at level 6, and the ECO 1 draw's mutant run (``--only mutants``) caught it. The other two were worked through and no sequence within the specification shows them, so no test was added:
+
+- Capture gate enable inverted: the control port loads the request fields only when it forwards a request and keeps them until the next one, which waits for an idle core, so they are stable at least two core edges before the core sees the request, and the inverted gate captures the same values. Fields loaded while idle reach no output.
+- Level 2's node valid without its reset: on the second edge of a reset it takes the reset value of the read valid bit, and the one stale valid that it can pass on after the first edge is cleared by level 3's own reset. The specification requires the reset low for at least three edges. The base bench catches this mutant only because its core reset runs also apply pulses of one and two edges, beyond that minimum, which the design passes.
+
 A build fault was found on the way: the first ``make eco-views ECO=eco2`` went through the flow's make rules with the revision's folder, which rebuilt the base flow there and overwrote the ECO 2 layout with a base one. A sign-off run on it failed frozen and rtl (the ECO 1 cells "removed", 18 registers of the RTL without a partner). The views now come from a target that only reads the finished layout, and ECO 2 was made again.
