@@ -13,3 +13,5 @@ eco-2,2026-12-20,4162609 (eco/eco2/rtl.patch),ECO 2 on the ECO 1 layout + sign-o
 fresh-1,2026-12-20,3855502,fresh clone: make signoff (three revisions to GDS and views; own checks; three whole sign-off runs),+44.1,0,+6.8,0,0,3126,47.3,"base SIGNOFF PASS; ECO 1 and ECO 2 FAIL in bench and the checks that run it (their bench patches were not yet written); 43 min"
 signoff-eco1,2026-12-20,1ec5ab1,whole sign-off of ECO 1 (--record),+44.1,0,+6.8,0,0,3131,47.4,"SIGNOFF PASS; 90.6 mW; IR 1.08%; mutants 28 of 30 and 19 of 20"
 signoff-eco2,2026-12-20,0117052,whole sign-off of ECO 2 (--record),+44.1,0,+6.7,0,0,3137,47.4,"SIGNOFF PASS; 90.7 mW; IR 1.08%; mutants 28 of 30 and 20 of 20"
+ci-2,2026-12-20,b6b58da,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,,"pass in 9 min: function group of the base, flow to global placement, equivalence, early sign-off, both revisions' benches"
+fresh-2,2026-12-20,b6b58da,fresh clone: make signoff (three revisions to GDS and views; own checks; equivalence; three whole sign-off runs),+44.1,0,+6.7,0,0,3137,47.4,"SIGNOFF PASS for base (28 passed), ECO 1 and ECO 2 (29 passed each, record included); 45 min; survivors: capture gate (all), level 2 node valid reset (ECO 1 draw)"

@@ -10,7 +10,7 @@ The picture is written by `make flow-routed-picture` from the routed design of s
 
 Three revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, and ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1. The base revision and the revision with both changes are handed off. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. Figures that rest on the fakeram macros' typical-only Liberty (SRAM paths, power, IR drop) are estimates.
 
-Sign-off status: the base revision passed in run fresh-1, `make signoff` in a fresh clone of commit 3855502 (SIGNOFF PASS, 43 minutes for all three revisions from synthesis). ECO 1 passed in run signoff-eco1 (SIGNOFF PASS) and ECO 2 in run signoff-eco2 (SIGNOFF PASS), whole sign-off runs at commits 1ec5ab1 and 0117052, which differ in documents only. The reports' lines are in [runs/eco.rst](runs/eco.rst) and [runs/signoff-2.rst](runs/signoff-2.rst).
+Sign-off status: all three revisions are signed off. Run fresh-2, `make signoff` in a fresh clone of commit b6b58da, rebuilt them from synthesis to GDS and views, passed the project's own checks and the equivalence proofs of each, and ended in SIGNOFF PASS for the base, ECO 1 and ECO 2, in 45 minutes. The reports' lines are in [runs/eco.rst](runs/eco.rst) and [runs/signoff-2.rst](runs/signoff-2.rst). The figures below are fresh-2's.
 
 | Target | Requirement | Base | ECO 1 | ECO 2 |
 |---|---|---|---|---|
@@ -32,7 +32,7 @@ Sign-off status: the base revision passed in run fresh-1, `make signoff` in a fr
 | power | not bounded | 90.5 mW at TT, 76.3 mW in the macros (estimate) | 90.6 mW (estimate) | 90.7 mW (estimate) |
 | DRC, LVS | no class of error beyond a stock block's | pass, no router violations | pass | pass |
 | size | about 48,000 instances planned | 12,661 synthesized cells, 4,911 flops, 19,572 placed | 4,919 flops, 19,605 placed | 4,929 flops, 19,646 placed |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 20 of 20 | 100%; 28 of 30 and 19 of 20 | 100%; 28 of 30 and 20 of 20 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 20 of 20 | 100%; 29 of 30 and 19 of 20 | 100%; 29 of 30 and 20 of 20 |
 
 The RTL is frozen at commit 1634352 (see the specification, RTL freeze). The design is far below the planned instance count because the plan's own count was 5,500 flops and 12,000 gates, and it was neither padded nor cut. Open items, with their figures, are in [signoff/pending](signoff/pending): the locked planned size of 96,000 cells is twice the requirements' 48,000. Surviving mutants are listed in [runs/eco.rst](runs/eco.rst).
 
