@@ -74,7 +74,7 @@ eco-timing:
 
 eco-equivalence:
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-equivalence FLOW_BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl \
-		EQUIVALENCE_ODB=$(ECO_BUILD)/final/nacrite_pce.odb EQUIVALENCE_DIR=$(realpath $(ECO_BUILD))/eqcheck_final
+		EQUIVALENCE_ODB=$(ECO_BUILD)/final/nacrite_pce.odb EQUIVALENCE_DIR=$(realpath $(ECO_BUILD))/equivalence_final
 
 eco-views:
 	$(MAKE) -f $(PROJECT_ROOT)/tools/tools.mk views-from-final FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(PROJECT_ROOT)/build/views-$(ECO)
