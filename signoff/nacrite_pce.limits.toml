@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 25400
 
 [timing]
 max_delay_ns = 0.833
@@ -75,3 +75,7 @@ min = 595.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 45417.0
