@@ -57,6 +57,19 @@ $(NETLIST): $(STAMP_DIR)/synth.sha256
 .PHONY: flow-synth
 flow-synth: $(NETLIST)
 
+# the same synthesis with each cell put into its module, for the counts by unit
+UNITS_DIR = $(FLOW_BUILD)/synth-units
+UNITS_NETLIST = $(UNITS_DIR)/nacrite_pce.v
+$(eval $(call stage_inputs,synth_units,$(RTL_SOURCES) $(TOOLS_DIR)/synth_units.tcl $(CONSTRAINTS)))
+$(UNITS_NETLIST): $(STAMP_DIR)/synth_units.sha256
+	mkdir -p $(UNITS_DIR)
+	gatesyn $(TOOLS_DIR)/synth_units.tcl $(RTL_DIR) $(UNITS_DIR) $(THREADS) > $(UNITS_DIR)/synth.log 2>&1 \
+		|| { tail -40 $(UNITS_DIR)/synth.log; exit 1; }
+	@! grep -E "SDC-00[0-9]" $(UNITS_DIR)/synth.log
+
+.PHONY: flow-synth-units
+flow-synth-units: $(UNITS_NETLIST)
+
 # floorplan and placement in the flow, with the router's own steps
 .PHONY: flow-orfs-global-place
 $(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha256
