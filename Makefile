@@ -7,12 +7,12 @@ include flow/eco.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci signoff signoff-function signoff-whole eco-function ecos views cases check-cases
+.PHONY: all ci signoff signoff-function signoff-whole eco-function ecos views cases check-cases check-corner-factor units
 
 all: flow-final
 
 # landing checks, as CI runs them
-ci: signoff-function flow-ci eco-function
+ci: signoff-function check-corner-factor flow-ci eco-function
 
 # sign-off's function group: lock, design, bench, coverage and mutants
 signoff-function:
@@ -33,7 +33,7 @@ ecos: flow-final
 signoff: flow-final flow-views
 	$(MAKE) ecos
 	$(MAKE) eco-views ECO=eco2
-	$(MAKE) check-own test-own-checks flow-check-final flow-equivalence-final
+	$(MAKE) check-own check-corner-factor test-own-checks flow-check-final flow-equivalence-final
 	for eco in $(ECOS); do $(MAKE) --no-print-directory eco-checks eco-check-final eco-equivalence ECO=$$eco || exit 1; done
 	$(MAKE) signoff-whole
 
@@ -43,6 +43,10 @@ signoff-whole:
 	for config in $(SIGNOFF_CONFIG) $(foreach eco,$(ECOS),signoff/nacrite_pce-$(eco).toml); do \
 		signoff run $$config || status=1; \
 	done; exit $$status
+
+# the macros' corner factors in the constraints are those of the kit's cells
+check-corner-factor:
+	$(PYTHON) scripts/corner_factor.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --sdc constraints/interfaces.sdc
 
 # hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC under build/views
 views: flow-final flow-views
@@ -54,5 +58,9 @@ cases:
 check-cases:
 	$(PYTHON) tests/gen_cases.py --out build/cases
 	diff -r tests/cases build/cases
+
+# synthesized cells and flops by unit, for the specification
+units: flow-synth flow-synth-units
+	$(PYTHON) scripts/unit_counts.py --grouped $(UNITS_NETLIST) --flat $(NETLIST) --out doc/units.rst
 
 include tools/checks.mk

@@ -12,6 +12,7 @@ set scan_in_delay [expr {0.4 * $core_period}]
 set scan_out_delay [expr {0.4 * $core_period}]
 set ctl_scan_inputs {}
 source [file join $here interfaces.sdc]
+source [file join $here crossings.sdc]
 
 # scan enable
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_en]

@@ -15,3 +15,4 @@ set scan_in_delay [expr {0.4 * $core_period}]
 set scan_out_delay [expr {0.4 * $core_period}]
 set ctl_scan_inputs {}
 source [file join $here interfaces.sdc]
+source [file join $here crossings.sdc]

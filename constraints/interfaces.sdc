@@ -8,11 +8,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the fakeram views are typical only, so their arcs carry twice the margin, and their setup and hold checks grow by it
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
-set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
+# The fakeram views are typical only. Their arcs take the kit's corner factors on top of the cells' 5%,
+# late from SS (1.44) and early from FF (0.73), and their setup and hold checks grow by the late one.
+set macro_late [expr {1.44 * 1.05}]
+set macro_early [expr {0.73 * 0.95}]
+set_timing_derate -early $macro_early -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late $macro_late -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early $macro_late -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late $macro_late -cell_check [get_lib_cells */fakeram*]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
@@ -54,12 +57,3 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 833 -ignore_clock_latency -from [get_ports ctl_rst_n]
 # no hold relation to the asynchronous ctl_rst_n
 set_false_path -hold -from [get_ports ctl_rst_n]
-
-# control to core crossing (request synchronizer, address and data sampled under it); one core period
-set_max_delay 833 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks core_clk]
-# the clocks are asynchronous, so no hold relation exists across the crossing
-set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks core_clk]
-# core to control crossing (acknowledge, idle and read data); one core period
-set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ctl_clk]
-# the clocks are asynchronous, so no hold relation exists across the crossing
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ctl_clk]

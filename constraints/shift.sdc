@@ -4,6 +4,14 @@ set core_period 10000
 set ctl_period 10000
 source [file join $here clocks.sdc]
 
+# The tester drives both clock pins from one clock, with their edges up to 100 ps apart at the pins, so every
+# chain hop between the two trees, lockup latches included, is timed for setup and hold with that skew.
+set tester_skew 100
+foreach {from to} {core_clk ctl_clk ctl_clk core_clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {25 + $tester_skew}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $tester_skew}]
+}
+
 # shift mode: the tester holds scan enable high
 set_case_analysis 1 [get_ports scan_en]
 
@@ -47,3 +55,10 @@ foreach port [get_ports {scan_in[*]}] {
   if {[chain_clock $port] eq "ctl_clk"} { lappend ctl_scan_inputs [get_full_name $port] }
 }
 source [file join $here interfaces.sdc]
+
+# With scan_en at 1 every scan flop loads SI, so the functional crossings between the two clocks carry
+# nothing into a D pin in shift. Only those D pins lose the hold check; chain hops end on SI and keep theirs.
+foreach {from to} {ctl_clk core_clk core_clk ctl_clk} {
+  set crossing_d [get_pins [all_registers -clock $to -data_pins] -filter "lib_pin_name == D"]
+  set_false_path -hold -from [get_clocks $from] -to $crossing_d
+}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Derive the Nacrite-PCE outline from the synthesized area and write the floorplan data for the flow."""
+"""Write the Nacrite-PCE floorplan data for the flow: the frozen outline, macros, strips and pins."""
 
 import argparse
 import json
@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+# outline frozen at RTL freeze, 1.6:1, for 46% at the start of placement
+OUTLINE = (269.568, 168.480)
 UTILIZATION = 0.46
 ASPECT = 1.6
 ROW_HEIGHT = 0.27
@@ -77,18 +79,6 @@ def tap_estimate(width, height):
     rows = round(height / ROW_HEIGHT)
     # taps alternate between rows, one every distance, plus an endcap at each row end
     return rows * (width / (2 * TAP_DISTANCE) + 2)
-
-
-def derive_outline(cell_area, macro_area, tap_area):
-    area = (cell_area + macro_area) / UTILIZATION
-    for _ in range(20):
-        width = math.sqrt(ASPECT * area)
-        height = width / ASPECT
-        taps = tap_estimate(width, height) * tap_area
-        area = (cell_area + macro_area + taps) / UTILIZATION
-    height = snap_up(math.sqrt(area / ASPECT), 2 * ROW_HEIGHT)
-    width = snap_up(height * ASPECT, SITE_WIDTH)
-    return width, height, tap_estimate(width, height) * tap_area
 
 
 def macro_plan(width, height, sizes):
@@ -243,20 +233,19 @@ def main():
     if macro_count != 13:
         sys.exit(f"error: {macro_count} macros in the netlist, 13 expected")
 
-    width, height, tap_area = derive_outline(cell_area, macro_area, area(TAP_MASTER))
-    # the leaf columns span the core's height, so the outline is never lower than a column
+    width, height = OUTLINE
+    tap_area = tap_estimate(width, height) * area(TAP_MASTER)
+    utilization = (cell_area + macro_area + tap_area) / (width * height)
     leaf_column = PIN_TRACK / 2 + 2 * sizes[LEAF][1] + STACK_GAP
     if height < leaf_column:
-        height = snap_up(leaf_column, 2 * ROW_HEIGHT)
-        width = snap_up(height * ASPECT, SITE_WIDTH)
-        tap_area = tap_estimate(width, height) * area(TAP_MASTER)
-        print(f"outline raised to the leaf column's height ({leaf_column:.3f} um)")
+        sys.exit(f"error: the outline is lower than a leaf column ({leaf_column:.3f} um)")
 
     macros = macro_plan(width, height, sizes)
     keepout = [round(width - KEEPOUT, 3), 0.0, width, KEEPOUT]
     plan = {
         "die": [0.0, 0.0, round(width, 3), round(height, 3)],
-        "utilization": UTILIZATION,
+        "utilization": round(utilization, 4),
+        "utilization_target": UTILIZATION,
         "aspect": ASPECT,
         "cell_area": round(cell_area, 3),
         "macro_area": round(macro_area, 3),
@@ -269,7 +258,8 @@ def main():
     }
     write_outputs(Path(args.out), plan)
     print(f"die {width:.3f} x {height:.3f} um, cells {cell_area:.1f} um2 with {flops} scan flops, "
-          f"macros {macro_area:.1f} um2, taps about {tap_area:.1f} um2")
+          f"macros {macro_area:.1f} um2, taps about {tap_area:.1f} um2, "
+          f"utilization about {100 * utilization:.1f}% (target {100 * UTILIZATION:.0f}%)")
 
 
 if __name__ == "__main__":

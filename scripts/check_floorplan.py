@@ -6,6 +6,7 @@ import re
 import sys
 from pathlib import Path
 
+OUTLINE = (269.568, 168.480)
 UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
@@ -150,6 +151,8 @@ def check_outline(report, definition):
     ratio = width / height
     report.check(abs(ratio - ASPECT) <= ASPECT_TOLERANCE and width > height,
                  f"outline {width:.3f} x {height:.3f} um, {ratio:.4f}:1, wider east to west")
+    report.check(abs(width - OUTLINE[0]) < 1e-3 and abs(height - OUTLINE[1]) < 1e-3,
+                 f"outline is the frozen {OUTLINE[0]:.3f} x {OUTLINE[1]:.3f} um")
 
 
 def check_keepout(report, definition, sizes):

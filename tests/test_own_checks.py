@@ -3,6 +3,7 @@
 
 import functools
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -223,6 +224,17 @@ def test_clocks_fail_on_late_port_register():
 
 def test_clocks_fail_on_forced_window():
     expect_failure(script("check_clocks.py", clock_arrivals(), "--window-ps", "0.1"), r"^FAIL\s+\d+ of \d+ \w+ registers")
+
+
+# macro corner factors
+
+def test_corner_factor_fails_on_changed_sdc():
+    library = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
+    copy = WORK / "corner_factor" / "interfaces.sdc"
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    text = (ROOT / "constraints" / "interfaces.sdc").read_text()
+    copy.write_text(re.sub(r"set macro_late \[expr \{[\d.]+", "set macro_late [expr {1.10", text))
+    expect_failure(script("corner_factor.py", "--lib-dir", library, "--sdc", copy), r"^MISS\s+.*late 1.1\b")
 
 
 def main():
