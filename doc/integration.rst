@@ -156,6 +156,6 @@ The late changes added cells only. Macros, pins, outline, power grid and clock t
 Scan
 ----
 
-The block has eight scan chains, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge and ``scan_en`` beside them. In shift, ``scan_en`` is held at 1 and both clocks run at 10 ns (100 MHz) from the tester. In functional operation ``scan_en`` is held at 0. Every clock gate is open while ``scan_en`` is 1.
+The block has eight scan chains, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge and ``scan_en`` beside them. In shift, ``scan_en`` is held at 1 and both clocks run at 10 ns (100 MHz) from the tester. The tester drives ``core_clk`` and ``ctl_clk`` from one clock, in phase, and their rising edges must reach the two pins within 100 ps of each other. The block is timed in shift for that skew in either direction, at every corner. In functional operation ``scan_en`` is held at 0. Every clock gate is open while ``scan_en`` is 1.
 
 The chains hold 613 to 615 flops each in the base revision and 613 to 620 with both late changes, whose 18 new flops join the chains beside the registers of their stage. They include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.

@@ -65,7 +65,7 @@ The plan placed the field select and the compare in the second cycle, after a no
 Read cycle
 ~~~~~~~~~~
 
-The read cycle is the design's main budget at the slow corner (SS, 0.63 V, 100 C). Its path runs from the SRAM's clock pin through the macro's read, the 32-bit compares and the result select to the node register. The fakeram arcs and checks carry a 10% derate because their Liberty has a typical view only, so the read-cycle figures are estimates.
+The read cycle is the design's main budget at the slow corner (SS, 0.63 V, 100 C). Its path runs from the SRAM's clock pin through the macro's read, the 32-bit compares and the result select to the node register. The fakeram views are typical only, so the macro's read is scaled to each corner as the kit's cells scale (Macro corner factors below), and the read-cycle figures are estimates.
 
 .. list-table:: Read-cycle budget at SS (estimate)
    :header-rows: 1
@@ -75,37 +75,75 @@ The read cycle is the design's main budget at the slow corner (SS, 0.63 V, 100 C
      - ps
      - Basis
    * - SRAM clock to read data
-     - 240
-     - 218 ps in the typical view, 10% derate
-   * - OCV on the macro, 5%
-     - 12
-     -
+     - 330
+     - 218 ps in the typical view, times 1.44 for SS and 1.05 for OCV
    * - wire from the read-data pins
      - 20
      - node register placed against the macro
-   * - 32-bit compare of every field
-     - 170
-     -
-   * - result select by the field code
-     - 70
-     -
-   * - OCV on the logic, 5%
-     - 12
-     -
+   * - 32-bit compare of every field and result select by the field code
+     - 380
+     - a compare tree of about 14 two-level gates at 27 ps
    * - scan flop setup
-     - 40
-     -
+     - 20
+     - 16 ps at SS
    * - setup uncertainty
      - 25
      -
+   * - clock skew, SRAM clock pin after the node register
+     - 25
+     - the SRAM clock pins sit at the late end of the register tree
    * - **required**
-     - **589**
+     - **800**
      -
    * - **left of the 833 ps period**
-     - **244**
-     - before clock skew
+     - **33**
+     -
 
-A split bit feeds up to five comparators, about 15 fF with the wire, which slows the macro's output edge without changing its delay table.
+A split bit feeds up to five comparators, about 10 fF with the wire, which slows the macro's output edge without changing its delay table.
+
+The plan's budget gave the compare and select 240 ps and left 244 ps, against a macro read of 240 ps. The layout signed off in run fresh-2 met SS by 44 ps on the same read, because synthesis builds the compare only as fast as its own estimate of the layout requires, and that estimate counted the read at 240 ps. It built a chain of 14 to 16 gates (about 500 ps), and left the rest of the period unused. Read with the corner factor, that layout misses by 50 ps. With the factor in the constraints, synthesis sees the longer read and builds a shorter compare. The table compares the worst read-cycle path (level 4) of both layouts at SS with the factor applied.
+
+.. list-table:: Worst read-cycle path at SS, level 4 (ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item
+     - Plan
+     - Run fresh-2 layout
+     - Run closure-1 layout
+   * - SRAM clock to read data
+     - 330
+     - 330
+     - 330
+   * - compare and select, with the wire and fan-out of the read data
+     - 380
+     - 500
+     - 402
+   * - node register setup
+     - 20
+     - 13
+     - 16
+   * - setup uncertainty
+     - 25
+     - 25
+     - 25
+   * - SRAM clock pin after the node register's, less common path
+     - 25
+     - 16
+     - 23
+   * - **slack**
+     - **33**
+     - **-50**
+     - **+37**
+
+The fresh-2 figures come from the flow's timing of that routed layout under the present constraints, and the closure-1 figures from sign-off's report. The key registers and the node fields that select a compare result arrive long before the read data, so they are off this path. The leaf SRAM reads and the SRAM setup and hold checks are timed with the same factors.
+
+Macro corner factors
+~~~~~~~~~~~~~~~~~~~~
+
+The fakeram Liberty views have one typical corner. Their arcs are scaled as the kit's own cells scale from TT. Over the 1,303 delay arcs of the LVT libraries (inverters and buffers, simple, AO, OA and sequential cells), each read at the middle of its table, SS delays are 1.25 to 1.52 times the TT delays, with a median of 1.38, and FF delays are 0.69 to 0.83 times, with a median of 0.76. LVT scales the most of the flavours in use. A macro read passes through many stages, so it scales near the median, and the 90th percentile is taken for margin, 1.44 at SS and 0.73 at FF.
+
+Every macro arc is timed late with 1.44 times the cells' 5% OCV (1.51), and early with 0.73 times 0.95 (0.69), in every mode and at every corner, and the macros' setup and hold checks grow by 1.51. Each check is thus at least as hard as at its own corner. A read of 218 ps in the typical view is 330 ps for setup and 151 ps for hold. ``scripts/corner_factor.py`` derives the factors from the kit's Liberty, and ``make check-corner-factor`` holds the constraints to them.
 
 Child cycle
 ~~~~~~~~~~~
@@ -126,8 +164,8 @@ The child cycle runs from the node register through the child choice and the wri
      - 60
      -
    * - hold buffering on the SRAM address
-     - 50
-     - fakeram address hold of 50 ps is 63 ps with the derate and the 8 ps hold uncertainty
+     - 70
+     - fakeram address hold of 50 ps is 76 ps with the late factor, 84 ps with the 8 ps hold uncertainty
    * - wire to the next table, up to 75 um
      - 40
      - at the flow's signal RC, plus the 5 fF pin (estimate)
@@ -135,16 +173,16 @@ The child cycle runs from the node register through the child choice and the wri
      - 11
      -
    * - SRAM address setup
-     - 55
-     - 50 ps derated by 10% (estimate)
+     - 76
+     - 50 ps times the late factor of 1.51 (estimate)
    * - setup uncertainty
      - 25
      -
    * - **required**
-     - **301**
+     - **342**
      -
    * - **left of the 833 ps period**
-     - **532**
+     - **491**
      - before clock skew
 
 The hold buffers go on the child-index and write-address branches ahead of the last multiplexer, and the budget counts them in full. The level-to-level hop stays within 75 um because the tree path zigzags across the tree channel.
@@ -342,7 +380,7 @@ Clocking and reset
      - from the tester
      - the same trees
 
-The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run signoff-2 ``core_clk`` reached its registers 259 ps after the pin at SS on average, with 18 ps of skew, and every port register was within 8.6 ps of the mean arrival (sign-off's figures, on extracted wires). ``make check-clocks`` reads the same tree on estimated wires: registers from 277 to 292 ps at SS and the 13 SRAM clock pins from 286 to 294 ps, so the SRAMs sit at the late end of the registers' spread, within 3 ps of the latest register. ``core_clk`` and ``ctl_clk`` are asynchronous. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
+The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run signoff-2 ``core_clk`` reached its registers 259 ps after the pin at SS on average, with 18 ps of skew, and every port register was within 8.6 ps of the mean arrival (sign-off's figures, on extracted wires). ``make check-clocks`` reads the same tree on estimated wires: registers from 277 to 292 ps at SS and the 13 SRAM clock pins from 286 to 294 ps, so the SRAMs sit at the late end of the registers' spread, within 3 ps of the latest register. ``core_clk`` and ``ctl_clk`` are asynchronous in functional operation. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -396,6 +434,8 @@ Scan
 
 All flops are replaced by scan flops after the floorplan, and placement stitches them into eight chains of near equal length after the first global placement. The 4,911 flops of the frozen RTL make chains of 613 to 615 flops. A chain that crosses from ``ctl_clk`` to ``core_clk`` does so through a lockup latch, to absorb the skew between the two trees. No chain ends on a synchronizer's first stage, because that flop samples another domain and its captured value can be metastable. In ``shift`` both clocks run at 10 ns from the tester with ``scan_en`` at 1, and the clock gates are open through their test enable. Reset is synchronous everywhere, so scan needs no reset bypass.
 
+The tester drives both clock pins from one clock in ``shift``, and their rising edges may be up to 100 ps apart at the pins. The ``shift`` constraints therefore time the two clocks as one, with 100 ps added to the uncertainty between them, so that every chain hop between the trees, the lockup latches included, has a setup and a hold check at every corner. The functional crossings into D pins are the only paths between the clocks without a hold check in ``shift``, because with ``scan_en`` at 1 every scan flop loads SI. The crossing bounds of ``func`` (``constraints/crossings.sdc``) are not read in ``shift``.
+
 The flow's constraints leave ``scan_en`` free, so that each hop from a scan output to the next scan input is timed and hold-repaired with the functional paths. Only the sign-off modes hold it, at 0 in ``func`` and at 1 in ``shift``. Held at 0, the scan inputs are not timed. Held at 1 in the flow, the timer passes no clock edge through the clock gates and leaves the gated registers untimed in shift. A hop between clock-gate leaves has about 10 to 16 ps of hold margin at FF before skew, so it must be repaired in the flow (R7).
 
 Floorplan
@@ -410,9 +450,11 @@ The outline is a 1.6:1 rectangle, wider east to west, in the slot between the pa
 
    A = \frac{C + 18\,219}{0.46}, \qquad W = \sqrt{1.6\,A}, \qquad H = \sqrt{A / 1.6}
 
-The design was planned at 3,000 to 4,500 um2 of cells, from about 5,500 flops and 12,000 gates before buffering, clock tree, hold repair and taps. The first synthesis measures *C*, and the outline is derived from it at the first floorplan and fixed at RTL freeze.
+The design was planned at 3,000 to 4,500 um2 of cells, from about 5,500 flops and 12,000 gates before buffering, clock tree, hold repair and taps. The first synthesis measured *C*, and the outline was derived from it and fixed at RTL freeze.
 
-The frozen RTL synthesizes to 12,661 cells with 4,911 flops, and with scan flops swapped in *C* is 2,520 um2 plus an estimated 134 um2 of taps. That gives *A* = 45,375 um2 and *H* = 168.4 um, which the flow rounds up to the row and placement grid, 168.480 um (624 rows of 0.27 um). The outline is therefore 269.568 by 168.480 um, a die and core area of 45,417 um2, and the utilization at the start of placement is 46.0% (``scripts/check_floorplan.py`` in run signoff-3, a rebuild from a clean checkout). The leaf columns (168.12 um with their gaps) fit with 0.36 um to spare, and ``flow/floorplan.py`` would raise the outline to the leaf column if the area ever gave less. The table below keeps the planned figures for comparison.
+The planned size in the sign-off limits was corrected to the design's own count: 25,400 cells, twice the 12,661 cells of the frozen RTL's synthesis with eight rules per bucket, the top of the parameter's range. The earlier figure of about 48,000 instances was an estimate.
+
+The frozen RTL first synthesized to 12,661 cells with 4,911 flops, and with scan flops swapped in *C* was 2,520 um2 plus an estimated 134 um2 of taps. That gave *A* = 45,375 um2 and *H* = 168.4 um, which was rounded up to the row and placement grid, 168.480 um (624 rows of 0.27 um). The outline is therefore 269.568 by 168.480 um, a die and core area of 45,417 um2, and it is fixed. ``flow/floorplan.py`` takes it as given, and ``scripts/check_floorplan.py`` holds the die to it and reports the utilization at the start of placement against 46% (46.01% in run closure-1, where synthesis gives 12,610 cells under the present constraints). The leaf columns (168.12 um with their gaps) fit with 0.36 um to spare. The table below keeps the planned figures for comparison.
 
 .. list-table:: Outline and derived sizes (um, um2)
    :header-rows: 1
@@ -447,6 +489,10 @@ The frozen RTL synthesizes to 12,661 cells with 4,911 flops, and with scan flops
      - 14%
 
 The core fills the die, so these are the die's dimensions as well. A column of two leaf macros is 168 um tall, so it spans the core's height with only a few microns to spare. The column fits at 46% only while *C* is at least 2,554 um2 (*H* = 168 um). The macros set the utilization, and the cells cover only 11 to 14% of the area left to them, so routing rather than placement limits the design.
+
+The table below counts the synthesized cells of each unit against the plan's flops and gates. Every unit of the plan is present, with eleven levels, eight rules per bucket and all 13 macros, and the design falls short of the plan mainly in gates. The counts come from a second run of the synthesis, which optimises across the module borders as the flat run does and then puts each cell into its module, so its totals equal those of the netlist that the flow places. Flops carry their register names, and each unit's flop count is checked against the flat netlist by name. The key pipeline holds the key registers of all eleven levels and the two of the leaf, their clock gates with the enable logic, and the inverter at each register's input, wherever synthesis put it. The few cells that synthesis left at the top level are counted with the unit that drives them. Cells driven by two units (the gates that join the write controller's table select with a level's write slot) and the ties on ``scan_out`` are listed between units. Gates are all cells other than flops, clock gates and ties included, and the macros are counted apart. ``make units`` writes the table to ``doc/units.rst``.
+
+.. include:: units.rst
 
 Regions
 ~~~~~~~

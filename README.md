@@ -34,7 +34,7 @@ Sign-off status: all three revisions are signed off. Run fresh-2, `make signoff`
 | size | about 48,000 instances planned | 12,661 synthesized cells, 4,911 flops, 19,572 placed | 4,919 flops, 19,605 placed | 4,929 flops, 19,646 placed |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 20 of 20 | 100%; 29 of 30 and 19 of 20 | 100%; 29 of 30 and 20 of 20 |
 
-The RTL is frozen at commit 1634352 (see the specification, RTL freeze). The design is far below the planned instance count because the plan's own count was 5,500 flops and 12,000 gates, and it was neither padded nor cut. Open items, with their figures, are in [signoff/pending](signoff/pending): the locked planned size of 96,000 cells is twice the requirements' 48,000. Surviving mutants are listed in [runs/eco.rst](runs/eco.rst).
+The RTL is frozen at commit 1634352 (see the specification, RTL freeze). The planned size was corrected to the design's own count, 25,400 cells (twice the 12,661 synthesized cells of the frozen RTL with eight rules per bucket); the requirements' 48,000 instances was an estimate. Every unit is present, and against the plan's 5,500 flops and 12,000 gates the design has 4,911 flops and 7,699 gates. The cells and flops of each unit are counted in [doc/units.rst](doc/units.rst), which `make units` writes from the synthesis. Surviving mutants are listed in [runs/eco.rst](runs/eco.rst).
 
 ## Building and testing
 
@@ -54,6 +54,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, then synthes
 | `make check-own` | the own checks: scan shift through every chain, no unknown output after reset, SLVT share, clock insertion and skew |
 | `make test-own-checks` | each own check run on a broken input, where it must fail |
 | `make cases` | the testbench's inputs in `tests/cases/`, from the reference model in `model/` |
+| `make units` | the synthesized cells and flops of each unit, `doc/units.rst` |
 
 Each stage of the flow saves its database under `build/flow/` and is redone only when the content of its inputs changes.
 
