@@ -123,6 +123,10 @@ views-from-final:
 		ODB=$(FINAL_DIR)/nacrite_pce.odb LIB_CORNER=$$corner OUT=$(VIEWS_DIR) SDC=$(PROJECT_ROOT)/constraints/func.sdc \
 			$(ROUTER) $(PROJECT_ROOT)/flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+		ODB=$(FINAL_DIR)/nacrite_pce.odb SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc OUT=$(VIEWS_DIR)/nacrite_pce_$$mode.sdc \
+			$(ROUTER) $(PROJECT_ROOT)/flow/mode_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
+	done
 	cp $(FINAL_DIR)/nacrite_pce.v $(FINAL_DIR)/nacrite_pce.gds $(VIEWS_DIR)/
 	ODB=$(FINAL_DIR)/nacrite_pce.odb LEF=$(VIEWS_DIR)/nacrite_pce.lef $(ROUTER) $(PROJECT_ROOT)/flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
