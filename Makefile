@@ -7,7 +7,7 @@ include flow/eco.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci signoff signoff-function signoff-whole eco-function ecos views cases check-cases check-corner-factor units
+.PHONY: all ci signoff signoff-function signoff-whole eco-function ecos views cases check-cases check-corner-factor units views-eco2
 
 all: flow-final
 
@@ -50,6 +50,10 @@ check-corner-factor:
 
 # hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC under build/views
 views: flow-final flow-views
+
+# the same views of the revision with both late changes, under build/views-eco2
+views-eco2: ecos
+	$(MAKE) eco-views ECO=eco2
 
 # test inputs from the reference model
 cases:

@@ -123,33 +123,40 @@ A 16 um square at the block's south-east corner is kept for the chip's thermal a
 Hand-off views
 --------------
 
-Two revisions are handed off: the base revision and the revision with both late changes (ECO 2, which contains ECO 1). ``make views`` builds the base revision's views, and ``make signoff`` builds both. Each folder holds the same set of files.
+Two revisions are handed off: the base revision and the revision with both late changes (ECO 2, which contains ECO 1). From a clean checkout, ``make views`` builds the base revision's views in ``build/views``, and ``make views-eco2`` builds the late revision's in ``build/views-eco2``, after the base layout and both late changes. ``make signoff`` builds both and signs off all three revisions. No view is committed. Each folder holds the same set of files.
 
 .. list-table:: Views
    :header-rows: 1
-   :widths: 14 44 42
+   :widths: 12 28 14 46
 
    * - View
-     - File (base in ``build/views``, both changes in ``build/views-eco2``)
-     - Contents
+     - File
+     - Corner or mode
+     - Source and contents
    * - GDS
      - ``nacrite_pce.gds``
-     - the layout with the kit's standard cells merged (the fakeram macros have no layout in the kit and stay empty cells)
+     -
+     - the routed database streamed with the kit's standard-cell layouts merged (the fakeram macros have no layout in the kit and stay empty cells)
    * - LEF
      - ``nacrite_pce.lef``
-     - size, pins, supply straps and obstructions
+     -
+     - abstract of the routed database: size, pins, the M8 and M9 supply straps and obstructions
    * - Liberty
      - ``nacrite_pce_SS.lib``, ``nacrite_pce_TT.lib``, ``nacrite_pce_FF.lib``
-     - timing model at the slow, typical and fast corner, each written in a session of its own
+     - SS, TT, FF
+     - timing model of the routed block under ``constraints/func.sdc`` without its driving cells, on its own extracted parasitics, each corner written in a session of its own. Arcs through the macros rest on their typical-only views with the corner factors and are estimates
    * - netlist
      - ``nacrite_pce.v``
+     -
      - the routed netlist with the scan chains stitched
    * - SPEF
      - ``nacrite_pce_SS.spef``, ``nacrite_pce_TT.spef``, ``nacrite_pce_FF.spef``
-     - parasitics of the routed block by corner
+     - SS, TT, FF
+     - parasitics extracted from the routed block
    * - SDC
-     - ``nacrite_pce.sdc``, with the sources ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - the block's functional constraints as the flow wrote them, and the two sign-off modes
+     - ``nacrite_pce_func.sdc``, ``nacrite_pce_shift.sdc``
+     - ``func``, ``shift``
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` as the timer reads them on the routed block, with each port budget's reference pin resolved
 
 The late changes added cells only. Macros, pins, outline, power grid and clock tree are those of the base revision, and no cell of the base layout moved, so the LEF of both revisions has the same size, pins and supply straps, and the chip floorplan does not change. The function differs in the rule's reserved bit (ECO 1) and in walks that leave level 10 without a bucket, with bit 1 of ``STATUS`` (ECO 2), as the interface specification describes under Revisions.
 

@@ -27,7 +27,7 @@ $(eval $(call stage_inputs,route,$(ORFS_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk
 	$(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/route_check.tcl))
 $(eval $(call stage_inputs,final,$(ORFS_RESULTS)/5_route.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/final.mk \
 	$(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/write_def.tcl))
-$(eval $(call stage_inputs,views,$(FLOW_BUILD)/final/nacrite_pce.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/abstract.tcl $(CONSTRAINTS)))
+$(eval $(call stage_inputs,views,$(FLOW_BUILD)/final/nacrite_pce.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/mode_sdc.tcl $(FLOW_DIR)/abstract.tcl $(CONSTRAINTS)))
 
 .PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-views flow-ir flow-picture flow-routed-picture
 .PHONY: flow-check-floorplan flow-check-floorplan-test flow-check-final flow-early flow-ci flow-stage-timing

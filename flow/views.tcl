@@ -27,8 +27,5 @@ read_spef $::env(OUT)/nacrite_pce_$corner.spef
 # the model's arcs start at the clock port, so the tree's own latency stays in them
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name nacrite_pce_$corner -cell_name nacrite_pce $::env(OUT)/nacrite_pce_$corner.lib
-if {$corner eq "SS"} {
-  write_sdc -no_timestamp $::env(OUT)/nacrite_pce.sdc
-}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
