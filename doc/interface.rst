@@ -260,6 +260,8 @@ The control inputs may settle as late as 1.8 ns after a ``ctl_clk`` edge. The ma
 
 A register access is acknowledged within 8 ``ctl_clk`` cycles of the edge at which ``ctl_req`` is first sampled high. The first access after a control reset or a core reset that cut off a table write waits in addition for that write to end, and is acknowledged within 128 ``ctl_clk`` cycles. A table write is acknowledged within 64 ``ctl_clk`` cycles (at 4 ns) when the keys keep to the limit of 126 in 253 cycles. The bound comes from the key limit: the two partitions of each key occupy a table's read stage for two cycles, so every window of 253 core cycles holds at least one cycle in which a given table is not read, and the write waits at most 253 core cycles (211 ns) for it. The crossings in both directions and the register stages add at most 40 ns. A lookup that has reached its leaf bucket does not read the tables of the levels after it, so a write to such a table does not wait for it. When every lookup in flight has reached its bucket before the written table's level, a table write is acknowledged within 16 ``ctl_clk`` cycles whatever the key rate.
 
+A table write that a core reset cut off is started again once the core leaves reset, and is acknowledged within 65 ``ctl_clk`` cycles (at 4 ns) of the first ``ctl_clk`` edge after ``rst_n`` rises at the pin, when the keys sent before and after the reset keep to the limit of 126 in 253 cycles. The core logic runs again by core edge 5 after the rise (4.2 ns, see Resets). The request, which the master still holds high, then passes the core's two-flop synchronizer again in two core cycles (1.7 ns). The write waits at most 253 core cycles (211 ns) for a free cycle of its table as above, and the crossing back and the register stages add at most the 40 ns of a normal table write. In all, the acknowledge comes at most 257 ns after the rise, which is within 65 cycles of the first ``ctl_clk`` edge after it.
+
 Registers
 ---------
 
@@ -337,7 +339,7 @@ Core reset alone
    * - no request
      - none
    * - request not yet acknowledged by the core (waiting, or a table write waiting for a free cycle)
-     - the access is dropped and started again from the beginning after the reset, and acknowledged once it is done
+     - the access is dropped and started again from the beginning after the reset, and acknowledged once it is done. A table write is then acknowledged within the bound given under Control port
    * - core acknowledge raised, ``ctl_req`` still high
      - the acknowledge and the read data stay until the request falls, and the handshake completes normally. The access is not repeated
    * - ``ctl_req`` dropped, acknowledge not yet fallen

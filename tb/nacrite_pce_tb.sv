@@ -16,6 +16,7 @@ module nacrite_pce_tb;
   localparam int ACCESS_WATCHDOG = 2000;
   localparam int REGISTER_BOUND = 8;
   localparam int TABLE_WRITE_BOUND = 64;
+  localparam int RESTARTED_WRITE_BOUND = 65;
 
   // pins
   logic core_clk = 1'b0;
@@ -660,6 +661,9 @@ module nacrite_pce_tb;
   int ctl_hold_from = NEVER;
   int ctl_run_from = NEVER;
   bit ctl_judge = 1'b0;
+  real core_rise_time = 0.0;
+  bit core_rise_waiting = 1'b0;
+  int core_rise_edge = NEVER;
   bit ack_previous = 1'b0;
   bit request_previous = 1'b0;
   logic [31:0] held_rdata = '0;
@@ -681,10 +685,23 @@ module nacrite_pce_tb;
   int table_writes = 0;
   int latency_register_high = 0;
   int latency_table_high = 0;
+  int restarted_writes = 0;
+  int restarted_high = 0;
+  int restarted_latency = 0;
+
+  always @(posedge rst_n) begin
+    core_rise_time = $realtime;
+    core_rise_waiting = 1'b1;
+    core_rise_edge = NEVER;
+  end
 
   function automatic void ctl_observe();
     ctl_edge++;
     ctl_edge_time = $realtime - OBSERVE_NS;
+    if (core_rise_waiting && core_rise_time < ctl_edge_time) begin
+      core_rise_edge = ctl_edge;
+      core_rise_waiting = 1'b0;
+    end
     if (ctl_rst_n !== 1'b1 && ctl_reset_previous) begin
       ctl_reset_a = ctl_edge;
       ctl_hold_from = ctl_edge + 2;
@@ -835,6 +852,18 @@ module nacrite_pce_tb;
     if (bound > 0 && access_latency > bound)
       mismatch($sformatf("access to address %h acknowledged %0d control cycles after the request, bound %0d",
                          addr, access_latency, bound));
+
+    // a table write that a core reset cut off is timed from the first control edge after rst_n rose
+    if (write && addr == ADDR_COMMAND && access_request_time < core_hold_time && rst_n === 1'b1
+        && core_rise_edge <= ctl_edge) begin
+      restarted_writes++;
+      restarted_latency = ctl_edge - core_rise_edge;
+      if (restarted_latency > restarted_high)
+        restarted_high = restarted_latency;
+      if (restarted_latency > RESTARTED_WRITE_BOUND)
+        mismatch($sformatf("table write cut off by a core reset acknowledged %0d control cycles after rst_n rose, bound %0d",
+                           restarted_latency, RESTARTED_WRITE_BOUND));
+    end
 
     ctl_drive_point(at_once || random_bit());
     ctl_req = 1'b0;
@@ -1803,11 +1832,12 @@ module nacrite_pce_tb;
 
   // keys at the limit leave the leaf tables one free cycle in 253. the write is requested 60
   // cycles after one and the core reset follows 120 cycles later, before the next.
-  task automatic write_waiting_across_reset();
+  task automatic write_waiting_across_reset(int rule);
     int previous;
     int gap_edge;
     int request_edge;
-    stage_word(own_word(1));
+    int timed;
+    stage_word(own_word(rule));
     start_traffic(2, 2);
     previous = last_key_edge;
     gap_edge = -1;
@@ -1824,6 +1854,7 @@ module nacrite_pce_tb;
     repeat (60)
       core_step();
     request_edge = NEVER;
+    timed = restarted_writes;
     fork
       ctl_access(1'b1, ADDR_COMMAND, {16'h0, 8'(own_bucket), 4'h0, 4'(LEVELS + 2)}, 0);
       begin
@@ -1841,8 +1872,10 @@ module nacrite_pce_tb;
       mismatch("testbench: the table write was cut off");
     if (access_ack_time <= core_run_time)
       mismatch("a table write cut off by a core reset was acknowledged before the reset ended");
-    $display("table write waiting through a core reset: requested %0d cycles after a free cycle, acknowledged %0.1f ns after the reset ended",
-             request_edge - gap_edge, access_ack_time - core_run_time);
+    if (restarted_writes == timed)
+      mismatch("testbench: the table write cut off by the core reset was not timed");
+    $display("table write waiting through a core reset: requested %0d cycles after a free cycle, acknowledged %0.1f ns after the reset ended, %0d control cycles after rst_n rose",
+             request_edge - gap_edge, access_ack_time - core_run_time, restarted_latency);
     probe_own();
   endtask
 
@@ -1969,7 +2002,8 @@ module nacrite_pce_tb;
     // table writes across a core reset
     own_bucket_setup();
     staged_across_reset();
-    write_waiting_across_reset();
+    for (int round = 0; round < 6; round++)
+      write_waiting_across_reset(1 - round % 2);
     start_traffic(2, 5);
 
     // a request raised during the reset waits for its end
@@ -2295,6 +2329,10 @@ module nacrite_pce_tb;
         test_core_reset();
         $display("core resets: %0d after the acknowledge, %0d before the request, %0d in between",
                  reset_cases[0], reset_cases[1], reset_cases[2]);
+        $display("table writes cut off by a core reset: %0d, slowest acknowledged %0d control cycles after rst_n rose, bound %0d",
+                 restarted_writes, restarted_high, RESTARTED_WRITE_BOUND);
+        if (restarted_writes == 0)
+          mismatch("testbench: no table write was cut off by a core reset");
       end
       "ctl_reset": begin
         test_ctl_reset();

@@ -1,6 +1,6 @@
 --- a/tb/nacrite_pce_tb.sv
 +++ b/tb/nacrite_pce_tb.sv
-@@ -121,6 +121,9 @@
+@@ -122,6 +122,9 @@
    bit data_known [8];
    logic [31:0] command_shadow = '0;
    logic [31:0] status_shadow = '0;
@@ -10,7 +10,7 @@
  
    initial begin
      for (int level = 0; level < LEVELS; level++)
-@@ -206,11 +209,13 @@
+@@ -207,11 +210,13 @@
      return leaf_table[table_number][bucket];
    endfunction
  
@@ -26,7 +26,7 @@
      unknown = 1'b0;
      hit = 1'b0;
      rule = '0;
-@@ -225,14 +230,16 @@
+@@ -226,14 +231,16 @@
          logic [8:0] child;
          word = node_word(level, index, view, unknown);
          child = (key_field(key, word[62:60]) < word[31:0]) ? word[40:32] : word[56:48];
@@ -46,7 +46,7 @@
          logic [31:0] misc;
          misc = words[4][32 * slot +: 32];
          if (rule_match(key, words[0][32 * slot +: 32], words[1][32 * slot +: 32],
-@@ -243,12 +250,12 @@
+@@ -244,12 +251,12 @@
          end
        end
      end
@@ -61,7 +61,7 @@
  
    function automatic void classify_views(logic [103:0] key, int first, int last);
      for (int view = first; view <= last; view++)
-@@ -342,6 +349,10 @@
+@@ -343,6 +350,10 @@
      if (addr == ADDR_STATUS) begin
        if (value[0])
          status_shadow[0] = 1'b0;
@@ -72,7 +72,7 @@
      end else if (addr == ADDR_COMMAND) begin
        command_shadow = value & 32'h0000_FF0F;
        table_commit();
-@@ -382,19 +393,19 @@
+@@ -383,19 +394,19 @@
    int expect_sample [SLOTS];
    logic [103:0] expect_key [SLOTS];
    logic [15:0] expect_tag [SLOTS];
@@ -98,7 +98,7 @@
  
    int keys_accepted = 0;
    int keys_ignored = 0;
-@@ -416,8 +427,10 @@
+@@ -417,8 +428,10 @@
    function automatic void check_result();
      int slot;
      logic [10:0] seen;
@@ -111,7 +111,7 @@
      bit matched;
      if (expect_head != expect_tail && expect_edge[expect_head % SLOTS] < core_edge)
        mismatch("testbench: an expected result was skipped");
-@@ -478,13 +491,28 @@
+@@ -479,13 +492,28 @@
        mismatch($sformatf("result tag %h, expected %h", result_tag, expect_tag[slot]));
      if (expect_file[slot]) begin
        results_file++;
@@ -142,7 +142,7 @@
      results_checked++;
      if (result_hit === 1'b1)
        results_hit++;
-@@ -628,6 +656,7 @@
+@@ -629,6 +657,7 @@
        last_accepted = -NEVER;
        command_shadow = '0;
        status_shadow = '0;
@@ -150,7 +150,7 @@
      end
  
      if (procedure_start)
-@@ -865,15 +894,24 @@
+@@ -894,15 +923,24 @@
        mismatch("testbench: a write was cut off outside a reset");
    endtask
  
@@ -178,7 +178,7 @@
    endtask
  
    task automatic table_write(int table_number, int entry, logic [255:0] word, bit at_once = 1'b0);
-@@ -926,7 +964,7 @@
+@@ -955,7 +993,7 @@
      keys_sent++;
    endfunction
  
@@ -187,7 +187,7 @@
      key_valid = 1'b1;
      key_data = key;
      key_tag = tag;
-@@ -944,7 +982,7 @@
+@@ -973,7 +1011,7 @@
  
    // waits for the first slot at least gap cycles after the last key that keeps 126 keys in 253 cycles
    task automatic send_key(logic [103:0] key, logic [15:0] tag, int gap, bit file_valid = 1'b0,
@@ -196,7 +196,7 @@
      forever begin
        core_step();
        if (core_edge + 1 >= last_key_edge + gap && core_edge + 1 >= key_ring[key_ring_index] + 253)
-@@ -1052,7 +1090,7 @@
+@@ -1081,7 +1119,7 @@
            procedure_end();
        end else if (op[159:156] === OP_KEY) begin
          if (play_keys) begin
@@ -205,7 +205,7 @@
            ops_played++;
          end
        end else
-@@ -1618,6 +1656,145 @@
+@@ -1647,6 +1685,145 @@
      register_read(ADDR_STATUS);
      for (int index = 0; index < 24; index++)
        register_read(6'(random_range(0, 15)));
