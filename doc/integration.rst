@@ -98,7 +98,34 @@ A core reset clears the lookup pipeline, ``STATUS``, ``COMMAND`` and the write c
 Power
 -----
 
-The block's supply pins are the chip grid's M8 and M9 straps, which the block carries across its area, and its own grid runs below them on M1, M2 and M5 to M7. The chip connects its grid to those straps.
+The block's supply pins are the chip grid's M8 and M9 straps, which the block carries across its area, and its own grid runs below them on M1, M2 and M5 to M7. Every strap is 1.6 um wide, and each rail has one every 21.6 um.
+
+.. list-table:: Supply straps (um from the block's south-west corner)
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Rail
+     - Layer
+     - Direction
+     - Lower edges
+   * - VDD
+     - M9
+     - north to south, full height
+     - x = 7.8, 29.4, ... 267.0 (13 straps)
+   * - VSS
+     - M9
+     - north to south, full height
+     - x = 4.6, 26.2, ... 263.8 (13 straps)
+   * - VDD
+     - M8
+     - east to west, full width
+     - y = 7.8, 29.4, ... 159.0 (8 straps)
+   * - VSS
+     - M8
+     - east to west, full width
+     - y = 4.6, 26.2, ... 155.8 (8 straps)
+
+The chip's grid must continue these straps over the block at the same pitch and offsets and feed them from its bumps above, on M9. The block's drop was judged with each rail fed over all 13 of its M9 straps, so a chip grid that feeds fewer of them, or feeds the block only at its edges, adds drop that the block's figure does not hold.
 
 The block's own static IR drop is within 2% on each rail (12.6 mV at the 0.63 V corner), measured from its M8 and M9 pins down to the cells. In the chip, the drop of the chip's grid down to those pins adds to it, so the limit is shared between the levels of the hierarchy. The chip's grid must hold its own share so that the sum stays within the chip's limit.
 
@@ -113,7 +140,7 @@ The block's own static IR drop is within 2% on each rail (12.6 mV at the 0.63 V 
    * - eight tree macros (64-bit), 1.5 mW each
      - 12.0
    * - standard cells
-     - 14.2 over the sustained workload at TT (sign-off run signoff-2, 90.5 mW in all with the macros' own Liberty power)
+     - 14.5 over the sustained workload at TT (sign-off run closure-base, 90.8 mW in all with the macros' own Liberty power, an estimate)
 
 Monitor square
 --------------
@@ -165,4 +192,4 @@ Scan
 
 The block has eight scan chains, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge and ``scan_en`` beside them. In shift, ``scan_en`` is held at 1 and both clocks run at 10 ns (100 MHz) from the tester. The tester drives ``core_clk`` and ``ctl_clk`` from one clock, in phase, and their rising edges must reach the two pins within 100 ps of each other. The block is timed in shift for that skew in either direction, at every corner. In functional operation ``scan_en`` is held at 0. Every clock gate is open while ``scan_en`` is 1.
 
-The chains hold 613 to 615 flops each in the base revision and 613 to 620 with both late changes, whose 18 new flops join the chains beside the registers of their stage. They include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.
+The chains hold 613 to 614 flops each in the base revision and 613 to 621 with both late changes, whose 18 new flops join the chains beside the registers of their stage. They include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.

@@ -380,7 +380,7 @@ Clocking and reset
      - from the tester
      - the same trees
 
-The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run signoff-2 ``core_clk`` reached its registers 259 ps after the pin at SS on average, with 18 ps of skew, and every port register was within 8.6 ps of the mean arrival (sign-off's figures, on extracted wires). ``make check-clocks`` reads the same tree on estimated wires: registers from 277 to 292 ps at SS and the 13 SRAM clock pins from 286 to 294 ps, so the SRAMs sit at the late end of the registers' spread, within 3 ps of the latest register. ``core_clk`` and ``ctl_clk`` are asynchronous in functional operation. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
+The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run closure-base ``core_clk`` reached its registers 271 ps after the pin at SS on average, with 19 ps of skew, and every port register was within 8.5 ps of the mean arrival (sign-off's figures, on extracted wires). ``make check-clocks`` reads the same tree on estimated wires of that layout: registers from 293 to 304 ps at SS and the 13 SRAM clock pins from 290 to 304 ps, so the SRAMs sit within the registers' spread, at its late end on average. ``core_clk`` and ``ctl_clk`` are asynchronous in functional operation. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -432,7 +432,7 @@ The test enable of every clock gate is ``scan_en``. Clock gates, synchronizers a
 Scan
 ----
 
-All flops are replaced by scan flops after the floorplan, and placement stitches them into eight chains of near equal length after the first global placement. The 4,911 flops of the frozen RTL make chains of 613 to 615 flops. A chain that crosses from ``ctl_clk`` to ``core_clk`` does so through a lockup latch, to absorb the skew between the two trees. No chain ends on a synchronizer's first stage, because that flop samples another domain and its captured value can be metastable. In ``shift`` both clocks run at 10 ns from the tester with ``scan_en`` at 1, and the clock gates are open through their test enable. Reset is synchronous everywhere, so scan needs no reset bypass.
+All flops are replaced by scan flops after the floorplan, and placement stitches them into eight chains of near equal length after the first global placement. The 4,911 flops of the frozen RTL make chains of 613 to 614 flops. A chain that crosses from ``ctl_clk`` to ``core_clk`` does so through a lockup latch, to absorb the skew between the two trees. No chain ends on a synchronizer's first stage, because that flop samples another domain and its captured value can be metastable. In ``shift`` both clocks run at 10 ns from the tester with ``scan_en`` at 1, and the clock gates are open through their test enable. Reset is synchronous everywhere, so scan needs no reset bypass.
 
 The tester drives both clock pins from one clock in ``shift``, and their rising edges may be up to 100 ps apart at the pins. The ``shift`` constraints therefore time the two clocks as one, with 100 ps added to the uncertainty between them, so that every chain hop between the trees, the lockup latches included, has a setup and a hold check at every corner. The functional crossings into D pins are the only paths between the clocks without a hold check in ``shift``, because with ``scan_en`` at 1 every scan flop loads SI. The crossing bounds of ``func`` (``constraints/crossings.sdc``) are not read in ``shift``.
 
@@ -725,7 +725,7 @@ The macros draw about 51 mA at 0.63 V. The leaf columns draw 8 mW each in 33 by 
 
 The grid as built (``flow/pdn.tcl``) has M5 straps every 2.7 um, offset so that no strap pair sits on a macro edge, M6 straps every 10.8 um, M6 and M7 every 5.4 um over the tree macros only, and 1.6 um M8 and M9 straps every 21.6 um. About 93% of the M6 tracks over the leaf columns stay free. The block is fed at its M9 pins, which are the chip grid's own straps running on over the block from the bumps, so the block's share of the drop starts there and the chip's share lies above them. Each M9 strap then carries about 10 mA and the M8 and M9 layers add under 0.5 mV.
 
-Sign-off run signoff-2 measured 90.5 mW at the typical corner over the sustained workload, 76.3 mW of it in the macros (their Liberty power and the counts above), and a static drop of 1.07% on VDD and 1.03% on VSS, worst at level 6's macro. The first grid, with 0.12 um M5 straps every 5.4 um and M6 every 21.6 um, had dropped 3.91% and 3.15%, limited by the climb from the macros' M4 pins through M5. The figures rest on the macros' typical-only models and are estimates.
+Sign-off run closure-base measured 90.8 mW at the typical corner over the sustained workload, 76.3 mW of it in the macros (their Liberty power and the counts above), and a static drop of 1.08% on VDD and 1.03% on VSS, worst at level 6's and level 4's macros. The first grid, with 0.12 um M5 straps every 5.4 um and M6 every 21.6 um, had dropped 3.91% and 3.15%, limited by the climb from the macros' M4 pins through M5. The figures rest on the macros' typical-only models and are estimates.
 
 Late changes
 ------------

@@ -15,3 +15,7 @@ signoff-eco1,2026-12-20,1ec5ab1,whole sign-off of ECO 1 (--record),+44.1,0,+6.8,
 signoff-eco2,2026-12-20,0117052,whole sign-off of ECO 2 (--record),+44.1,0,+6.7,0,0,3137,47.4,"SIGNOFF PASS; 90.7 mW; IR 1.08%; mutants 28 of 30 and 20 of 20"
 ci-2,2026-12-20,b6b58da,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,,"pass in 9 min: function group of the base, flow to global placement, equivalence, early sign-off, both revisions' benches"
 fresh-2,2026-12-20,b6b58da,fresh clone: make signoff (three revisions to GDS and views; own checks; equivalence; three whole sign-off runs),+44.1,0,+6.7,0,0,3137,47.4,"SIGNOFF PASS for base (28 passed), ECO 1 and ECO 2 (29 passed each, record included); 45 min; survivors: capture gate (all), level 2 node valid reset (ECO 1 draw)"
+closure-1,2026-12-20,1834ba8,base to GDS (make flow-final) and sign-off timing (--only timing),+37.1,0,+5.1,0,,3202,46.0,"macro corner factors in the constraints; read cycle closes at SS; shift timed as one tester clock, lockup latches' hold at FF +21.6 to +37.2 ps"
+closure-base,2026-12-20,f69c5d6 (bench change in progress),whole sign-off of the base (--record),+37.1,0,+5.1,0,0,3202,47.5,"SIGNOFF PASS (28 passed); 90.8 mW; IR 1.08%; mutants 29 of 30 and 20 of 20"
+closure-eco1,2026-12-20,f69c5d6 (bench change in progress),make ecos and whole sign-off of ECO 1 (--record),+4.7,0,+5.4,0,0,3208,47.5,"SIGNOFF PASS (29 passed); 38 cells added, 0 moved; 90.9 mW; IR 1.08%; mutants 29 of 30 and 19 of 20"
+closure-eco2,2026-12-20,f69c5d6 (bench change of 9b88c7e),whole sign-off of ECO 2 (--record),+4.8,0,+6.1,0,0,3214,47.5,"SIGNOFF PASS (29 passed); 42 cells added, 0 moved, 92 nets routed again; 91.0 mW; IR 1.08%; mutants 29 of 30 and 20 of 20"

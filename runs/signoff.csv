@@ -3,50 +3,50 @@ nacrite_pce,bench_latency_cycles,30
 nacrite_pce,bench_mlookups_per_s,597.9
 nacrite_pce,bench_workload_end_ns,26982.1
 nacrite_pce,bench_workload_start_ns,13494.2
-nacrite_pce,cell_area_um2,3125.89
+nacrite_pce,cell_area_um2,3201.51
 nacrite_pce,core_area_um2,45416.8
 nacrite_pce,die_area_um2,45416.8
-nacrite_pce,excepted_endpoints,322
-nacrite_pce,exceptions,10
-nacrite_pce,hold_slack_ns,0.00679
+nacrite_pce,excepted_endpoints,242
+nacrite_pce,exceptions,11
+nacrite_pce,hold_slack_ns,0.0051
 nacrite_pce,max_delays_ns,0.833
 nacrite_pce,period_ns,0.833
-nacrite_pce,power_mw,90.4573
-nacrite_pce,setup_slack_ns,0.044054
-nacrite_pce,synth_cells,12661
+nacrite_pce,power_mw,90.7537
+nacrite_pce,setup_slack_ns,0.037147
+nacrite_pce,synth_cells,12610
 nacrite_pce,timed_endpoints,23780
-nacrite_pce,wire_length_um,263724
+nacrite_pce,wire_length_um,270879
 nacrite_pce-eco1,bench_latency_cycles,30
 nacrite_pce-eco1,bench_mlookups_per_s,597.9
 nacrite_pce-eco1,bench_workload_end_ns,27012.1
 nacrite_pce-eco1,bench_workload_start_ns,13524.2
-nacrite_pce-eco1,cell_area_um2,3131.49
+nacrite_pce-eco1,cell_area_um2,3207.73
 nacrite_pce-eco1,core_area_um2,45416.8
 nacrite_pce-eco1,die_area_um2,45416.8
-nacrite_pce-eco1,excepted_endpoints,322
-nacrite_pce-eco1,exceptions,10
-nacrite_pce-eco1,hold_slack_ns,0.006817
+nacrite_pce-eco1,excepted_endpoints,242
+nacrite_pce-eco1,exceptions,11
+nacrite_pce-eco1,hold_slack_ns,0.005392
 nacrite_pce-eco1,max_delays_ns,0.833
 nacrite_pce-eco1,period_ns,0.833
-nacrite_pce-eco1,power_mw,90.5938
-nacrite_pce-eco1,setup_slack_ns,0.044054
-nacrite_pce-eco1,synth_cells,13135
+nacrite_pce-eco1,power_mw,90.9029
+nacrite_pce-eco1,setup_slack_ns,0.004723
+nacrite_pce-eco1,synth_cells,12677
 nacrite_pce-eco1,timed_endpoints,23812
-nacrite_pce-eco1,wire_length_um,264066
+nacrite_pce-eco1,wire_length_um,271216
 nacrite_pce-eco2,bench_latency_cycles,30
 nacrite_pce-eco2,bench_mlookups_per_s,597.9
 nacrite_pce-eco2,bench_workload_end_ns,27014.6
 nacrite_pce-eco2,bench_workload_start_ns,13526.7
-nacrite_pce-eco2,cell_area_um2,3137.48
+nacrite_pce-eco2,cell_area_um2,3213.77
 nacrite_pce-eco2,core_area_um2,45416.8
 nacrite_pce-eco2,die_area_um2,45416.8
-nacrite_pce-eco2,excepted_endpoints,322
-nacrite_pce-eco2,exceptions,10
-nacrite_pce-eco2,hold_slack_ns,0.006691
+nacrite_pce-eco2,excepted_endpoints,242
+nacrite_pce-eco2,exceptions,11
+nacrite_pce-eco2,hold_slack_ns,0.006094
 nacrite_pce-eco2,max_delays_ns,0.833
 nacrite_pce-eco2,period_ns,0.833
-nacrite_pce-eco2,power_mw,90.6529
-nacrite_pce-eco2,setup_slack_ns,0.044054
-nacrite_pce-eco2,synth_cells,12719
+nacrite_pce-eco2,power_mw,90.968
+nacrite_pce-eco2,setup_slack_ns,0.004808
+nacrite_pce-eco2,synth_cells,12709
 nacrite_pce-eco2,timed_endpoints,23852
-nacrite_pce-eco2,wire_length_um,264556
+nacrite_pce-eco2,wire_length_um,271856

@@ -4,37 +4,39 @@ Nacrite-PCE is the range-tree packet classifier of a firewall ASIC, one per 400G
 
 ![Routed layout: the tree SRAMs in two facing columns at the west, the five leaf SRAMs, the monitor square at the south-east corner](doc/layout.png)
 
-The picture is written by `make flow-routed-picture` from the routed design of sign-off run signoff-2.
+The picture is written by `make flow-routed-picture` from the routed base layout of run closure-base.
 
 ## Targets and results
 
-Three revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, and ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1. The base revision and the revision with both changes are handed off. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. Figures that rest on the fakeram macros' typical-only Liberty (SRAM paths, power, IR drop) are estimates.
+Three revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, and ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1. The base revision and the revision with both changes are handed off. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. The fakeram macros have a typical-only Liberty view, so their arcs are scaled by corner factors taken from the kit's cells (the specification, Macro corner factors), and every figure that rests on those views (SRAM paths, power, IR drop) is an estimate.
 
-Sign-off status: all three revisions are signed off. Run fresh-2, `make signoff` in a fresh clone of commit b6b58da, rebuilt them from synthesis to GDS and views, passed the project's own checks and the equivalence proofs of each, and ended in SIGNOFF PASS for the base, ECO 1 and ECO 2, in 45 minutes. The reports' lines are in [runs/eco.rst](runs/eco.rst) and [runs/signoff-2.rst](runs/signoff-2.rst). The figures below are fresh-2's.
+Sign-off status: all three revisions are signed off. The whole runs closure-base, closure-eco1 and closure-eco2 ended in SIGNOFF PASS with the limits and constraints of commit 9b88c7e ([runs/closure.rst](runs/closure.rst)). The figures below are theirs.
 
 | Target | Requirement | Base | ECO 1 | ECO 2 |
 |---|---|---|---|---|
-| core clock, setup | 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV | +44.1 ps | +44.1 ps | +44.1 ps |
-| hold | at FF too, 8 ps uncertainty | +6.8 ps | +6.8 ps | +6.7 ps |
-| scan shift | 100 MHz, 8 chains | setup +498 ps; chains of 613 to 615 flops | setup +498 ps; 613 to 619 flops | setup +498 ps; 613 to 620 flops |
+| core clock, setup | 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05 | +37.1 ps (estimate) | +4.7 ps (estimate) | +4.8 ps (estimate) |
+| hold | at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95 | +5.1 ps | +5.4 ps | +6.1 ps |
+| scan shift | 100 MHz, 8 chains, both clock pins from the tester within 100 ps | setup +483 ps, hold +5.1 ps; lockup latches' hold at FF +21.6 ps or more; chains of 613 to 614 flops | setup +483 ps; 613 to 620 flops | setup +483 ps; 613 to 621 flops |
 | control clock | 250 MHz, asynchronous | every crossing bounded by 833 ps and listed | same | same |
-| port budgets | key in 340 ps, result out 420 ps, control 1.8 ns | met; port registers within 8.6 ps of the mean arrival | met, 8.5 ps | met, 8.5 ps |
+| port budgets | key in 340 ps, result out 420 ps, control 1.8 ns | met; port registers within 8.5 ps of the mean arrival | met, 8.5 ps | met, 8.5 ps |
 | throughput | at least 595 M lookups/s | 597.9 M/s at 126 keys in 253 cycles | 597.9 M/s | 597.9 M/s |
 | latency | fixed, at most 30 cycles | 30 cycles | 30 | 30 |
-| clock tree | frozen through the changes | 259 ps insertion at SS, 18 ps skew | unchanged | unchanged |
-| late change size | at most 150 cells added and 600 moved, new flops on existing gate leaves and chains | | 33 added, 0 moved, 80 nets routed again | 41 added, 0 moved, 87 nets routed again |
+| clock tree | frozen through the changes | 271 ps insertion at SS, 19 ps skew | unchanged | unchanged |
+| late change size | at most 150 cells added and 600 moved, new flops on existing gate leaves and chains | | 38 added, 0 moved, 82 nets routed again | 42 added, 0 moved, 92 nets routed again |
 | equivalence | each change proved against its changed RTL | routed netlist = RTL | EQUIVALENT (own proof and sign-off's equiv and rtl) | EQUIVALENT (own proof and sign-off's equiv and rtl) |
-| SLVT share | at most 35% of instances | 5.85% of standard cells | 5.96% (`make eco-checks`) | 5.95% |
-| outline | 1.6:1, 46% at the start of placement | 269.568 x 168.480 um (45,417 um2), 46.0% | unchanged | unchanged |
+| SLVT share | at most 35% of instances | 8.16% of standard cells | 8.29% | 8.28% |
+| outline | 1.6:1, 46% at the start of placement, die area at most 45,417 um2 | 269.568 x 168.480 um (45,417 um2), 46.01% | unchanged | unchanged |
 | monitor square | 16 um at the south-east corner, no cells, no M1 to M5 shapes | none found | none found | none found |
 | routing layers | signals on M1 to M7, chip grid on M8 and M9 | no signal above M7 | same | same |
-| static IR drop | at most 2% per rail | 1.07% VDD, 1.03% VSS (estimate) | 1.08% (estimate) | 1.08% (estimate) |
-| power | not bounded | 90.5 mW at TT, 76.3 mW in the macros (estimate) | 90.6 mW (estimate) | 90.7 mW (estimate) |
+| static IR drop | at most 2% per rail | 1.08% VDD, 1.03% VSS (estimate) | 1.08%, 1.03% (estimate) | 1.08%, 1.03% (estimate) |
+| power | not bounded | 90.8 mW at TT, 76.3 mW in the macros (estimate) | 90.9 mW (estimate) | 91.0 mW (estimate) |
 | DRC, LVS | no class of error beyond a stock block's | pass, no router violations | pass | pass |
-| size | about 48,000 instances planned | 12,661 synthesized cells, 4,911 flops, 19,572 placed | 4,919 flops, 19,605 placed | 4,929 flops, 19,646 placed |
+| size | 25,400 cells planned | 12,610 synthesized cells, 4,911 flops, 20,302 placed | 4,919 flops, 20,340 placed | 4,929 flops, 20,382 placed |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 20 of 20 | 100%; 29 of 30 and 19 of 20 | 100%; 29 of 30 and 20 of 20 |
 
-The RTL is frozen at commit 1634352 (see the specification, RTL freeze). The planned size was corrected to the design's own count, 25,400 cells (twice the 12,661 synthesized cells of the frozen RTL with eight rules per bucket); the requirements' 48,000 instances was an estimate. Every unit is present, and against the plan's 5,500 flops and 12,000 gates the design has 4,911 flops and 7,699 gates. The cells and flops of each unit are counted in [doc/units.rst](doc/units.rst), which `make units` writes from the synthesis. Surviving mutants are listed in [runs/eco.rst](runs/eco.rst).
+The RTL is frozen at commit 1634352 (see the specification, RTL freeze), and the outline is fixed. The planned size was corrected to the design's own count, 25,400 cells, twice the 12,661 synthesized cells of the frozen RTL with eight rules per bucket; the requirements' 48,000 instances was an estimate. Every unit is present, and against the plan's 5,500 flops and 12,000 gates the design has 4,911 flops and 7,699 gates. The cells and flops of each unit are counted in [doc/units.rst](doc/units.rst), which `make units` writes from the synthesis. Synthesis now gives 12,610 cells, because the macros' corner factors made it build a faster read-cycle compare.
+
+Open and weak points, with their reasons: [signoff/pending](signoff/pending) is empty. The late revisions meet SS by under 5 ps, on a leaf rule's match that the ECO 1 gates lengthen ([runs/closure.rst](runs/closure.rst)). Two mutants survive within the bars and are reasoned to be invisible at the ports within the specification ([runs/eco.rst](runs/eco.rst)). A walk failure and a `STATUS` clear in the same core cycle cannot be told apart at the ports, and the bench accepts either. The bound on a restarted table write is held by the bench, but the design restarts at once, so the bench never comes near it.
 
 ## Building and testing
 
@@ -42,14 +44,15 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks, then synthesis, the floorplan, the scan swap, global placement with the scan chains stitched, the constraints of every mode against the placed netlist, the floorplan and scan check with its failure test, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. Last, it builds each late revision's patched sources and runs sign-off's lock, design and bench checks on them.
+It runs sign-off's lock, design, bench, coverage and mutant checks and the macros' corner factor check, then synthesis, the floorplan, the scan swap, global placement with the scan chains stitched, the constraints of every mode against the placed netlist, the floorplan and scan check with its failure test, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. Last, it builds each late revision's patched sources and runs sign-off's lock, design and bench checks on them.
 
 | Target | What it does |
 |---|---|
 | `make flow-final` | RTL to the routed DEF, netlist, database and GDS under `build/flow/final/` |
-| `make views` | the base revision's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner, SDC) under `build/views/` |
+| `make views` | the base revision's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner, SDC by mode) under `build/views/` |
 | `make ecos` | both late changes on the routed base: patched sources, synthesis of the changed RTL, the change on the database, final report and GDS under `build/eco1/` and `build/eco2/` |
-| `make eco-views ECO=eco2` | the hand-off views of the revision with both changes under `build/views-eco2/` |
+| `make views-eco2` | the hand-off views of the revision with both changes under `build/views-eco2/` |
+| `make check-corner-factor` | the macros' corner factors in the constraints against those derived from the kit's Liberty |
 | `make signoff` | every revision from a clean checkout, the own checks and equivalence of each, and one whole sign-off run per revision |
 | `make check-own` | the own checks: scan shift through every chain, no unknown output after reset, SLVT share, clock insertion and skew |
 | `make test-own-checks` | each own check run on a broken input, where it must fail |
