@@ -10,23 +10,28 @@ Every key, result and control port is registered next to its pin. The pin edges 
 
 .. list-table:: Pin edges
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 10 38 8 44
 
    * - Edge
      - Ports
+     - Layer
      - Placement
    * - west
      - ``core_clk``, ``rst_n``, ``key_valid``, ``key_data``, ``key_tag``
+     - M4
      - the north part of the edge, beside the north-west band (y from 129.5 to 166.5 um)
    * - east
      - ``result_valid``, ``result_hit``, ``result_rule``, ``result_tag``
+     - M4
      - from 16 um above the south-east corner, clear of the monitor square, to the bottom of leaf macro 3
    * - north
      - ``ctl_clk``, ``ctl_rst_n``, ``ctl_*``
+     - M5
      - the west part of the edge, above the north-west band (about 63 um)
    * - south
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - the west half of the edge, on M5, below the tree channel (about 19 to 45 um from the west corner)
+     - M5
+     - the west half of the edge, below the tree channel (about 19 to 45 um from the west corner)
 
 The block routes its signals on M1 to M7 and leaves M8 and M9 to the chip grid.
 

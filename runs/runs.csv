@@ -19,3 +19,5 @@ closure-1,2026-12-20,1834ba8,base to GDS (make flow-final) and sign-off timing (
 closure-base,2026-12-20,f69c5d6 (bench change in progress),whole sign-off of the base (--record),+37.1,0,+5.1,0,0,3202,47.5,"SIGNOFF PASS (28 passed); 90.8 mW; IR 1.08%; mutants 29 of 30 and 20 of 20"
 closure-eco1,2026-12-20,f69c5d6 (bench change in progress),make ecos and whole sign-off of ECO 1 (--record),+4.7,0,+5.4,0,0,3208,47.5,"SIGNOFF PASS (29 passed); 38 cells added, 0 moved; 90.9 mW; IR 1.08%; mutants 29 of 30 and 19 of 20"
 closure-eco2,2026-12-20,f69c5d6 (bench change of 9b88c7e),whole sign-off of ECO 2 (--record),+4.8,0,+6.1,0,0,3214,47.5,"SIGNOFF PASS (29 passed); 42 cells added, 0 moved, 92 nets routed again; 91.0 mW; IR 1.08%; mutants 29 of 30 and 20 of 20"
+ci-3,2026-12-20,36ec2a0,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,,"pass in 11 min (651 s): function group, corner factor check, flow to global placement, equivalence, early sign-off, both revisions' benches"
+release-1.0,2026-12-20,36ec2a0,fresh clone with an empty build folder: make signoff (three revisions to GDS and views; own checks; equivalence; three whole sign-off runs) and signoff run --release on each,+37.1,0,+5.1,0,0,3202,47.5,"SIGNOFF PASS for base (29 passed), ECO 1 and ECO 2 (30 each), record included; --release PASS on all three; make signoff 60 min, 107 min with the release runs; ECO 1 and ECO 2 setup +4.7 and +4.8 ps"

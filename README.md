@@ -4,18 +4,18 @@ Nacrite-PCE is the range-tree packet classifier of a firewall ASIC, one per 400G
 
 ![Routed layout: the tree SRAMs in two facing columns at the west, the five leaf SRAMs, the monitor square at the south-east corner](doc/layout.png)
 
-The picture is written by `make flow-routed-picture` from the routed base layout of run closure-base.
+The picture is written by `make flow-routed-picture` from the routed base layout of runs closure-base and release-1.0, which are the same.
 
 ## Targets and results
 
 Three revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, and ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1. The base revision and the revision with both changes are handed off. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. The fakeram macros have a typical-only Liberty view, so their arcs are scaled by corner factors taken from the kit's cells (the specification, Macro corner factors), and every figure that rests on those views (SRAM paths, power, IR drop) is an estimate.
 
-Sign-off status: all three revisions are signed off. The whole runs closure-base, closure-eco1 and closure-eco2 ended in SIGNOFF PASS with the limits and constraints of commit 9b88c7e ([runs/closure.rst](runs/closure.rst)). The figures below are theirs.
+Release 1.0 hands off the base revision and the revision with both late changes ([doc/release.rst](doc/release.rst)). Its figures come from run release-1.0, `make signoff` in a fresh clone of commit 36ec2a0 with an empty build folder, which rebuilt all three revisions from synthesis to GDS and views, passed the own checks and the equivalence proofs of each, and ended in SIGNOFF PASS for the base, ECO 1 and ECO 2 in 60 minutes. `signoff run --release` then passed on all three with nothing open ([runs/release-1.0.rst](runs/release-1.0.rst)). The same figures came from the whole runs closure-base, closure-eco1 and closure-eco2 ([runs/closure.rst](runs/closure.rst)).
 
 | Target | Requirement | Base | ECO 1 | ECO 2 |
 |---|---|---|---|---|
 | core clock, setup | 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05 | +37.1 ps (estimate) | +4.7 ps (estimate) | +4.8 ps (estimate) |
-| hold | at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95 | +5.1 ps | +5.4 ps | +6.1 ps |
+| hold | at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95 | +5.1 ps (estimate) | +5.4 ps (estimate) | +6.1 ps (estimate) |
 | scan shift | 100 MHz, 8 chains, both clock pins from the tester within 100 ps | setup +483 ps, hold +5.1 ps; lockup latches' hold at FF +21.6 ps or more; chains of 613 to 614 flops | setup +483 ps; 613 to 620 flops | setup +483 ps; 613 to 621 flops |
 | control clock | 250 MHz, asynchronous | every crossing bounded by 833 ps and listed | same | same |
 | port budgets | key in 340 ps, result out 420 ps, control 1.8 ns | met; port registers within 8.5 ps of the mean arrival | met, 8.5 ps | met, 8.5 ps |
@@ -36,7 +36,13 @@ Sign-off status: all three revisions are signed off. The whole runs closure-base
 
 The RTL is frozen at commit 1634352 (see the specification, RTL freeze), and the outline is fixed. The planned size was corrected to the design's own count, 25,400 cells, twice the 12,661 synthesized cells of the frozen RTL with eight rules per bucket; the requirements' 48,000 instances was an estimate. Every unit is present, and against the plan's 5,500 flops and 12,000 gates the design has 4,911 flops and 7,699 gates. The cells and flops of each unit are counted in [doc/units.rst](doc/units.rst), which `make units` writes from the synthesis. Synthesis now gives 12,610 cells, because the macros' corner factors made it build a faster read-cycle compare.
 
-Open and weak points, with their reasons: [signoff/pending](signoff/pending) is empty. The late revisions meet SS by under 5 ps, on a leaf rule's match that the ECO 1 gates lengthen ([runs/closure.rst](runs/closure.rst)). Two mutants survive within the bars and are reasoned to be invisible at the ports within the specification ([runs/eco.rst](runs/eco.rst)). A walk failure and a `STATUS` clear in the same core cycle cannot be told apart at the ports, and the bench accepts either. The bound on a restarted table write is held by the bench, but the design restarts at once, so the bench never comes near it.
+Closed: every target above is met in all three revisions, and [signoff/pending](signoff/pending) is empty. Open and weak points, with their reasons:
+
+- The late revisions meet SS by under 5 ps, on a leaf rule's match that the ECO 1 gates lengthen ([runs/closure.rst](runs/closure.rst)).
+- Two mutants survive within the bars and are reasoned to be invisible at the ports within the specification ([runs/eco.rst](runs/eco.rst)).
+- A walk failure and a `STATUS` clear in the same core cycle cannot be told apart at the ports, and the bench accepts either.
+- The bound on a restarted table write is held by the bench, but the design restarts at once, so the bench never comes near it.
+- Not judged: antenna rules (the kit has none), DRC outside the windows drawn, the SRAMs' own timing beyond their typical views, and glitch power ([doc/release.rst](doc/release.rst)).
 
 ## Building and testing
 
@@ -69,6 +75,8 @@ The project needs the `signoff` command, which is its sign-off, and the synthesi
 
 - [doc/spec.rst](doc/spec.rst): the specification, with the pipeline, the timing budgets, the floorplan, clocking and scan
 - [doc/interface.rst](doc/interface.rst): ports, registers, the control handshake, table writes and resets
-- [doc/design_review.rst](doc/design_review.rst): the review of the plan and of the later pipeline change, with the test or run that covers each finding
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/design_review.rst](doc/design_review.rst): the reviews of the plan, of the later pipeline change and of the signed-off layout, with the test or run that covers each finding
+- [doc/integration.rst](doc/integration.rst): notes for chip integration, with every hand-off view
+- [doc/release.rst](doc/release.rst): release 1.0, its targets against the release run, what was not judged and the weaknesses
+- [doc/units.rst](doc/units.rst): synthesized cells and flops by unit, written by `make units`
 - [runs/](runs/): the table of runs (`runs/runs.csv`) and a record of each run that decided something
