@@ -202,9 +202,9 @@ A read of the signed-off layout of run fresh-2 (the layout picture, the constrai
    * - L4
      - The DRC deck ran on 92 of the 459 windows of each run, and the late changes' cells and rerouted nets need not lie in a drawn window.
      - minor
-     - For each revision, drc runs with four further draws of windows, and the runs record the windows drawn and whether they held the late changes' cells.
-     - runs drc-seeds (runs/closure.rst)
-     - running
+     - For each revision, drc ran with four further draws of windows, all passing with no marker beyond the stock rules: 165 distinct windows over the four seeds, 187 with the default draw. 31 of ECO 1's 38 added cells and 41 of ECO 2's 42 lie in drawn windows. The other windows stay unjudged, as the release record says.
+     - run drc-seeds (runs/closure.rst)
+     - checked, partly unjudged
    * - L5
      - The interface specification gave no bound on the acknowledge of a table write restarted after a core reset, and the bench held it only to its watchdog.
      - minor

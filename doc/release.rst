@@ -120,7 +120,7 @@ Not judged
 ----------
 
 - Antenna rules: the kit has none, so sign-off's antenna check is not applicable.
-- DRC outside the windows drawn: the deck runs on 92 of the 459 windows of 10 um in each run. Four further draws for each revision (run drc-seeds) were still running when this record was written, and runs/closure.rst gives them as they end.
+- DRC outside the windows drawn: the deck runs on 92 of the 459 windows of about 10 um in each run. Four further draws for each revision (run drc-seeds) all passed and raised the windows judged to 187, but 272 were drawn by no run, among them windows that hold 7 of ECO 1's 38 added cells and 1 of ECO 2's 42 (runs/closure.rst).
 - The SRAMs' own timing beyond their views: the fakeram views are typical only. Their arcs are scaled by factors from the kit's standard cells, which is an assumption about the macros and not a characterization of them.
 - LVS below the cells: the kit has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and no device is extracted. The fakeram macros have no layout and are black boxes at their LEF pins.
 - Glitch power: the activity comes from a simulation without cell delays.

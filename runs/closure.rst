@@ -204,3 +204,59 @@ Results
 The survivors are those of runs/eco.rst: the control capture gate's enable inverted in every draw, and level 2's node valid without its reset in ECO 1's draw. The own checks passed on all three revisions (``make check-own`` and ``make eco-checks``: scan shift through every chain in phase and with ``core_clk`` 2 ns late, no unknown output after reset, SLVT 8.16%, 8.29% and 8.28% of the standard cells, clock arrivals), and the equivalence checker proved each routed netlist equal to its RTL.
 
 Not judged in these runs: antenna rules (the kit has none), DRC outside the windows drawn, the SRAMs' own timing beyond their typical views and the corner factors, glitch power, and the crossings beyond their structure.
+
+DRC windows (L4)
+----------------
+
+The deck runs on 92 of the die's 459 windows (a grid of 27 by 17) in each run, and ``--seed`` draws others. For each revision, drc ran with seeds 1 to 4, each with its own ``--out`` (run drc-seeds), on the layouts of 9b88c7e. A seed draws the same windows in every revision. Each drawn window was placed on the grid from the extent of its clipped shapes, and each added cell of a late change from its place in the revision's DEF (the cells of the revision's DEF that the start DEF does not hold, fill, decap and taps aside).
+
+.. list-table:: drc with four further seeds
+   :header-rows: 1
+
+   * - Revision
+     - Runs
+     - Markers judged
+     - Stock markers, by seed
+     - Distinct windows, four seeds
+     - With the default draw
+   * - base
+     - 4, all pass
+     - 0
+     - 64,548, 64,268, 63,741, 63,130
+     - 165
+     - 187
+   * - ECO 1
+     - 4, all pass
+     - 0
+     - 64,057, 64,300, 63,753, 63,105
+     - 165
+     - 187
+   * - ECO 2
+     - 4, all pass
+     - 0
+     - 64,094, 64,327, 63,791, 63,139
+     - 165
+     - 187
+
+The late changes' cells lie in few windows:
+
+.. list-table:: Windows that hold the late changes' added cells
+   :header-rows: 1
+
+   * - Revision
+     - Added cells
+     - Windows holding them
+     - Of those, drawn in some run
+     - Added cells in a drawn window
+   * - ECO 1
+     - 38
+     - 15
+     - 10
+     - 31
+   * - ECO 2
+     - 42
+     - 12
+     - 11
+     - 41
+
+Five of ECO 1's windows, with 7 of its cells, and one of ECO 2's, with 1 cell, were drawn by none of the five draws, so the deck has not judged them, nor the rerouted nets outside the drawn windows. Over the whole die, 272 of the 459 windows stay undrawn. No drawn window showed a marker in a rule that stock blocks do not break.

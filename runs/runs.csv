@@ -21,3 +21,5 @@ closure-eco1,2026-12-20,f69c5d6 (bench change in progress),make ecos and whole s
 closure-eco2,2026-12-20,f69c5d6 (bench change of 9b88c7e),whole sign-off of ECO 2 (--record),+4.8,0,+6.1,0,0,3214,47.5,"SIGNOFF PASS (29 passed); 42 cells added, 0 moved, 92 nets routed again; 91.0 mW; IR 1.08%; mutants 29 of 30 and 20 of 20"
 ci-3,2026-12-20,36ec2a0,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,,"pass in 11 min (651 s): function group, corner factor check, flow to global placement, equivalence, early sign-off, both revisions' benches"
 release-1.0,2026-12-20,36ec2a0,fresh clone with an empty build folder: make signoff (three revisions to GDS and views; own checks; equivalence; three whole sign-off runs) and signoff run --release on each,+37.1,0,+5.1,0,0,3202,47.5,"SIGNOFF PASS for base (29 passed), ECO 1 and ECO 2 (30 each), record included; --release PASS on all three; make signoff 60 min, 107 min with the release runs; ECO 1 and ECO 2 setup +4.7 and +4.8 ps"
+drc-seeds,2026-12-20,9b88c7e (layouts),signoff run --only drc --seed 1 to 4 on each revision,,,,,0,,,"12 runs pass, 0 judged markers; 165 distinct windows over four seeds, 187 with the default draw, of 459; 31 of 38 ECO 1 and 41 of 42 ECO 2 added cells in drawn windows"
+ci-4,2026-12-20,dcfa74f,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,,"pass in 10 min (572 s) on the release commit"

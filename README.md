@@ -42,7 +42,7 @@ Closed: every target above is met in all three revisions, and [signoff/pending](
 - Two mutants survive within the bars and are reasoned to be invisible at the ports within the specification ([runs/eco.rst](runs/eco.rst)).
 - A walk failure and a `STATUS` clear in the same core cycle cannot be told apart at the ports, and the bench accepts either.
 - The bound on a restarted table write is held by the bench, but the design restarts at once, so the bench never comes near it.
-- Not judged: antenna rules (the kit has none), DRC outside the windows drawn, the SRAMs' own timing beyond their typical views, and glitch power ([doc/release.rst](doc/release.rst)).
+- Not judged: antenna rules (the kit has none), DRC outside the windows drawn (187 of 459 over five draws, with 7 of ECO 1's added cells and 1 of ECO 2's outside them), the SRAMs' own timing beyond their typical views, and glitch power ([doc/release.rst](doc/release.rst)).
 
 ## Building and testing
 
