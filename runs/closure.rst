@@ -208,7 +208,7 @@ Not judged in these runs: antenna rules (the kit has none), DRC outside the wind
 DRC windows (L4)
 ----------------
 
-The deck runs on 92 of the die's 459 windows (a grid of 27 by 17) in each run, and ``--seed`` draws others. For each revision, drc ran with seeds 1 to 4, each with its own ``--out`` (run drc-seeds), on the layouts of 9b88c7e. A seed draws the same windows in every revision. Each drawn window was placed on the grid from the extent of its clipped shapes, and each added cell of a late change from its place in the revision's DEF (the cells of the revision's DEF that the start DEF does not hold, fill, decap and taps aside).
+The deck runs on 92 of the die's 459 windows (a grid of 27 by 17) in each run, and ``--seed`` draws others. For each revision, drc ran with seeds 1 to 4, each with its own ``--out`` (run drc-seeds), on the layouts of 9b88c7e. A seed drew nearly the same windows in every revision, 188 distinct over all fifteen runs. Each drawn window was placed on the grid from the extent of its clipped shapes, and each added cell of a late change from its place in the revision's DEF (the cells of the revision's DEF that the start DEF does not hold, fill, decap and taps aside).
 
 .. list-table:: drc with four further seeds
    :header-rows: 1
