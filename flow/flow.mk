@@ -20,7 +20,7 @@ $(eval $(call stage_inputs,floorplan,$(NETLIST) $(FLOORPLAN_DATA_DIR)/floorplan.
 	$(FLOW_DIR)/settings/floorplan.mk $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl macro_place.tcl pins.tcl \
 	tapcell.tcl pdn.tcl pdn_check.tcl scan_swap.tcl) $(CONSTRAINTS)))
 $(eval $(call stage_inputs,place,$(ORFS_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/place.mk \
-	$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_check.tcl))
+	$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_check.tcl))
 $(eval $(call stage_inputs,cts,$(ORFS_RESULTS)/3_place.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/cts.mk \
 	$(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(CONSTRAINTS)))
 $(eval $(call stage_inputs,route,$(ORFS_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/route.mk \

@@ -7,6 +7,9 @@ global_placement -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
+# spare cells, before the chains are cut
+source $::env(FLOW_SCRIPTS)/spares.tcl
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
@@ -57,6 +60,7 @@ set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
+  if {[string match spare_* $name]} continue
   lassign [$inst getLocation] x y
   set domain($name) [clock_root [$inst findITerm CLK]]
   set place($name) [list $x $y]

@@ -6,7 +6,7 @@ import json
 import random
 import re
 import sys
-from collections import deque
+from collections import defaultdict, deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -209,12 +209,20 @@ def trace(args):
 
     args.out.mkdir(parents=True, exist_ok=True)
     write_bench(netlist, args.out, cycles, patterns)
-    scan_flops = sum(1 for master, _ in netlist.instances.values() if FLOP.match(master))
-    record = {"netlist": str(args.netlist), "cycles": cycles, "scan_flops": scan_flops,
+    # a spare flop that nothing reads stays off the chains until a change takes it
+    used = defaultdict(int)
+    for _, pins in netlist.instances.values():
+        for net in pins.values():
+            used[net] += 1
+    free_spares = [name for name, (master, pins) in netlist.instances.items()
+                   if FLOP.match(master) and name.startswith("spare_")
+                   and (pins.get("QN") is None or (used[pins["QN"]] == 1 and pins["QN"] not in netlist.ports))]
+    scan_flops = sum(1 for master, _ in netlist.instances.values() if FLOP.match(master)) - len(free_spares)
+    record = {"netlist": str(args.netlist), "cycles": cycles, "scan_flops": scan_flops, "free_spare_flops": len(free_spares),
               "chains": chains, "patterns": ["".join(map(str, bits)) for bits in patterns]}
     (args.out / "chains.json").write_text(json.dumps(record, indent=1))
-    print(f"traced {CHAIN_COUNT} chains of {args.netlist}: {sum(c['flops'] for c in chains)} of {scan_flops} scan flops, "
-          f"{cycles} shift cycles")
+    print(f"traced {CHAIN_COUNT} chains of {args.netlist}: {sum(c['flops'] for c in chains)} of {scan_flops} scan flops "
+          f"and {len(free_spares)} free spare flops, {cycles} shift cycles")
 
 
 def read_log(path, cycles):

@@ -125,6 +125,19 @@ def test_scan_simulation_fails_where_the_trace_passes():
     assert "reaches no" not in row and "branches" not in row, "the trace, not the simulation, found the fault"
 
 
+def test_scan_fails_on_taken_spare_off_the_chains():
+    # a spare flop whose output a change reads must be on a chain
+    def take(text):
+        flop = re.search(r"^\s*SDFH\S+\s+(spare_\S+)\s+\(", text, re.M).group(1)
+        gate = re.search(r"^\s*INV\S+\s+(spare_\S+)\s+\(", text, re.M).group(1)
+        block = instance_block(text, flop)
+        body = block.group(0)[:-2] + ",\n    .QN(spare_taken));"
+        text = text[:block.start()] + body + text[block.end():]
+        return reconnect(text, gate, "A", "spare_taken")
+
+    expect_failure(shift_broken_netlist("spare", take), r"scan flops are on no chain")
+
+
 def test_scan_fails_without_lockup_latch():
     # the latch becomes a buffer, so the chain races across the clocks once core_clk is late
     chain = next(chain for chain in traced_chains() if chain["latches"])
