@@ -2,13 +2,20 @@
 # RTL and test changes are patches in eco/ that are applied to a copy of the sources.
 
 ECO ?= eco1
-ECOS = eco1 eco2
+ECOS = eco1 eco2 eco3
 ECO_BUILD = $(PROJECT_ROOT)/build/$(ECO)
 ECO_SOURCE = $(ECO_BUILD)/source
 eco1_START = $(PROJECT_ROOT)/build/flow/final
 eco2_START = $(PROJECT_ROOT)/build/eco1/final
 eco1_PATCHES = eco/eco1/rtl.patch eco/eco1/bench.patch
 eco2_PATCHES = $(eco1_PATCHES) eco/eco2/rtl.patch eco/eco2/bench.patch
+eco3_START = $(PROJECT_ROOT)/build/eco2/final
+eco3_PATCHES = $(eco2_PATCHES) eco/eco3/rtl.patch eco/eco3/bench.patch
+
+# trial, not delivered: ECO 1 made again from the base revision's spare cells, metal only
+trial1_START = $(PROJECT_ROOT)/build/flow/final
+trial1_PATCHES = $(eco1_PATCHES)
+trial1_POINTS = eco1
 ECO_START = $($(ECO)_START)
 ECO_PATCHES = $(wildcard $(addprefix $(PROJECT_ROOT)/,$($(ECO)_PATCHES)))
 ECO_COPIED = rtl tb model tests models design.json
@@ -42,7 +49,7 @@ $(eval $(call stage_inputs,$(ECO)_layout,$(ECO_START)/nacrite_pce.odb $(FLOW_DIR
 	$(FLOW_DIR)/fastroute.tcl $(PROJECT_ROOT)/scripts/eco_points.py $(PROJECT_ROOT)/scripts/netlist.py))
 $(ECO_BUILD)/final/nacrite_pce.gds: $(STAMP_DIR)/$(ECO)_layout.sha256
 	mkdir -p $(ECO_BUILD)/layout $(ECO_ORFS_RESULTS)
-	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_points.py --eco $(ECO) --netlist $(ECO_START)/nacrite_pce.v \
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_points.py --eco $(or $($(ECO)_POINTS),$(ECO)) --netlist $(ECO_START)/nacrite_pce.v \
 		--liberty $(ECO_LIBERTY) --out $(ECO_BUILD)/layout/points.tcl > $(ECO_BUILD)/layout/points.log \
 		|| { cat $(ECO_BUILD)/layout/points.log; exit 1; }
 	rm -f $(ECO_ORFS_RESULTS)/6_*

@@ -58,7 +58,11 @@ proc eco_connect {cell pin net} {
   }
   set old [$term getNet]
   if {$old ne "NULL"} {
+    # a spare's tie net is dont_touch, which stops any change to its pins
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $term disconnect
+    $old setDoNotTouch $held
     lappend ::eco_touched_nets $old
   }
   $term connect $net
@@ -205,4 +209,109 @@ proc eco_register {name} {
     error "no single register named $name"
   }
   return [lindex [dict get $::eco_registers $name] 0]
+}
+
+# spare cells: a spare is free while every input but clock and scan is on its island's tie net
+proc eco_function {master} {
+  set function ""
+  regexp {^(.*?)x(p?[0-9]+)_ASAP7} $master -> function
+  return $function
+}
+
+proc eco_spare_free {cell} {
+  if {![string match spare_* [$cell getName]] || [string match *_tie [$cell getName]]} { return 0 }
+  foreach term [$cell getITerms] {
+    if {![$term isInputSignal]} continue
+    if {[[$term getMTerm] getName] in {CLK SE SI}} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || ![string match spare_*_lo [$net getName]]} { return 0 }
+  }
+  return 1
+}
+
+# the free spare of a function nearest to a point, in dbu; an error when there is none
+proc eco_spare {function x y {domain ""}} {
+  set best {}
+  foreach cell [$::eco_block getInsts] {
+    if {[eco_function [[$cell getMaster] getName]] ne $function} continue
+    if {[lsearch -exact $::eco_spares_used $cell] >= 0 || ![eco_spare_free $cell]} continue
+    if {$domain ne "" && [eco_clock_root [eco_pin_net $cell CLK]] ne $domain} continue
+    lassign [$cell getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $cell] }
+  }
+  if {$best eq {}} {
+    error "no free spare $function"
+  }
+  lassign $best distance cell
+  $cell setDoNotTouch 0
+  lappend ::eco_spares_used $cell
+  puts [format "eco: spare %s (%s) %.1f um from its place" [$cell getName] [[$cell getMaster] getName] \
+    [ord::dbu_to_microns $distance]]
+  return $cell
+}
+set ::eco_spares_used {}
+
+# a spare gate wired from {pin net ...}; its output drives a new net of the given name
+proc eco_spare_gate {function name inputs x y {output Y}} {
+  set cell [eco_spare $function $x $y]
+  foreach {pin net} $inputs {
+    eco_connect $cell $pin $net
+  }
+  set net [eco_net ${name}_y]
+  eco_connect $cell $output $net
+  return $net
+}
+
+# metal and vias only: the touched nets are routed again, and no cell is placed
+proc eco_route_only {} {
+  set done {}
+  foreach net $::eco_touched_nets {
+    set name [$net getName]
+    if {[dict exists $done $name]} continue
+    dict set done $name 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $::eco_new_cells] cells added, [llength $::eco_spares_used] spares used, [dict size $done] nets to route again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
+}
+
+# the clock port behind a clock net, through buffers, inverters and clock gates
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] { return [$port getName] }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A spare flop of the neighbour's clock domain takes the neighbour's clock leaf and goes into its
+# chain just ahead of it. A flop moved to another leaf is a clock tree change that the frozen
+# check reports, so the change's configuration lists it.
+proc eco_spare_flop {name data neighbour} {
+  set leaf [eco_pin_net $neighbour CLK]
+  lassign [$neighbour getLocation] x y
+  set flop [eco_spare SDFH $x $y [eco_clock_root $leaf]]
+  eco_connect $flop D $data
+  set moved [expr {[eco_pin_net $flop CLK] ne $leaf}]
+  if {$moved} {
+    eco_connect $flop CLK $leaf
+  }
+  set base [string map {. _ [ _ ] {}} [lindex [split $name \$] 0]]
+  eco_connect $flop QN [eco_net eco_${base}_n]
+  eco_scan_insert $flop $neighbour
+  return [list $flop $moved]
 }
