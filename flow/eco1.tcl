@@ -41,7 +41,7 @@ foreach rule {0 1 2 3 4 5 6 7} {
       }
       lappend inputs $net
     }
-    set match [eco_gate NOR2x1_ASAP7_75t_SL eco1_match_$rule [list A [lindex $inputs 0] B [lindex $inputs 1]]]
+    set match [eco_gate NOR2x2_ASAP7_75t_SL eco1_match_$rule [list A [lindex $inputs 0] B [lindex $inputs 1]]]
     set polarity true
   }
 
@@ -51,6 +51,8 @@ foreach rule {0 1 2 3 4 5 6 7} {
     set same [expr {($kind eq "true") == ($polarity eq "true")}]
     set master [expr {$same ? "XNOR2x2_ASAP7_75t_SL" : "XOR2x2_ASAP7_75t_SL"}]
     set net [eco_gate $master eco1_range_${kind}_$rule [list A $match B $invert_n]]
+    # beside its first load, so that the stronger match gate drives the long wire
+    eco_anchor [eco_find_cell eco1_range_${kind}_$rule] [eco_find_cell [lindex $loads 0 0]]
     foreach load $loads {
       lassign $load name pin
       eco_connect [eco_find_cell $name] $pin $net
