@@ -7,7 +7,7 @@ include flow/eco.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci signoff signoff-function signoff-whole eco-function ecos views cases check-cases check-corner-factor units views-eco2
+.PHONY: all ci signoff signoff-function signoff-whole eco-function ecos views cases check-cases check-corner-factor units views-eco2 views-eco3 trial-spares
 
 all: flow-final
 
@@ -32,10 +32,11 @@ ecos: flow-final
 # every revision from a clean checkout to GDS and views, then the own checks and sign-off of each
 signoff: flow-final flow-views
 	$(MAKE) ecos
-	$(MAKE) eco-views ECO=eco2
+	$(MAKE) eco-views ECO=eco3
 	$(MAKE) check-own check-corner-factor test-own-checks flow-check-final flow-equivalence-final
 	for eco in $(ECOS); do $(MAKE) --no-print-directory eco-checks eco-check-final eco-equivalence ECO=$$eco || exit 1; done
 	$(MAKE) signoff-whole
+	$(MAKE) trial-spares
 
 # one whole run at a time; every revision is run, and any failure fails the target
 signoff-whole:
@@ -51,9 +52,20 @@ check-corner-factor:
 # hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC under build/views
 views: flow-final flow-views
 
-# the same views of the revision with both late changes, under build/views-eco2
+# the same views of a late revision, under build/views-eco2 and build/views-eco3
 views-eco2: ecos
 	$(MAKE) eco-views ECO=eco2
+
+views-eco3: ecos
+	$(MAKE) eco-views ECO=eco3
+
+# Trial of the spare plan, not delivered: ECO 1 from the base revision's spares alone, with
+# sign-off's timing and frozen checks. Its verdict is a record, so a FAIL (exit 1) does
+# not stop the target, while a run that cannot judge (exit 2) or leaves no report does.
+trial-spares: flow-final
+	$(MAKE) eco ECO=trial1
+	status=0; signoff run signoff/nacrite_pce-trial1.toml --only slack,frozen --out build/signoff/trial1 || status=$$?; \
+		test $$status -le 1 && test -f build/signoff/trial1/report.json
 
 # test inputs from the reference model
 cases:
