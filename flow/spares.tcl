@@ -91,13 +91,31 @@ proc spare_site {x y width} {
   return [lrange $best 1 3]
 }
 
-# registers, whose clock net and scan enable the nearest spare flop takes
+# the clock port behind a clock net, through buffers and clock gates
+proc spare_clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] { return [$port getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Spare flops take the clock net and scan enable of the nearest core_clk register. None goes on
+# ctl_clk, whose few registers set the control port's reference arrival.
 set ::spare_registers {}
 foreach inst [$::spare_block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend ::spare_registers [list $x $y $inst]
-  }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[spare_clock_root [[$inst findITerm CLK] getNet]] ne "core_clk"} continue
+  lassign [$inst getLocation] x y
+  lappend ::spare_registers [list $x $y $inst]
 }
 
 proc spare_nearest_register {x y} {
