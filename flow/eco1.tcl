@@ -51,8 +51,14 @@ foreach rule {0 1 2 3 4 5 6 7} {
     set same [expr {($kind eq "true") == ($polarity eq "true")}]
     set master [expr {$same ? "XNOR2x2_ASAP7_75t_SL" : "XOR2x2_ASAP7_75t_SL"}]
     set net [eco_gate $master eco1_range_${kind}_$rule [list A $match B $invert_n]]
-    # beside its first load, so that the stronger match gate drives the long wire
-    eco_anchor [eco_find_cell eco1_range_${kind}_$rule] [eco_find_cell [lindex $loads 0 0]]
+    # The range gate and the match gate sit beside the first load, so that the bound inverters
+    # drive the long wires straight there. At the middle of its two bounds the match gate can lie
+    # far off the line from the late bound to the load.
+    set load [eco_find_cell [lindex $loads 0 0]]
+    eco_anchor [eco_find_cell eco1_range_${kind}_$rule] $load
+    if {[llength $sources] > 1 && ![dict exists $::eco_anchor eco1_match_$rule]} {
+      eco_anchor [eco_find_cell eco1_match_$rule] $load
+    }
     foreach load $loads {
       lassign $load name pin
       eco_connect [eco_find_cell $name] $pin $net

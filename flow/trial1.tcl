@@ -1,5 +1,5 @@
 # Trial, not delivered: ECO 1 again from the base revision's spare cells alone, metal and vias only.
-# Each gate takes the nearest free spare of its function to where ECO 1 places it, and each
+# Each gate takes the nearest free spare of its function to where ECO 1 places its cell, and each
 # reserved-bit flop the nearest core clock spare flop to the rule's wildcard flop.
 
 read_db $::env(START_ODB)
@@ -67,26 +67,28 @@ foreach rule {0 1 2 3 4 5 6 7} {
     lassign [lindex $sources 0] name polarity
     set match [eco_find_net $name]
   } else {
+    # as in ECO 1: each bound inverter at its bound's driver, the match gate beside the first load
     set nets [lmap source $sources {eco_find_net [lindex $source 0]}]
-    lassign [trial_centre $nets {}] x y
     set inputs {}
     foreach source $sources net $nets {
       if {[lindex $source 1] eq "true"} {
+        lassign [trial_centre [list $net] {}] x y
         set net [trial_gate INV eco1_bound_n_${rule}_[llength $inputs] [list A $net] $x $y]
       }
       lappend inputs $net
     }
+    set first [eco_find_cell [lindex [concat [dict get $point true_loads] [dict get $point complement_loads]] 0 0]]
+    lassign [trial_centre {} [list $first]] x y
     set match [trial_gate NOR2 eco1_match_$rule [list A [lindex $inputs 0] B [lindex $inputs 1]] $x $y]
     set polarity true
   }
 
-  # the inverted match and its complement, each at the middle of its inputs and loads
+  # the inverted match and its complement, each beside its first load
   foreach {kind loads} [list true [dict get $point true_loads] complement [dict get $point complement_loads]] {
     if {$loads eq {}} continue
     set same [expr {($kind eq "true") == ($polarity eq "true")}]
     set function [expr {$same ? "XNOR2" : "XOR2"}]
-    set cells [lmap load $loads {eco_find_cell [lindex $load 0]}]
-    lassign [trial_centre [list $match] [concat $cells [list $flop]]] x y
+    lassign [trial_centre {} [list [eco_find_cell [lindex $loads 0 0]]]] x y
     set net [trial_gate $function eco1_range_${kind}_$rule [list A $match B $invert_n] $x $y]
     foreach load $loads {
       lassign $load name pin
