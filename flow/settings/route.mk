@@ -1,5 +1,5 @@
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_check.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_check.tcl
 
 # Max slew is repaired with 10% in hand after global routing. The estimate there kept a hold
