@@ -38,12 +38,13 @@ signoff: flow-final flow-views
 	$(MAKE) signoff-whole
 	$(MAKE) trial-spares
 
-# one whole run at a time; every revision is run, and any failure fails the target
+# Two whole runs side by side, each logged beside its folder, which is what memory allows at this
+# size (four took 44 GB). Every revision is run, and any failure fails the target.
+SIGNOFF_JOBS ?= 2
 signoff-whole:
-	status=0; \
-	for config in $(SIGNOFF_CONFIG) $(foreach eco,$(ECOS),signoff/nacrite_pce-$(eco).toml); do \
-		signoff run $$config || status=1; \
-	done; exit $$status
+	mkdir -p build/signoff
+	printf '%s\n' $(SIGNOFF_CONFIG) $(foreach eco,$(ECOS),signoff/nacrite_pce-$(eco).toml) | xargs -P $(SIGNOFF_JOBS) -I CONFIG \
+		sh -c 'log=build/signoff/$$(basename CONFIG .toml).log; signoff run CONFIG > $$log 2>&1; status=$$?; tail -1 $$log; exit $$status'
 
 # the macros' corner factors in the constraints are those of the kit's cells
 check-corner-factor:
