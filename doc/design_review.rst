@@ -3,7 +3,7 @@ Nacrite-PCE design review
 
 The plan in the specification was reviewed before design work began, against the requirements and the plan only, in three independent reads that had no part in writing the plan. Each read looked for one kind of failure across the whole design (ordinary operation, then limits, errors and mode changes, then the budgets), worked concrete cases through it step by step and recomputed its budgets. Only faults that could be shown with a failing case were reported. The plan was then fixed, and each fix below is in the specification and the interface specification.
 
-The testbench runs are those of ``tb/nacrite_pce_tb.sv``, selected with ``+test=NAME``, and the flow runs are recorded under ``runs/``. A row is closed once its test or run has landed and passes. Every row below was closed by sign-off run signoff-2 (commit ce15817), in which each named run of the testbench passed. Later work that changes the architecture, such as four leaf macros at six rules per bucket, gets the same review.
+The testbench runs are those of ``tb/nacrite_pce_tb.sv``, selected with ``+test=NAME``, and the flow runs are recorded under ``runs/``. A row is closed once its test or run has landed and passes. Every row of the findings table below was closed by sign-off run signoff-2 (commit ce15817), in which each named run of the testbench passed. Later work that changes the architecture, such as four leaf macros at six rules per bucket, gets the same review.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -211,3 +211,31 @@ A read of the signed-off layout of run fresh-2 (the layout picture, the constrai
      - The interface specification derives the bound as the normal write time is derived and states it under Resets, and the bench holds every restarted write to it.
      - ``+test=core_reset``: 18 restarted writes timed, the slowest 3 cycles, and a copy of the bench with the bound at 2 fails
      - fixed
+
+Review of release 1.0
+---------------------
+
+A read of release 1.0 as chip integration receives it reported two cases. Both are fixed in release 1.1, whose base revision holds spare cells and whose late revision is ECO 3, and both rows were closed by run release-1.1.
+
+.. list-table:: Findings on release 1.0
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - Software cannot tell the revisions apart. ``ID`` reads 0x4E504301 in every revision, yet ECO 1 changes what a rule's bit 10 means and ECO 2 adds bit 1 of ``STATUS``. A rule with bit 10 set, written for the late revision and loaded into a base part, matches the destination ports inside its range instead of those outside it, and nothing at the ports or registers shows it. A base rule set with stale ones in bit 10 does the reverse in a late part.
+     - serious
+     - The late revision reads 0x4E504303, with the revision in bits 7:0 of ``ID``, and software reads ``ID`` before it writes any rule. ECO 3 makes the change in metal only, on ECO 2's database, from two spare cells.
+     - the ECO 3 revision's bench (``eco/eco3/bench.patch``), which reads ``ID`` in ``+test=registers`` and ``+test=core_reset`` against the interface specification, the sign-off fault ``base_id_expected`` (the bench expecting the base value fails on ECO 3), and the whole sign-off run of ECO 3 in run release-1.1
+     - closed
+   * - E2
+     - The base layout has no spare cells, so a change after the base layers are made needs every mask again.
+     - serious for a production block
+     - Spare cells planned from the late changes (the specification, Spare cells), ECO 3 made in metal only, and a trial of ECO 1 made from the spares alone.
+     - run release-1.1 (the base signed off with its spares, and ECO 3 signed off with its base layers frozen and no cell added) and the trial record (``runs/spares.rst``)
+     - closed

@@ -145,17 +145,151 @@ The block's own static IR drop is within 2% on each rail (12.6 mV at the 0.63 V 
    * - eight tree macros (64-bit), 1.5 mW each
      - 12.0
    * - standard cells
-     - 14.5 over the sustained workload at TT (sign-off run closure-base, 90.8 mW in all with the macros' own Liberty power, an estimate)
+     - 15.1 over the sustained workload at TT (sign-off run release-1.1, 91.4 mW in all with the macros' own Liberty power, an estimate)
 
 Monitor square
 --------------
 
 A 16 um square at the block's south-east corner is kept for the chip's thermal and process monitor, at this engine's hottest spot. The block places no cells and draws no shapes on M1 to M5 inside it, and the east pins start above it. The monitor and its wiring are the chip's.
 
+Spare cells
+-----------
+
+The base layout holds 386 spare cells (68 flops and 318 gates) in 46 islands, so that a later change can be made in metal and vias only. Each island is one row of abutted cells, with a tie-low cell whose net (``<island>_lo``) holds every spare gate input low. The spare gates are ``dont_touch``, and every spare is FIRM. The specification gives the plan and its reasoning under Spare cells.
+
+.. list-table:: Island mix
+   :header-rows: 1
+   :widths: 14 10 12 46 18
+
+   * - Kind
+     - Islands
+     - Spares each
+     - Cells
+     - Flavour
+   * - leaf
+     - 22
+     - 11
+     - two ``SDFHx1``, two ``INVx2``, two ``NOR2x2``, two ``XNOR2x2``, two ``XOR2x2``, ``NAND2x1``
+     - flops LVT, gates SLVT
+   * - general
+     - 24
+     - 6
+     - ``SDFHx1``, ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AND3x1`` and a sixth cell given below
+     - LVT
+
+The leaf islands lie in the leaf compare, between the leaf SRAM columns and in the channel east of leaf macro 1. The general islands lie where the routed layout of release 1.0 held 40 cells or more in a 20 um square, outside the leaf compare. An island's cells are named ``<island>_<index>_<cell>`` from west to east after the tie cell (for example ``spare_l06_2_invx2``).
+
+.. list-table:: Islands (lower-left corner of each island's row, um from the block's south-west corner)
+   :header-rows: 1
+   :widths: 24 10 16 26 24
+
+   * - Islands, west to east
+     - Kind
+     - y
+     - x
+     - Sixth cell
+   * - ``spare_l00``, ``spare_l01``
+     - leaf
+     - 49.950
+     - 101.466, 121.446
+     -
+   * - ``spare_l02``, ``spare_l03``
+     - leaf
+     - 79.920, 80.190
+     - 101.466, 121.446
+     -
+   * - ``spare_l04``, ``spare_l05``
+     - leaf
+     - 109.890
+     - 101.466, 121.446
+     -
+   * - ``spare_l06``, ``spare_l07``
+     - leaf
+     - 135.000, 134.730
+     - 101.466, 121.446
+     -
+   * - ``spare_l10``
+     - leaf
+     - 149.850
+     - 121.446
+     -
+   * - ``spare_l08``, ``spare_l09``
+     - leaf
+     - 157.950
+     - 101.466, 121.446
+     -
+   * - ``spare_l11``, ``spare_l12``
+     - leaf
+     - 166.050
+     - 101.466, 121.446
+     -
+   * - ``spare_l13`` to ``spare_l15``
+     - leaf
+     - 127.980
+     - 176.472, 201.474, 224.478
+     -
+   * - ``spare_l16`` to ``spare_l18``
+     - leaf
+     - 147.960
+     - 176.472, 201.474, 224.478
+     -
+   * - ``spare_l19`` to ``spare_l21``
+     - leaf
+     - 163.080
+     - 176.472, 201.474, 224.478
+     -
+   * - ``spare_g22`` to ``spare_g25``
+     - general
+     - 131.490, 129.870, 131.760, 129.870
+     - 8.424, 28.512, 48.330, 100.818
+     - ``AO22x1``, ``OR2x2``, ``AOI211x1``, ``AND4x1``
+   * - ``spare_g26`` to ``spare_g29``
+     - general
+     - 150.120
+     - 8.370, 28.404, 48.492, 100.818
+     - ``XOR2x2``, ``AO22x1``, ``OR2x2``, ``AOI211x1``
+   * - ``spare_g30`` to ``spare_g33``
+     - general
+     - 109.890, 109.890, 109.890, 110.160
+     - 20.736, 28.350, 39.528, 100.818
+     - ``AND4x1``, ``XOR2x2``, ``AO22x1``, ``OR2x2``
+   * - ``spare_g34`` to ``spare_g37``
+     - general
+     - 89.910
+     - 20.736, 28.458, 39.420, 100.818
+     - ``AOI211x1``, ``AND4x1``, ``XOR2x2``, ``AO22x1``
+   * - ``spare_g38`` to ``spare_g41``
+     - general
+     - 69.930
+     - 28.512, 39.366, 100.818, 172.044
+     - ``OR2x2``, ``AOI211x1``, ``AND4x1``, ``XOR2x2``
+   * - ``spare_g42``, ``spare_g43``
+     - general
+     - 49.950
+     - 28.404, 39.690
+     - ``AO22x1``, ``OR2x2``
+   * - ``spare_g44``, ``spare_g45``
+     - general
+     - 29.970
+     - 28.350, 39.636
+     - ``AOI211x1``, ``AND4x1``
+
+The flow writes the same list to ``spares.txt`` among the base layout's reports, with the clock net that each island's spare flops were given.
+
+A spare is free while every input other than clock and scan enable sits on its island's tie net. A metal-only change takes a free spare of the function it needs near the place where its cell belongs, and leaves it where it stands.
+
+- A spare gate is used by moving its inputs from the tie net to the change's nets and connecting its output to the loads. The change lifts ``dont_touch`` on the gate and, for the pins it moves, on the tie net.
+- A spare flop has its D and scan inputs tied low, its scan enable on ``scan_en`` and its clock on the leaf of the register that was nearest to it when the spares were placed, and it stays off the scan chains. A change connects its D input and its QN output, and puts it into the chain just ahead of a neighbouring register of the same clock, by moving that register's scan input to the spare's QN net and the old scan net to the spare's scan input.
+- Every spare flop is on ``core_clk``, so a change on ``ctl_clk`` (the control port's side) has none. A spare flop goes into a chain only beside a ``core_clk`` register, because a ``core_clk`` flop inside the ``ctl_clk`` part of a chain has no lockup latch.
+- When the change needs another clock-gate leaf than the one a spare flop sits on, the flop's CLK pin moves to that leaf's net, in metal only.
+- Only the nets whose pins changed are routed again. No cell is added or moved, and fill and taps stay as they are.
+
+The change's sign-off configuration keeps the base layers, the placement, the pins, the outline and the clock tree frozen, with goals of no cell added and no cell moved, as ECO 3's does. The frozen check's clock tree comparison reports a spare flop whose CLK pin moved, so the configuration lists each such flop under ``[frozen]`` ``except``, with the reason. A spare flop that stays on its leaf needs no entry, and spare gates need none.
+
 Hand-off views
 --------------
 
-Two revisions are handed off: the base revision and the revision with both late changes (ECO 2, which contains ECO 1). From a clean checkout, ``make views`` builds the base revision's views in ``build/views``, and ``make views-eco2`` builds the late revision's in ``build/views-eco2``, after the base layout and both late changes. ``make signoff`` builds both and signs off all three revisions. No view is committed. Each folder holds the same set of files.
+Two revisions are handed off: the base revision and the late revision (ECO 3, which contains ECO 1 and ECO 2). From a clean checkout, ``make views`` builds the base revision's views in ``build/views``, and ``make views-eco3`` builds the late revision's in ``build/views-eco3``, after the base layout and all three late changes. ``make signoff`` builds both and signs off all four revisions, ECO 1 and ECO 2 being the steps between them. No view is committed. Each folder holds the same set of files.
 
 .. list-table:: Views
    :header-rows: 1
@@ -190,11 +324,11 @@ Two revisions are handed off: the base revision and the revision with both late 
      - ``func``, ``shift``
      - ``constraints/func.sdc`` and ``constraints/shift.sdc`` as the timer reads them on the routed block, with each port budget's reference pin resolved
 
-The late changes added cells only. Macros, pins, outline, power grid and clock tree are those of the base revision, and no cell of the base layout moved, so the LEF of both revisions has the same size, pins and supply straps, and the chip floorplan does not change. The function differs in the rule's reserved bit (ECO 1) and in walks that leave level 10 without a bucket, with bit 1 of ``STATUS`` (ECO 2), as the interface specification describes under Revisions.
+ECO 1 and ECO 2 added cells only, and ECO 3 changed metal and vias only, wiring two spare cells. Macros, pins, outline, power grid and clock tree are those of the base revision, and no cell of the base layout moved, so the LEF of both revisions has the same size, pins and supply straps, and the chip floorplan does not change. The function differs in the rule's reserved bit (ECO 1) and in walks that leave level 10 without a bucket, with bit 1 of ``STATUS`` (ECO 2). ``ID`` reads 0x4E504301 in the base revision and 0x4E504303 in the late revision (ECO 3), so that software can tell them apart before it writes any rule, as the interface specification describes under Revisions.
 
 Scan
 ----
 
 The block has eight scan chains, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge and ``scan_en`` beside them. In shift, ``scan_en`` is held at 1 and both clocks run at 10 ns (100 MHz) from the tester. The tester drives ``core_clk`` and ``ctl_clk`` from one clock, in phase, and their rising edges must reach the two pins within 100 ps of each other. The block is timed in shift for that skew in either direction, at every corner. In functional operation ``scan_en`` is held at 0. Every clock gate is open while ``scan_en`` is 1.
 
-The chains hold 613 to 614 flops each in the base revision and 613 to 621 with both late changes, whose 18 new flops join the chains beside the registers of their stage. They include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.
+The chains hold 613 to 614 flops each in the base revision and 613 to 621 in the late revision, whose 18 flops from ECO 1 and ECO 2 join the chains beside the registers of their stage. The 68 spare flops stay off the chains, and a change that takes one puts it into the chain beside a register of its clock. The chains include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.

@@ -275,11 +275,11 @@ Registers
    * - 0x00
      - ``ID``
      - read
-     - 0x4E504301
+     - 0x4E504301 in the base revision, 0x4E504303 in the late revision. Bits 7:0 are the revision field (see Revisions)
    * - 0x01
      - ``STATUS``
      - read, write 1 to clear
-     - bit 0: key overrun (a key was dropped because it followed an accepted key by one cycle), bit 1: reserved, reads zero in the base revision (walk failure in ECO 2), other bits zero. A new overrun in the cycle of a write that clears bit 0 leaves it set
+     - bit 0: key overrun (a key was dropped because it followed an accepted key by one cycle), bit 1: reserved, reads zero in the base revision (walk failure in the late revision), other bits zero. A new overrun in the cycle of a write that clears bit 0 leaves it set
    * - 0x02
      - ``COMMAND``
      - read, write
@@ -356,7 +356,36 @@ Control reset alone
 Revisions
 ---------
 
-The block is delivered in two revisions: the base revision, which the sections above describe, and the revision with both late changes, ECO 1 and ECO 2. Each change is also built and signed off alone on top of the one before, so the revisions are base, ECO 1, and ECO 2 (which contains ECO 1). They differ only as given here. Ports, pins, timing at the ports, tables and registers are the same in all three.
+The block is delivered in two revisions: the base revision, which the sections above describe, and the late revision, ECO 3, which contains ECO 1 and ECO 2. Each change is built and signed off on top of the one before, so four revisions are built, of which ECO 1 and ECO 2 are steps that are not delivered. The revisions differ only as given here. Ports, pins, timing at the ports, tables and register addresses are the same in all four.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - Revision
+     - Delivered
+     - ``ID``
+     - Bit 10 of a rule's leaf table 4 slice
+     - ``STATUS`` bit 1
+   * - base
+     - yes
+     - 0x4E504301
+     - reserved, written as zero
+     - reads zero
+   * - ECO 1
+     - no
+     - 0x4E504301
+     - inverts the destination port range
+     - reads zero
+   * - ECO 2
+     - no
+     - 0x4E504301
+     - inverts the destination port range
+     - walk failure
+   * - ECO 3 (late revision)
+     - yes
+     - 0x4E504303
+     - inverts the destination port range
+     - walk failure
 
 ECO 1: inverted destination port range
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,3 +401,9 @@ A partition's walk fails when it has not reached its bucket before level 10 and 
 - Each such key sets bit 1 of ``STATUS`` (walk failure) in the cycle in which its result is presented. A read of ``STATUS`` whose ``ctl_req`` is first sampled high after that cycle returns the bit set. The bit stays set until software writes ``STATUS`` with bit 1 set, and a failure in the cycle of that write leaves it set. A core reset clears it.
 - Keys whose walks do not fail give the same results as in the base.
 
+ECO 3: revision field in ``ID``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` are the revision field. It reads 0x01 in the base revision and 0x03 in the late revision, and bits 31:8 read 0x4E5043 in both. ECO 3 changes nothing else that is seen at the ports or registers.
+
+Software reads ``ID`` before it writes any rule, and writes its rules in the format of the revision it finds. With 0x01, bit 10 of every rule is written as zero and bit 1 of ``STATUS`` reads zero. With 0x03, bit 10 inverts the rule's destination port condition (ECO 1) and bit 1 of ``STATUS`` is the walk failure flag (ECO 2). Nothing at the ports shows a rule set written for the other revision. A rule with bit 10 set, written for the late revision, matches in a base part the destination ports inside its range instead of those outside it, and a base rule set with stale ones in bit 10 matches in a late part the ports outside each range.

@@ -380,7 +380,7 @@ Clocking and reset
      - from the tester
      - the same trees
 
-The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run closure-base ``core_clk`` reached its registers 271 ps after the pin at SS on average, with 19 ps of skew, and every port register was within 8.5 ps of the mean arrival (sign-off's figures, on extracted wires). ``make check-clocks`` reads the same tree on estimated wires of that layout: registers from 293 to 304 ps at SS and the 13 SRAM clock pins from 290 to 304 ps, so the SRAMs sit within the registers' spread, at its late end on average. ``core_clk`` and ``ctl_clk`` are asynchronous in functional operation. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
+The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run release-1.1 ``core_clk`` reached its registers 269 ps after the pin at SS on average, with 16 ps of skew, and every port register was within 6.9 ps of the mean arrival (sign-off's figures, on extracted wires). ``make check-clocks`` reads the same tree on estimated wires of that layout: registers from 286 to 297 ps at SS and the 13 SRAM clock pins from 288 to 298 ps, so the SRAMs sit within the registers' spread, at its late end on average. ``core_clk`` and ``ctl_clk`` are asynchronous in functional operation. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -432,7 +432,7 @@ The test enable of every clock gate is ``scan_en``. Clock gates, synchronizers a
 Scan
 ----
 
-All flops are replaced by scan flops after the floorplan, and placement stitches them into eight chains of near equal length after the first global placement. The 4,911 flops of the frozen RTL make chains of 613 to 614 flops. A chain that crosses from ``ctl_clk`` to ``core_clk`` does so through a lockup latch, to absorb the skew between the two trees. No chain ends on a synchronizer's first stage, because that flop samples another domain and its captured value can be metastable. In ``shift`` both clocks run at 10 ns from the tester with ``scan_en`` at 1, and the clock gates are open through their test enable. Reset is synchronous everywhere, so scan needs no reset bypass.
+All flops are replaced by scan flops after the floorplan, and placement stitches them into eight chains of near equal length after the first global placement. The 4,911 flops of the frozen RTL make chains of 613 to 614 flops, and the spare flops stay off the chains until a change takes one (Spare cells). A chain that crosses from ``ctl_clk`` to ``core_clk`` does so through a lockup latch, to absorb the skew between the two trees. No chain ends on a synchronizer's first stage, because that flop samples another domain and its captured value can be metastable. In ``shift`` both clocks run at 10 ns from the tester with ``scan_en`` at 1, and the clock gates are open through their test enable. Reset is synchronous everywhere, so scan needs no reset bypass.
 
 The tester drives both clock pins from one clock in ``shift``, and their rising edges may be up to 100 ps apart at the pins. The ``shift`` constraints therefore time the two clocks as one, with 100 ps added to the uncertainty between them, so that every chain hop between the trees, the lockup latches included, has a setup and a hold check at every corner. The functional crossings into D pins are the only paths between the clocks without a hold check in ``shift``, because with ``scan_en`` at 1 every scan flop loads SI. The crossing bounds of ``func`` (``constraints/crossings.sdc``) are not read in ``shift``.
 
@@ -725,14 +725,14 @@ The macros draw about 51 mA at 0.63 V. The leaf columns draw 8 mW each in 33 by 
 
 The grid as built (``flow/pdn.tcl``) has M5 straps every 2.7 um, offset so that no strap pair sits on a macro edge, M6 straps every 10.8 um, M6 and M7 every 5.4 um over the tree macros only, and 1.6 um M8 and M9 straps every 21.6 um. About 93% of the M6 tracks over the leaf columns stay free. The block is fed at its M9 pins, which are the chip grid's own straps running on over the block from the bumps, so the block's share of the drop starts there and the chip's share lies above them. Each M9 strap then carries about 10 mA and the M8 and M9 layers add under 0.5 mV.
 
-Sign-off run closure-base measured 90.8 mW at the typical corner over the sustained workload, 76.3 mW of it in the macros (their Liberty power and the counts above), and a static drop of 1.08% on VDD and 1.03% on VSS, worst at level 6's and level 4's macros. The first grid, with 0.12 um M5 straps every 5.4 um and M6 every 21.6 um, had dropped 3.91% and 3.15%, limited by the climb from the macros' M4 pins through M5. The figures rest on the macros' typical-only models and are estimates.
+Sign-off run release-1.1 measured 91.4 mW at the typical corner over the sustained workload, 76.3 mW of it in the macros (their Liberty power and the counts above), and a static drop of 1.08% on VDD and 1.03% on VSS, worst at level 6's and level 4's macros (90.8 mW and the same drop in release 1.0). The first grid, with 0.12 um M5 straps every 5.4 um and M6 every 21.6 um, had dropped 3.91% and 3.15%, limited by the climb from the macros' M4 pins through M5. The figures rest on the macros' typical-only models and are estimates.
 
 Late changes
 ------------
 
-ECO 1 makes the rule's reserved bit invert the destination port range match. ECO 2 returns a miss for a key whose walk leaves level 10 with a node child in either partition, and sets a sticky flag in bit 1 of ``STATUS``. The interface specification gives both under Revisions. Each ECO adds at most 150 instances and moves at most 600. Macros, pins, power grid and clock tree stay frozen, and new flops join existing clock-gate leaves and scan chains.
+ECO 1 makes the rule's reserved bit invert the destination port range match. ECO 2 returns a miss for a key whose walk leaves level 10 with a node child in either partition, and sets a sticky flag in bit 1 of ``STATUS``. ECO 3 sets the revision field of ``ID`` to 0x03, so that software can tell the late revision from the base. The interface specification gives all three under Revisions. ECO 1 and ECO 2 each add at most 150 instances and move at most 600. Macros, pins, power grid and clock tree stay frozen, and new flops join existing clock-gate leaves and scan chains. ECO 3 is made in metal and vias only, from the spare cells of the base layout (Spare cells below).
 
-Each change is an RTL patch in ``eco/``, applied by make to a copy of the sources, and a script on the routed database of the revision before it (``flow/eco1.tcl``, ``flow/eco2.tcl``, with the shared steps in ``flow/eco_layout.tcl``). The base revision's RTL and scripts are unchanged, so make rebuilds the base database first and the changes on top of it. ECO 2 starts from the ECO 1 database, so its revision holds both changes.
+Each change is an RTL patch in ``eco/``, applied by make to a copy of the sources, and a script on the routed database of the revision before it (``flow/eco1.tcl``, ``flow/eco2.tcl``, ``flow/eco3.tcl``, with the shared steps in ``flow/eco_layout.tcl``). The base revision's RTL is unchanged, so make rebuilds the base database first and the changes on top of it. ECO 2 starts from the ECO 1 database and ECO 3 from the ECO 2 database, so the late revision holds all three changes, and its patches are those of ECO 1 and ECO 2 with its own on top. The base layout now holds the spare cells, so it is a new layout and is signed off again. ECO 1 and ECO 2 are made on it as before. They add cells, leave the spares unused and stay within their budgets.
 
 .. list-table:: Cells of each change
    :header-rows: 1
@@ -747,10 +747,130 @@ Each change is an RTL patch in ``eco/``, applied by make to a copy of the source
    * - ECO 2
      - two leaf bits of level 10's node register (its node clock), a failure bit beside the partition bit in each of the leaf read, data and match stages and the two priority rounds and the bucket (the ungated clock), one beside the waiting bucket (its gated clock), and the flag beside the overrun flag (ungated)
      - the failure from the chosen child's leaf bit, an inverter between stages (the scan flops have only an inverted output), the failure gating the eleven hit and rule inputs of the result register, the flag's set and clear, and bit 1 of the read data
+   * - ECO 3
+     - none
+     - bit 1 of the read data loaded with its data or the ID read, through a spare inverter and a spare NAND2, with no cell added
 
-Gate and net names of the routed netlist follow no source name, so ECO 1's splice points are found by function. ``scripts/eco_points.py`` simulates the routed netlist from 4,096 random register and macro values, chosen so that each condition of a rule holds about half the time, and takes the nets whose values equal a rule's destination port match or its two bound compares (in either polarity). It accepts a cut only when driving those nets' loads with the inverted match gives the changed rule at the match register, and when all eight cuts together change no other register input or output. In the base layout one rule's match is a single net, and the other seven rules take their two bound compares at gate pins of their own. ECO 2 needs only the core reset and the status address decode from it, the rest is found by register and pin name.
+Gate and net names of the routed netlist follow no source name, so ECO 1's splice points are found by function. ``scripts/eco_points.py`` simulates the routed netlist from 4,096 random register and macro values, chosen so that each condition of a rule holds about half the time, and takes the nets whose values equal a rule's destination port match or its two bound compares (in either polarity). It accepts a cut only when driving those nets' loads with the inverted match gives the changed rule at the match register, and when all eight cuts together change no other register input or output. In the base layout one rule's match is a single net, and the other seven rules take their two bound compares at gate pins of their own. ECO 2 needs only the core reset and the status address decode from it, the rest is found by register and pin name. ECO 3 needs the ID read decode, which the netlist holds only in complemented form, and the data input of read data bit 1.
 
-New flops are placed on a register of the same stage, on its clock net, and go into its scan chain just ahead of it. New gates start at the middle of the drivers of their inputs and the loads of their outputs, and are legalized with every cell of the start database locked, so no start cell moves. The nets whose pins changed are routed again incrementally. The proof of each revision against its patched RTL is ``make eco-equivalence ECO=eco1`` (and ``eco2``), and sign-off checks it again (equiv, rtl and frozen).
+New flops are placed on a register of the same stage, on its clock net, and go into its scan chain just ahead of it. New gates start at the middle of the drivers of their inputs and the loads of their outputs, except ECO 1's range gates, which start beside their first load so that the match gate, a ``NOR2x2``, drives the long wire from the rule compare, and are legalized with every cell of the start database locked, so no start cell moves. The nets whose pins changed are routed again incrementally. The proof of each revision against its patched RTL is ``make eco-equivalence ECO=eco1`` (and ``eco2``, ``eco3``), and sign-off checks it again (equiv, rtl and frozen).
+
+ECO 3 changes the ID value in bit 1 only. ``flow/eco3.tcl`` loads the register of read data bit 1 (``u_control.read_data[1]``) with its data or the ID read, as a NAND2 of the data through an inverter and the complemented ID read decode. Both gates are the free spares of their function nearest to the register. No cell is added, removed, moved or resized, fill and taps are unchanged, and only the nets on the two spares' pins are routed again (5 nets, their island's tie net among them). The RTL patch changes the ID constant of the control unit, and the bench patch the expected ID of the testbench and of the reference model.
+
+ECO 3's sign-off configuration (``signoff/nacrite_pce-eco3.toml``) starts its frozen check from ECO 2's final DEF and keeps the ports, the base layers, the placement, the pins and their order, the outline, the clock tree and the grid layers M8 and M9, with goals of no cell added and no cell moved. Its fault ``base_id_expected`` runs the ECO 3 bench with the base revision's ID expected, and the bench check must fail.
+
+Spare cells
+-----------
+
+The base layout holds spare cells, so that a change after the base layers are made can be done in metal and vias only. ``flow/spares.tcl`` places them in the scan stitch step, after the first global placement and before the chains are cut. There are 386 spares, 68 flops and 318 gates, in 46 islands. Each island is one row of abutted cells with a tie-low cell that holds every spare gate input low. In the routed base of run release-1.1 the spares are 1.69% of the 22,845 standard cells (fill and taps aside), and 1.89% with the tie cells.
+
+Mix
+~~~
+
+The mix follows the late changes themselves. The table counts the cells that ECO 1 and ECO 2 added in release 1.0 against the spares.
+
+.. list-table:: Cells of the late changes and spare cells, by kind
+   :header-rows: 1
+   :widths: 28 12 12 16 14 18
+
+   * - Kind
+     - ECO 1
+     - ECO 2
+     - Share of both
+     - Spares
+     - Share of spares
+   * - flops (``SDFHx1``)
+     - 8
+     - 10
+     - 22%
+     - 68
+     - 18%
+   * - inverters
+     - 9
+     - 12
+     - 26%
+     - 68
+     - 18%
+   * - NAND2 and NOR2
+     - 8
+     - 4
+     - 15%
+     - 114
+     - 30%
+   * - AND3 and AND4
+     - 0
+     - 13
+     - 16%
+     - 29
+     - 8%
+   * - XOR2 and XNOR2
+     - 13
+     - 0
+     - 16%
+     - 92
+     - 24%
+   * - AO22, OR2 and AOI211
+     - 0
+     - 3
+     - 4%
+     - 15
+     - 4%
+   * - all
+     - 38
+     - 42
+     - 100%
+     - 386
+     - 100%
+
+Every cell of ECO 1 lies in the leaf compare, at the rule match of leaf macro 3's rules and the info flops beside leaf macro 4, and every XOR2 and XNOR2 of both changes is ECO 1's. ECO 2's cells are spread over level 10, the leaf and resolve stages and the control port. The islands are therefore of two kinds. Leaf islands carry what one rule of ECO 1 takes, twice over, with their gates in SLVT because the leaf compare's paths are the block's tightest. General islands are LVT, and their sixth cell takes the rarer kinds of the changes in turn. NAND2, NOR2 and inverters also build any function that an island lacks, at the cost of a gate level.
+
+.. list-table:: Island kinds
+   :header-rows: 1
+   :widths: 14 10 12 46 18
+
+   * - Kind
+     - Islands
+     - Spares each
+     - Cells
+     - Flavour
+   * - leaf
+     - 22
+     - 11
+     - two ``SDFHx1``, two ``INVx2``, two ``NOR2x2``, two ``XNOR2x2``, two ``XOR2x2``, ``NAND2x1``
+     - flops LVT, gates SLVT
+   * - general
+     - 24
+     - 6
+     - ``SDFHx1``, ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AND3x1``, and one of ``AO22x1``, ``OR2x2``, ``AOI211x1``, ``AND4x1`` and ``XOR2x2`` in turn
+     - LVT
+
+The plan was changed twice after trials of it (below). The first plan gave 19 leaf islands one ``NOR2x1``, one ``XNOR2x2`` and one ``XOR2x2`` each. Its trial missed setup by 40 ps on a rule match whose spare NOR2 drove the long wire to its XOR with a 100 ps slew, and the later rules found their gates up to 54 um away, because the earlier rules had taken the near ones. The leaf islands then got two of each gate, with the NOR2 at twice the drive. With ECO 1's gates placed beside their loads, the trial then missed by 37 ps, because six of the eight rules' match gates meet their loads at x 119 to 132 um and y 151 to 167 um, where one leaf island stood, and took gates from islands up to 32 um off. Three leaf islands were added there.
+
+Islands
+~~~~~~~
+
+The general islands sit at the middle of each 20 um square that held 40 cells or more in the routed layout of release 1.0, outside the leaf compare, so that they follow the logic. The leaf islands sit in the leaf compare: two across between the leaf SRAM columns (x 97 to 135 um, at y 50, 80, 110, 135, 158 and 166 um, and one more at y 150) and three across in the channel east of leaf macro 1 (x 177, 202 and 225 um, at y 128, 148 and 163 um), along the wires that ECO 1's gates took between the rule compare beside leaf macro 3 and their loads. They are densest at the top of the channel between the leaf columns, where the rule matches meet the match registers. A centre that falls on a macro moves to the nearest free run of a row within 20 um, 4 um clear of the macro for its pin access. The integration notes list the islands.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop has its D and scan inputs tied low, its scan enable on ``scan_en``, and its clock on the clock net of the ``core_clk`` register nearest to it when the spares are placed, so the clock tree builder puts it into that register's leaf, gated or ungated. No spare flop is on ``ctl_clk``. The control port's side has only 121 registers, and spare flops there became part of the set whose mean arrival is the reference of the control port budgets (one spare was that reference pin in a trial layout). The spare gates are ``dont_touch``, so that no repair sizes or removes them. The spare flops are left free, because the clock tree builder refuses a ``dont_touch`` sink. Every spare is FIRM, so no later placement moves it.
+
+The spare flops stay off the scan chains until a change takes one. A tied flop that nothing reads holds no state that the equivalence proof has to match, whereas a spare flop inside a chain is an extra register with a fan-out, which the proof leaves undecided (33 such registers in the first plan's ECO 3). The own scan check accepts a flop off the chains only when its name marks it as a spare and nothing reads its output.
+
+A change that takes a spare flop connects its D input and its QN output, and puts it into the chain just ahead of a neighbouring register of the same clock by moving that register's scan input to the spare's QN net and the old scan net to the spare's scan input. It takes only a spare of the neighbour's clock, because a flop of one clock inside the other clock's part of a chain has no lockup latch (in the first trial, a ``ctl_clk`` spare moved to a ``core_clk`` leaf missed hold in ``shift`` by 209 ps). When the change needs another clock-gate leaf than the one the spare sits on, its CLK pin moves to that leaf's net, in metal only. The frozen check's clock tree comparison then reports the moved sink, so the change's sign-off configuration lists that flop under ``[frozen]`` ``except``, with the reason. A spare flop that stays on its leaf needs no entry, and the spare gates need none.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A spare is free while every input other than clock and scan enable sits on its island's tie net. ``flow/eco_layout.tcl`` takes the free spare of a function nearest to the place that the change's cell would get (``eco_spare``), wires a spare gate's inputs and output to the change's nets (``eco_spare_gate``), takes a spare flop onto a neighbour's leaf and chain (``eco_spare_flop``), and routes again only the nets whose pins changed, with no cell placed (``eco_route_only``). The spare's ``dont_touch`` and that of its tie net are lifted for the pins that move.
+
+Checks and trial
+~~~~~~~~~~~~~~~~
+
+The base's own checks run with the spares in. The scan shift simulation runs through every chain and counts the free spare flops apart, the SLVT share counts the SLVT spare gates, and the equivalence proof of the routed base against the RTL passes, because no spare drives any functional logic.
+
+The plan was tried on ECO 1, made again from the spares alone in metal and vias only on the base with spares (``flow/trial1.tcl``, ``make trial-spares``, with its own sign-off configuration ``signoff/nacrite_pce-trial1.toml``). The trial is not delivered. The run record is ``runs/spares.rst``.
 
 RTL freeze
 ----------
