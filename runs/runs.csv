@@ -23,3 +23,11 @@ ci-3,2026-12-20,36ec2a0,fresh clone: .ci/run with an empty HOME (make ci),placem
 release-1.0,2026-12-20,36ec2a0,fresh clone with an empty build folder: make signoff (three revisions to GDS and views; own checks; equivalence; three whole sign-off runs) and signoff run --release on each,+37.1,0,+5.1,0,0,3202,47.5,"SIGNOFF PASS for base (29 passed), ECO 1 and ECO 2 (30 each), record included; --release PASS on all three; make signoff 60 min, 107 min with the release runs; ECO 1 and ECO 2 setup +4.7 and +4.8 ps"
 drc-seeds,2026-12-20,9b88c7e (layouts),signoff run --only drc --seed 1 to 4 on each revision,,,,,0,,,"12 runs pass, 0 judged markers; 165 distinct windows over four seeds, 187 with the default draw, of 459; 31 of 38 ECO 1 and 41 of 42 ECO 2 added cells in drawn windows"
 ci-4,2026-12-20,dcfa74f,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,,"pass in 10 min (572 s) on the release commit"
+spare-1,2026-12-20,working tree of 94c5eed,routed (base and late changes),+30.2,0,+4.1,0,,,,"first spare plan, spare flops in the chains: ECO 1 and ECO 3 -0.4 ps at SS; ECO 3's proof left 33 spare flops undecided; trial -35.0 ps (runs/spares.rst)"
+spare-2,2026-12-20,working tree of 94c5eed,routed (base and late changes),,,,0,,,,"spare flops off the chains, ECO 1's match gate NOR2x2 and range gates at their loads: ECO 1 +3.6 ps; trial -40.4 ps"
+spare-3,2026-12-20,1f868cc,routed (base and late changes),+48.0,0,+3.8,0,0,3267,47.7,"second plan: ECO 1 +48.0 ps, trial +29.1 ps; whole runs of base and ECO 3 failed only electrical (a hold buffer's slew 0.325 ns at SS)"
+spare-4,2026-12-20,5e4f271,routed (base and late changes),+19.7,0,+0.2,0,,,,"slew repaired with 10% in hand: electrical clean, hold +0.2 ps at FF on a control port input referenced to a ctl_clk spare flop"
+spare-5,2026-12-20,f1ec301,routed (base and late changes),+41.7,0,+7.7,0,,,,"spare flops on core_clk only: ECO 1 -6.4 ps at SS, trial -27.7 ps"
+spare-6,2026-12-20,e7a2d25,routed (late changes),,,,0,,,,"ECO 1's match gate beside its load: ECO 1 +17.5 ps; trial -37.1 ps"
+spare-7,2026-12-20,4773048,routed (base and late changes),+39.1,0,-2.4,0,,,,"third plan: setup met (trial +19.7 ps), hold -2.4 ps at FF into leaf macro 3's write data"
+spare-8,2026-12-20,ceb58e9,routed (base and late changes),+40.5,0,+9.9,0,,,,"hold to 20 ps and design rules repaired after the hold repair: ECO 1 +40.4 ps, ECO 3 +40.3 ps, trial +27.5 ps, all with electrical clean"
