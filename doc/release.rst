@@ -1,10 +1,216 @@
+Nacrite-PCE releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 hands Nacrite-PCE to chip integration in two revisions: the base revision, whose layout now holds spare cells, and the late revision, ECO 3, which contains ECO 1 and ECO 2 and reads its revision in ``ID``. ECO 1 and ECO 2 are built and signed off as the steps between them and are not handed off. The design files, constraints and scripts of the release are those of commit bcdcc7e, from which run release-1.1 rebuilt and signed off every revision in a fresh clone with an empty build folder (runs/release-1.1.rst).
+
+Release 1.1 closes the two cases of the review of release 1.0 (the design review, E1 and E2). Software can tell the revisions apart, since the late revision reads 0x4E504303 in ``ID`` and the base 0x4E504301 (the interface specification, Revisions). The base layout holds 386 spare cells in 46 islands, planned from the late changes (the specification, Spare cells), and ECO 3 was made from two of them in metal and vias only, with its base layers, placement and clock tree frozen and no cell added or moved.
+
+The base is a new layout, so every revision was built and signed off again. RTL, outline, macros, pins and constraints are those of release 1.0. The flow changed where the new layout showed a need: spare cells after the first global placement, hold repaired to 20 ps, and max slew repaired with 10% in hand and once more after the global route step's hold repair (runs/spares.rst). ECO 1 places its match and range gates beside their loads.
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+From a fresh clone with an empty build folder, ``make signoff`` builds the base revision from the RTL to GDS and views, makes the three late changes on its routed database in turn, builds the late revision's views, runs the own checks and the equivalence proofs of each revision, signs off the four revisions with one whole run each (two side by side), and runs the spare trial. In run release-1.1 this took 77 minutes. ``signoff run --release`` then ran on each configuration with its own ``--out``.
+
+.. list-table:: Hand-off
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Revision
+     - Make target
+     - Views
+   * - base
+     - ``make views``
+     - ``build/views``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner, SDC of ``func`` and ``shift``
+   * - late (ECO 3)
+     - ``make views-eco3``
+     - ``build/views-eco3``: the same set
+
+No view is committed. The integration notes give each view's corner, mode and source, the spare cells and how a metal-only change uses them, ``ID`` by revision, and what an integrator needs beyond the views.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below is from run release-1.1. Figures on SRAM paths, power and IR drop rest on the fakeram macros' typical-only views with the kit's corner factors, and are estimates.
+
+.. list-table:: Targets against run release-1.1
+   :header-rows: 1
+   :widths: 16 24 18 14 14 14
+
+   * - Target
+     - Requirement
+     - Base
+     - ECO 1
+     - ECO 2
+     - ECO 3
+   * - core clock, setup
+     - 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05
+     - +40.5 ps (estimate)
+     - +40.4 ps (estimate)
+     - +40.3 ps (estimate)
+     - +40.3 ps (estimate)
+   * - hold
+     - at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95
+     - +9.9 ps (estimate)
+     - +9.9 ps (estimate)
+     - +9.7 ps (estimate)
+     - +9.7 ps (estimate)
+   * - scan shift
+     - 100 MHz, 8 chains, both clock pins from the tester within 100 ps
+     - setup +435 ps, hold +9.9 ps, lockup latches included; chains of 613 to 614 flops, spare flops off the chains
+     - setup +435 ps; 613 to 620 flops
+     - setup +435 ps; 613 to 621 flops
+     - setup +435 ps; 613 to 621 flops
+   * - control clock
+     - 250 MHz, asynchronous
+     - every crossing bounded by 833 ps and listed
+     - same
+     - same
+     - same
+   * - port budgets
+     - key in 340 ps, result out 420 ps, control 1.8 ns
+     - met; port registers within 6.9 ps of the mean arrival
+     - met, 6.7 ps
+     - met, 6.9 ps
+     - met, 6.9 ps
+   * - throughput
+     - at least 595 M lookups/s
+     - 597.9 M/s at 126 keys in 253 cycles
+     - 597.9 M/s
+     - 597.9 M/s
+     - 597.9 M/s
+   * - latency
+     - fixed, at most 30 cycles
+     - 30 cycles
+     - 30
+     - 30
+     - 30
+   * - clock tree
+     - frozen through the changes
+     - 269 ps insertion at SS, 16 ps skew
+     - unchanged (16 ps)
+     - unchanged (18 ps on extracted wires)
+     - unchanged (18 ps)
+   * - late change size
+     - at most 150 cells added and 600 moved; ECO 3 metal only
+     -
+     - 38 added, 0 moved, 86 nets routed again
+     - 42 added, 0 moved, 92 nets routed again
+     - 0 added, 0 moved, 2 spares wired, 5 nets routed again, base layers frozen
+   * - ``ID``
+     - software tells the revisions apart
+     - 0x4E504301
+     - 0x4E504301
+     - 0x4E504301
+     - 0x4E504303
+   * - spare cells
+     - about 1 to 2% of instances, planned from the late changes
+     - 386 in 46 islands, 1.69% of 22,845 standard cells
+     - unused
+     - unused
+     - 2 used
+   * - equivalence
+     - each revision proved against its RTL
+     - routed netlist = RTL
+     - EQUIVALENT (own proof and sign-off's equiv and rtl)
+     - EQUIVALENT (same)
+     - EQUIVALENT (same)
+   * - SLVT share
+     - at most 35% of instances
+     - 7.43% of standard cells
+     - 7.55%
+     - 7.53%
+     - 7.53%
+   * - outline
+     - 1.6:1, 46% at the start of placement, die area at most 45,417 um2
+     - 269.568 x 168.480 um (45,417 um2), 46.15%
+     - unchanged
+     - unchanged
+     - unchanged
+   * - monitor square
+     - 16 um at the south-east corner, no cells, no M1 to M5 shapes
+     - none found
+     - none found
+     - none found
+     - none found
+   * - routing layers
+     - signals on M1 to M7, chip grid on M8 and M9
+     - no signal above M7
+     - same
+     - same
+     - same
+   * - static IR drop
+     - at most 2% per rail
+     - 1.08% VDD, 1.03% VSS (estimate)
+     - 1.08%, 1.03% (estimate)
+     - 1.08%, 1.03% (estimate)
+     - 1.08%, 1.03% (estimate)
+   * - power
+     - not bounded
+     - 91.4 mW at TT, 76.3 mW in the macros (estimate)
+     - 91.5 mW (estimate)
+     - 91.6 mW (estimate)
+     - 91.6 mW (estimate)
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - pass, no router violations
+     - pass
+     - pass
+     - pass
+   * - size
+     - 25,400 cells planned
+     - 12,610 synthesized cells, 4,911 flops, 22,845 placed
+     - 12,677; 4,919 flops; 22,883 placed
+     - 12,709; 4,929 flops; 22,925 placed
+     - 12,706; 4,929 flops; 22,925 placed
+   * - coverage, mutants
+     - 90% lines and branches; 26 of 30 and 14 of 20
+     - 100%; 29 of 30 and 20 of 20
+     - 100%; 29 of 30 and 19 of 20
+     - 100%; 29 of 30 and 20 of 20
+     - 100%; 29 of 30 and 20 of 20
+   * - spare trial
+     - ECO 1 from spares alone, metal only (not delivered)
+     - setup +27.5 ps at SS, hold +9.9 ps at FF, all 38 cells found a spare within 25 um
+     -
+     -
+     -
+
+The own checks passed on every revision (scan shift through every chain with the free spare flops counted apart, no unknown output after reset, SLVT share, clock arrivals, the macros' corner factors, the floorplan), each seen to fail on a broken input, and the equivalence checker proved each routed netlist equal to its RTL.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+In run release-1.1, ``make signoff`` ended in SIGNOFF PASS for the base revision (29 checks passed), ECO 1 (30), ECO 2 (30) and ECO 3 (31, with its frozen check and its fault), and the spare trial met setup and hold with its frozen check clean. ``signoff run --release`` then ran on each configuration. The lines of the reports are in runs/release-1.1.rst. ``signoff/pending`` is empty. CI (``.ci/run`` on a fresh clone with an empty HOME) passed on commit bcdcc7e (run ci-6).
+
+Not judged
+~~~~~~~~~~
+
+- Antenna rules: the kit has none, so sign-off's antenna check is not applicable.
+- DRC outside the windows drawn: the deck runs on 92 of the 459 windows in each run. The five nets that ECO 3 rewired lie wholly in windows drawn on ECO 3: the default draw covered all but part of the ID read decode's net, and a second draw (``--seed 2``, run drc-eco3-seed2) covered the rest. Both passed with no judged marker. The windows that no draw reached hold no cell or wire of ECO 3, but they hold base cells and the added cells of ECO 1 and ECO 2 that no run judged.
+- The SRAMs' own timing beyond their views, as in release 1.0.
+- LVS below the cells, glitch power, crossings beyond their structure and equivalence with ``scan_en`` at 1, as in release 1.0.
+- The spare trial is judged by sign-off's timing and frozen checks only, and its netlist is not proved against ECO 1's RTL (runs/spares.rst).
+
+Weaknesses
+~~~~~~~~~~
+
+- ECO 1's worst path is a leaf rule's match, and its margin at SS follows the base layout more than the change. With one placement rule it went from -6.4 to +48.0 ps on two bases tried during this release; with the present rule it is +40.4 ps on the released base, of which the change's gates take about 100 ps (runs/spares.rst).
+- Hold is repaired to a uniform 20 ps, which added about 2,300 hold buffers, where the few paths that extraction put under the old 10 ps margin needed a handful.
+- The spare flops sit on the leaf of their nearest register, so a change that needs a gated leaf moves the spare's clock pin and lists it under the frozen check's ``except`` (six of eight flops in the trial). No spare flop is on ``ctl_clk``.
+- The spare trial took spares for one change on an unused base, and a second change would find fewer near the leaf compare.
+- Two mutants survive within the bars, a walk failure and a ``STATUS`` clear in the same cycle cannot be told apart at the ports, and the bench never comes near the restarted-write bound, as in release 1.0.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands Nacrite-PCE to chip integration in two revisions: the base revision, and the revision with both late changes (ECO 2, which contains ECO 1). ECO 1 alone is built and signed off as the step between them and is not handed off. The design files, constraints and scripts of the release are those of commit 36ec2a0, from which run release-1.0 rebuilt and signed off every revision in a fresh clone. The release commit adds this record, the run's record and the README's figures to it.
 
 Building the release
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 From a fresh clone with an empty build folder, ``make signoff`` builds the base revision from the RTL to GDS and views, makes both late changes on its routed database, builds the views of the revision with both changes, runs the own checks and the equivalence proofs of each revision, and ends with one whole sign-off run per revision. In run release-1.0 this took 60 minutes. ``signoff run --release`` then ran on each of the three configurations, each with its own ``--out``.
 
@@ -25,7 +231,7 @@ From a fresh clone with an empty build folder, ``make signoff`` builds the base 
 No view is committed. The integration notes give each view's corner, mode and source, and what an integrator needs beyond the views: pin sides and layers, the supply straps and how the chip grid feeds them, the monitor keep-out, the port budgets and their reference, the scan clocks, the reset sequence and the differences between the revisions.
 
 Targets and measured figures
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure below is from run release-1.0. The fakeram macros have a typical-only Liberty view, and their arcs are scaled by the kit's corner factors (the specification, Macro corner factors), so figures on SRAM paths, power and IR drop are estimates.
 
@@ -112,12 +318,12 @@ Every figure below is from run release-1.0. The fakeram macros have a typical-on
 The own checks passed on every revision (scan shift through every chain, no unknown output after reset, SLVT share, clock arrivals, the macros' corner factors, the floorplan), each seen to fail on a broken input, and the equivalence checker proved each routed netlist equal to its RTL.
 
 Sign-off verdicts
------------------
+~~~~~~~~~~~~~~~~~
 
 In run release-1.0, ``make signoff`` ended in SIGNOFF PASS for the base revision (29 checks passed), ECO 1 (30) and ECO 2 (30), and ``signoff run --release`` passed on each configuration with nothing open. The lines of the reports are in runs/release-1.0.rst. ``signoff/pending`` is empty. CI (``.ci/run`` on a fresh clone with an empty HOME) passed on commit 36ec2a0 in 11 minutes (run ci-3).
 
 Not judged
-----------
+~~~~~~~~~~
 
 - Antenna rules: the kit has none, so sign-off's antenna check is not applicable.
 - DRC outside the windows drawn: the deck runs on 92 of the 459 windows of about 10 um in each run. Four further draws for each revision (run drc-seeds) all passed and raised the windows judged to 187, but 272 were drawn by no run, among them windows that hold 7 of ECO 1's 38 added cells and 1 of ECO 2's 42 (runs/closure.rst).
@@ -128,7 +334,7 @@ Not judged
 - Equivalence with ``scan_en`` at 1: the proofs hold ``scan_en`` at 0 and leave the scan outputs out. The scan chains are checked by the own scan shift simulation.
 
 Weaknesses
-----------
+~~~~~~~~~~
 
 - The late revisions meet SS by under 5 ps. Their worst path is a leaf rule's match, which the ECO 1 gates lengthen by 86 ps on a wire of about 100 um (runs/closure.rst).
 - Two mutants survive within the bars: the control capture gate's enable inverted (every draw), and level 2's node valid without its reset (ECO 1's draw). Both were reasoned to be invisible at the ports within the specification (runs/eco.rst). The base bench catches the second only with reset pulses shorter than the specification's minimum of three edges.

@@ -454,7 +454,7 @@ The design was planned at 3,000 to 4,500 um2 of cells, from about 5,500 flops an
 
 The planned size in the sign-off limits was corrected to the design's own count: 25,400 cells, twice the 12,661 cells of the frozen RTL's synthesis with eight rules per bucket, the top of the parameter's range. The earlier figure of about 48,000 instances was an estimate.
 
-The frozen RTL first synthesized to 12,661 cells with 4,911 flops, and with scan flops swapped in *C* was 2,520 um2 plus an estimated 134 um2 of taps. That gave *A* = 45,375 um2 and *H* = 168.4 um, which was rounded up to the row and placement grid, 168.480 um (624 rows of 0.27 um). The outline is therefore 269.568 by 168.480 um, a die and core area of 45,417 um2, and it is fixed. ``flow/floorplan.py`` takes it as given, and ``scripts/check_floorplan.py`` holds the die to it and reports the utilization at the start of placement against 46% (46.01% in run closure-1, where synthesis gives 12,610 cells under the present constraints). The leaf columns (168.12 um with their gaps) fit with 0.36 um to spare. The table below keeps the planned figures for comparison.
+The frozen RTL first synthesized to 12,661 cells with 4,911 flops, and with scan flops swapped in *C* was 2,520 um2 plus an estimated 134 um2 of taps. That gave *A* = 45,375 um2 and *H* = 168.4 um, which was rounded up to the row and placement grid, 168.480 um (624 rows of 0.27 um). The outline is therefore 269.568 by 168.480 um, a die and core area of 45,417 um2, and it is fixed. ``flow/floorplan.py`` takes it as given, and ``scripts/check_floorplan.py`` holds the die to it and reports the utilization at the start of placement against 46% (46.01% in run closure-1, where synthesis gives 12,610 cells under the present constraints, and 46.15% in run release-1.1 with the spare cells in). The leaf columns (168.12 um with their gaps) fit with 0.36 um to spare. The table below keeps the planned figures for comparison.
 
 .. list-table:: Outline and derived sizes (um, um2)
    :header-rows: 1

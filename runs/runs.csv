@@ -13,16 +13,16 @@ eco-2,2026-12-20,4162609 (eco/eco2/rtl.patch),ECO 2 on the ECO 1 layout + sign-o
 fresh-1,2026-12-20,3855502,fresh clone: make signoff (three revisions to GDS and views; own checks; three whole sign-off runs),+44.1,0,+6.8,0,0,3126,47.3,"base SIGNOFF PASS; ECO 1 and ECO 2 FAIL in bench and the checks that run it (their bench patches were not yet written); 43 min"
 signoff-eco1,2026-12-20,1ec5ab1,whole sign-off of ECO 1 (--record),+44.1,0,+6.8,0,0,3131,47.4,"SIGNOFF PASS; 90.6 mW; IR 1.08%; mutants 28 of 30 and 19 of 20"
 signoff-eco2,2026-12-20,0117052,whole sign-off of ECO 2 (--record),+44.1,0,+6.7,0,0,3137,47.4,"SIGNOFF PASS; 90.7 mW; IR 1.08%; mutants 28 of 30 and 20 of 20"
-ci-2,2026-12-20,b6b58da,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,,"pass in 9 min: function group of the base, flow to global placement, equivalence, early sign-off, both revisions' benches"
+ci-2,2026-12-20,b6b58da,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 9 min: function group of the base, flow to global placement, equivalence, early sign-off, both revisions' benches"
 fresh-2,2026-12-20,b6b58da,fresh clone: make signoff (three revisions to GDS and views; own checks; equivalence; three whole sign-off runs),+44.1,0,+6.7,0,0,3137,47.4,"SIGNOFF PASS for base (28 passed), ECO 1 and ECO 2 (29 passed each, record included); 45 min; survivors: capture gate (all), level 2 node valid reset (ECO 1 draw)"
 closure-1,2026-12-20,1834ba8,base to GDS (make flow-final) and sign-off timing (--only timing),+37.1,0,+5.1,0,,3202,46.0,"macro corner factors in the constraints; read cycle closes at SS; shift timed as one tester clock, lockup latches' hold at FF +21.6 to +37.2 ps"
 closure-base,2026-12-20,f69c5d6 (bench change in progress),whole sign-off of the base (--record),+37.1,0,+5.1,0,0,3202,47.5,"SIGNOFF PASS (28 passed); 90.8 mW; IR 1.08%; mutants 29 of 30 and 20 of 20"
 closure-eco1,2026-12-20,f69c5d6 (bench change in progress),make ecos and whole sign-off of ECO 1 (--record),+4.7,0,+5.4,0,0,3208,47.5,"SIGNOFF PASS (29 passed); 38 cells added, 0 moved; 90.9 mW; IR 1.08%; mutants 29 of 30 and 19 of 20"
 closure-eco2,2026-12-20,f69c5d6 (bench change of 9b88c7e),whole sign-off of ECO 2 (--record),+4.8,0,+6.1,0,0,3214,47.5,"SIGNOFF PASS (29 passed); 42 cells added, 0 moved, 92 nets routed again; 91.0 mW; IR 1.08%; mutants 29 of 30 and 20 of 20"
-ci-3,2026-12-20,36ec2a0,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,,"pass in 11 min (651 s): function group, corner factor check, flow to global placement, equivalence, early sign-off, both revisions' benches"
+ci-3,2026-12-20,36ec2a0,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 11 min (651 s): function group, corner factor check, flow to global placement, equivalence, early sign-off, both revisions' benches"
 release-1.0,2026-12-20,36ec2a0,fresh clone with an empty build folder: make signoff (three revisions to GDS and views; own checks; equivalence; three whole sign-off runs) and signoff run --release on each,+37.1,0,+5.1,0,0,3202,47.5,"SIGNOFF PASS for base (29 passed), ECO 1 and ECO 2 (30 each), record included; --release PASS on all three; make signoff 60 min, 107 min with the release runs; ECO 1 and ECO 2 setup +4.7 and +4.8 ps"
 drc-seeds,2026-12-20,9b88c7e (layouts),signoff run --only drc --seed 1 to 4 on each revision,,,,,0,,,"12 runs pass, 0 judged markers; 165 distinct windows over four seeds, 187 with the default draw, of 459; 31 of 38 ECO 1 and 41 of 42 ECO 2 added cells in drawn windows"
-ci-4,2026-12-20,dcfa74f,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,,"pass in 10 min (572 s) on the release commit"
+ci-4,2026-12-20,dcfa74f,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 10 min (572 s) on the release commit"
 spare-1,2026-12-20,working tree of 94c5eed,routed (base and late changes),+30.2,0,+4.1,0,,,,"first spare plan, spare flops in the chains: ECO 1 and ECO 3 -0.4 ps at SS; ECO 3's proof left 33 spare flops undecided; trial -35.0 ps (runs/spares.rst)"
 spare-2,2026-12-20,working tree of 94c5eed,routed (base and late changes),,,,0,,,,"spare flops off the chains, ECO 1's match gate NOR2x2 and range gates at their loads: ECO 1 +3.6 ps; trial -40.4 ps"
 spare-3,2026-12-20,1f868cc,routed (base and late changes),+48.0,0,+3.8,0,0,3267,47.7,"second plan: ECO 1 +48.0 ps, trial +29.1 ps; whole runs of base and ECO 3 failed only electrical (a hold buffer's slew 0.325 ns at SS)"
@@ -31,3 +31,10 @@ spare-5,2026-12-20,f1ec301,routed (base and late changes),+41.7,0,+7.7,0,,,,"spa
 spare-6,2026-12-20,e7a2d25,routed (late changes),,,,0,,,,"ECO 1's match gate beside its load: ECO 1 +17.5 ps; trial -37.1 ps"
 spare-7,2026-12-20,4773048,routed (base and late changes),+39.1,0,-2.4,0,,,,"third plan: setup met (trial +19.7 ps), hold -2.4 ps at FF into leaf macro 3's write data"
 spare-8,2026-12-20,ceb58e9,routed (base and late changes),+40.5,0,+9.9,0,,,,"hold to 20 ps and design rules repaired after the hold repair: ECO 1 +40.4 ps, ECO 3 +40.3 ps, trial +27.5 ps, all with electrical clean"
+signoff-base-1.1,2026-12-20,ceb58e9,whole sign-off of the base with spares (--record),+40.5,0,+9.9,0,0,3435,48.0,"SIGNOFF PASS (28 passed); 91.4 mW; IR 1.08%; mutants 29 of 30 and 20 of 20; 386 spare cells"
+signoff-eco1-1.1,2026-12-20,ceb58e9,whole sign-off of ECO 1 (--record),+40.4,0,+9.9,0,0,3442,48.0,"SIGNOFF PASS (29 passed); 38 cells added, 0 moved, 86 nets routed again; mutants 29 of 30 and 19 of 20"
+signoff-eco2-1.1,2026-12-20,ceb58e9,whole sign-off of ECO 2 (--record),+40.3,0,+9.7,0,0,3448,48.0,"SIGNOFF PASS (29 passed); 42 cells added, 0 moved, 92 nets routed again; mutants 29 of 30 and 20 of 20"
+signoff-eco3-1.1,2026-12-20,ceb58e9,whole sign-off of ECO 3 (--record),+40.3,0,+9.7,0,0,3448,48.0,"SIGNOFF PASS (30 passed); metal only: 0 cells added or moved, frozen base layers, placement and clock tree unchanged, 5 nets routed again; fault base_id_expected caught by the bench"
+drc-eco3-seed2,2026-12-20,ceb58e9 (layout),signoff run --only drc --seed 2 on ECO 3,,,,,0,,,"pass, 0 judged markers; with the default draw it covers every wire of the five nets that ECO 3 rewired"
+ci-5,2026-12-20,88d3c49,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 30 min on a machine busy with four sign-off runs: function group, corner factors, flow to global placement with spares, equivalence, early sign-off, the three late revisions' benches"
+ci-6,2026-12-20,bcdcc7e,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 26 min on the release commit, on a machine busy with the release run"
