@@ -184,7 +184,7 @@ The own checks passed on every revision (scan shift through every chain with the
 Sign-off verdicts
 ~~~~~~~~~~~~~~~~~
 
-In run release-1.1, ``make signoff`` ended in SIGNOFF PASS for the base revision (29 checks passed), ECO 1 (30), ECO 2 (30) and ECO 3 (31, with its frozen check and its fault), and the spare trial met setup and hold with its frozen check clean. ``signoff run --release`` then ran on each configuration. The lines of the reports are in runs/release-1.1.rst. ``signoff/pending`` is empty. CI (``.ci/run`` on a fresh clone with an empty HOME) passed on commit bcdcc7e (run ci-6).
+In run release-1.1, ``make signoff`` ended in SIGNOFF PASS for the base revision (29 checks passed), ECO 1 (30), ECO 2 (30) and ECO 3 (31, with its frozen check and its fault), and the spare trial met setup and hold with its frozen check clean. ``signoff run --release`` then passed on each configuration with nothing open. The lines of the reports are in runs/release-1.1.rst. ``signoff/pending`` is empty. CI (``.ci/run`` on a fresh clone with an empty HOME) passed on commit bcdcc7e (run ci-6).
 
 Not judged
 ~~~~~~~~~~

@@ -38,3 +38,5 @@ signoff-eco3-1.1,2026-12-20,ceb58e9,whole sign-off of ECO 3 (--record),+40.3,0,+
 drc-eco3-seed2,2026-12-20,ceb58e9 (layout),signoff run --only drc --seed 2 on ECO 3,,,,,0,,,"pass, 0 judged markers; with the default draw it covers every wire of the five nets that ECO 3 rewired"
 ci-5,2026-12-20,88d3c49,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 30 min on a machine busy with four sign-off runs: function group, corner factors, flow to global placement with spares, equivalence, early sign-off, the three late revisions' benches"
 ci-6,2026-12-20,bcdcc7e,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 26 min on the release commit, on a machine busy with the release run"
+release-1.1,2026-12-20,bcdcc7e,fresh clone with an empty build folder: make signoff (four revisions to GDS and views; own checks; equivalence; four whole sign-off runs; spare trial) and signoff run --release on each,+40.5,0,+9.9,0,0,3435,48.0,"SIGNOFF PASS for base (29 passed), ECO 1 (30), ECO 2 (30) and ECO 3 (31), record included, figures equal to runs signoff-base-1.1 to signoff-eco3-1.1; trial +27.5 ps setup, +9.9 ps hold; all four release runs PASS; 138 min"
+ci-7,2026-12-20,b5dc0a8,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 15 min (896 s)"

@@ -10,7 +10,7 @@ The picture is written by `make flow-routed-picture` from the routed base layout
 
 Four revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1, and ECO 3 (`ID` reads 0x4E504303, so that software can tell the revisions apart) on top of ECO 2. The base revision and ECO 3, the late revision, are handed off. The base layout holds 386 spare cells in 46 islands, and ECO 3 was made from two of them in metal and vias only. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. The fakeram macros have a typical-only Liberty view, so their arcs are scaled by corner factors taken from the kit's cells (the specification, Macro corner factors), and every figure that rests on those views (SRAM paths, power, IR drop) is an estimate.
 
-Release 1.1 hands off the base revision and the late revision ([doc/release.rst](doc/release.rst)). Its figures come from run release-1.1, `make signoff` in a fresh clone of commit bcdcc7e with an empty build folder, which rebuilt all four revisions from synthesis to GDS and views, passed the own checks and the equivalence proofs of each, ended in SIGNOFF PASS for the base, ECO 1, ECO 2 and ECO 3, and ran the spare trial, in 77 minutes. `signoff run --release` then ran on all four ([runs/release-1.1.rst](runs/release-1.1.rst)). The same figures came from the whole runs with `--record` before it. Release 1.0 stays described, with its own commit 36ec2a0 and run, in the same file.
+Release 1.1 hands off the base revision and the late revision ([doc/release.rst](doc/release.rst)). Its figures come from run release-1.1, `make signoff` in a fresh clone of commit bcdcc7e with an empty build folder, which rebuilt all four revisions from synthesis to GDS and views, passed the own checks and the equivalence proofs of each, ended in SIGNOFF PASS for the base, ECO 1, ECO 2 and ECO 3, and ran the spare trial, in 77 minutes. `signoff run --release` then passed on all four with nothing open ([runs/release-1.1.rst](runs/release-1.1.rst)). The same figures came from the whole runs with `--record` before it. Release 1.0 stays described, with its own commit 36ec2a0 and run, in the same file.
 
 | Target | Requirement | Base | ECO 1 | ECO 2 | ECO 3 (late) |
 |---|---|---|---|---|---|
