@@ -13,9 +13,14 @@ ORFS_WORK = $(FLOW_BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/nacrite_pce/base
 ORFS_LOGS = $(ORFS_WORK)/logs/asap7/nacrite_pce/base
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*
+# The router's own hooks: its estimates follow the extraction rules at every stage, and the routed
+# layout gets its hold repaired on extracted wires (flow/post_route.tcl calls that hook).
+ROUTER_PARASITICS = $(TOOLS_DIR)/parasitics.tcl
+ROUTER_HOOKS = $(ROUTER_PARASITICS) $(TOOLS_DIR)/routed_repair.tcl
 ORFS = $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) PROJECT_BUILD=$(FLOW_BUILD) \
-	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)"
+	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+	LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS) ROUTED_REPAIR_TCL=$(TOOLS_DIR)/routed_repair.tcl
 FLOORPLAN_STEPS = do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -76,7 +81,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha256
 	mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)
 	rm -f $(ORFS_RESULTS)/2_*
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	echo "source $(PROJECT_ROOT)/constraints/flow.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	echo "source $(PROJECT_ROOT)/constraints/layout.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(FLOORPLAN_STEPS)
 
 flow-orfs-global-place:
