@@ -82,7 +82,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/flow.sdc"
+      "constraints/flow.sdc",
+      "constraints/layout.sdc"
     ]
   },
   "goal": {

@@ -8,8 +8,8 @@ export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
 
 # netlist and constraints
 export VERILOG_FILES = $(PROJECT_BUILD)/synth/nacrite_pce.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
-export FLOW_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/layout.sdc
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/layout.sdc
 
 # libraries: slow corner for setup, fast for hold, with the macros in both
 MACROS = fakeram7_128x64 fakeram_256x64 fakeram7_256x256

@@ -12,6 +12,11 @@ eco2_PATCHES = $(eco1_PATCHES) eco/eco2/rtl.patch eco/eco2/bench.patch
 eco3_START = $(PROJECT_ROOT)/build/eco2/final
 eco3_PATCHES = $(eco2_PATCHES) eco/eco3/rtl.patch eco/eco3/bench.patch
 
+# ECO 1 and ECO 2 close setup by threshold swaps in place (flow/eco_vt.tcl); ECO 3 and the trial
+# are metal only
+eco1_SETUP_SWAPS = 1
+eco2_SETUP_SWAPS = 1
+
 # trial, not delivered: ECO 1 made again from the base revision's spare cells, metal only
 trial1_START = $(PROJECT_ROOT)/build/flow/final
 trial1_PATCHES = $(eco1_PATCHES)
@@ -46,7 +51,7 @@ eco-synth: eco-source
 # The splice points come from the start revision's routed netlist, and the change is made on
 # its database. The result is finished like the base revision's: final report, DEF, GDS.
 $(eval $(call stage_inputs,$(ECO)_layout,$(ECO_START)/nacrite_pce.odb $(FLOW_DIR)/$(ECO).tcl $(FLOW_DIR)/eco_layout.tcl \
-	$(FLOW_DIR)/fastroute.tcl $(PROJECT_ROOT)/scripts/eco_points.py $(PROJECT_ROOT)/scripts/netlist.py))
+	$(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/eco_vt.tcl $(PROJECT_ROOT)/scripts/eco_points.py $(PROJECT_ROOT)/scripts/netlist.py))
 $(ECO_BUILD)/final/nacrite_pce.gds: $(STAMP_DIR)/$(ECO)_layout.sha256
 	mkdir -p $(ECO_BUILD)/layout $(ECO_ORFS_RESULTS)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_points.py --eco $(or $($(ECO)_POINTS),$(ECO)) --netlist $(ECO_START)/nacrite_pce.v \
@@ -58,6 +63,9 @@ $(ECO_BUILD)/final/nacrite_pce.gds: $(STAMP_DIR)/$(ECO)_layout.sha256
 		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 $(ROUTER) $(FLOW_DIR)/$(ECO).tcl > $(ECO_BUILD)/layout/$(ECO).log 2>&1 \
 		|| { tail -30 $(ECO_BUILD)/layout/$(ECO).log; exit 1; }
 	grep -E "^eco:|DPL-9537" $(ECO_BUILD)/layout/$(ECO).log
+	$(if $($(ECO)_SETUP_SWAPS),ODB=$(ECO_ORFS_RESULTS)/6_1_fill.odb SDC=$(PROJECT_ROOT)/constraints/func.sdc \
+		REPORT=$(ECO_BUILD)/layout/setup_swaps.txt $(ROUTER) $(FLOW_DIR)/eco_vt.tcl > $(ECO_BUILD)/layout/eco_vt.log 2>&1 \
+		|| { tail -30 $(ECO_BUILD)/layout/eco_vt.log; exit 1; }; grep -E "^eco:|FLW-0801" $(ECO_BUILD)/layout/eco_vt.log)
 	cp $(ECO_START)/nacrite_pce.sdc $(ECO_ORFS_RESULTS)/6_1_fill.sdc
 	cp $(ECO_START)/nacrite_pce.sdc $(ECO_ORFS_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO) do-6_final.sdc do-6_report

@@ -20,13 +20,13 @@ $(eval $(call stage_inputs,floorplan,$(NETLIST) $(FLOORPLAN_DATA_DIR)/floorplan.
 	$(FLOW_DIR)/settings/floorplan.mk $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl macro_place.tcl pins.tcl \
 	tapcell.tcl pdn.tcl pdn_check.tcl scan_swap.tcl) $(CONSTRAINTS)))
 $(eval $(call stage_inputs,place,$(ORFS_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/place.mk \
-	$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_check.tcl))
+	$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_check.tcl $(ROUTER_HOOKS)))
 $(eval $(call stage_inputs,cts,$(ORFS_RESULTS)/3_place.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/cts.mk \
-	$(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(CONSTRAINTS)))
+	$(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/scan_order.tcl $(CONSTRAINTS) $(ROUTER_HOOKS)))
 $(eval $(call stage_inputs,route,$(ORFS_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/route.mk \
-	$(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/post_grt.tcl $(FLOW_DIR)/route_check.tcl))
+	$(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/post_grt.tcl $(FLOW_DIR)/post_route.tcl $(FLOW_DIR)/route_check.tcl $(ROUTER_HOOKS)))
 $(eval $(call stage_inputs,final,$(ORFS_RESULTS)/5_route.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/final.mk \
-	$(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/write_def.tcl))
+	$(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/write_def.tcl $(ROUTER_HOOKS)))
 $(eval $(call stage_inputs,views,$(FLOW_BUILD)/final/nacrite_pce.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/mode_sdc.tcl $(FLOW_DIR)/abstract.tcl $(CONSTRAINTS)))
 
 .PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-views flow-ir flow-picture flow-routed-picture
@@ -69,6 +69,34 @@ flow-stage-timing:
 			SPEF=$(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.spef $(ROUTER) $(FLOW_DIR)/stage_timing.tcl > $(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.txt 2>&1 || exit 1; \
 		grep -E "^(worst slack|tns)" $(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.txt | sed "s/^/$(STAGE) $$mode $$corner: /"; \
 	done; done
+
+# The flow's timing of the final layout against sign-off's timing of it (scripts/correlate.py):
+# per endpoint and per wire, for the placement and global route estimates, the flow's own
+# extraction, and sign-off's parasitics read by the flow's timer. CORRELATE_WIRE_VALUES=platform
+# times the estimates with the platform's wire values alone, as the flow did up to release 1.1.
+CORRELATE_DIR ?= $(FLOW_BUILD)/correlate
+CORRELATE_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/nacrite_pce
+CORRELATE_ODB ?= $(FINAL_DIR)/nacrite_pce.odb
+CORRELATE_WIRE_VALUES ?= flow
+CORRELATE_JOBS ?= 4
+.PHONY: flow-correlate
+flow-correlate:
+	rm -rf $(CORRELATE_DIR) && mkdir -p $(CORRELATE_DIR)
+	for source in placement global_routing extraction spef; do for mode in func shift; do for corner in SS FF; do \
+		echo "LAYER_PARASITICS_FILE=$(if $(filter flow,$(CORRELATE_WIRE_VALUES)),$(ROUTER_PARASITICS)) ODB=$(CORRELATE_ODB) \
+			LIB_CORNER=$$corner SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc PARASITICS=$$source OUT=$(CORRELATE_DIR)/$$source.$$mode.$$corner.tsv \
+			SPEF=$$(if [ $$source = spef ]; then echo $(CORRELATE_SIGNOFF)/parasitics/$$corner.spef; else echo $(CORRELATE_DIR)/$$source.$$mode.$$corner.spef; fi) \
+			FLOW_SCRIPTS=$(FLOW_DIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+			$(ROUTER) $(FLOW_DIR)/correlate.tcl > $(CORRELATE_DIR)/$$source.$$mode.$$corner.log 2>&1 || echo FAILED $$source.$$mode.$$corner"; \
+	done; done; done | xargs -P $(CORRELATE_JOBS) -I JOB sh -c JOB | tee $(CORRELATE_DIR)/failed.txt
+	test ! -s $(CORRELATE_DIR)/failed.txt
+	$(PYTHON) $(PROJECT_ROOT)/scripts/correlate.py --signoff $(CORRELATE_SIGNOFF)/timing --reference-wires spef \
+		--flow $(CORRELATE_DIR)/*.tsv > $(CORRELATE_DIR)/all.txt
+	$(PYTHON) $(PROJECT_ROOT)/scripts/correlate.py --signoff $(CORRELATE_SIGNOFF)/timing --reference-wires spef \
+		--slack-below $(CORRELATE_NEAR) --setup-below $(CORRELATE_NEAR_SETUP) --flow $(CORRELATE_DIR)/*.tsv > $(CORRELATE_DIR)/near.txt
+	@echo "correlation in $(CORRELATE_DIR)/all.txt and, for endpoints near their limit at sign-off, near.txt"
+CORRELATE_NEAR ?= 30
+CORRELATE_NEAR_SETUP ?= 100
 
 flow-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(DEF_DIR)/$(PLACED_STAGE).def IMAGE=$(FLOW_BUILD)/placed.png \

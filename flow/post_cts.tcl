@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
   puts "clock tree: [$inst getName] on [$net getName] from [expr {$branch eq "NULL" ? "-" : [$branch getName]}], a branch with $registers registers"
 }
 
+# scan chains in clock tree order, before any repair sees their hops
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
+
 # Every input that switches drives one buffer at its pin. Timing-driven global placement took
 # the port buffers off scan inputs whose only load is a scan flop, so they are put back here.
 set clock_ports {core_clk ctl_clk}
@@ -71,5 +74,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
-repair_timing_helper
+# Setup alone is repaired here. Hold waits for the global routes, since setup repair there
+# rebuffers paths that a hold repair here had padded, and their estimate follows sign-off closer.
+repair_timing_helper -setup
 detailed_placement

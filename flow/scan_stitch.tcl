@@ -78,6 +78,10 @@ foreach name $flops {
     set first($name) 1
   }
 }
+# kept for the ordering of the chains after the clock tree (scan_order.tcl)
+set handle [open $::env(RESULTS_DIR)/scan_first_stages.txt w]
+foreach name [lsort [array names first]] { puts $handle $name }
+close $handle
 foreach name $flops {
   lassign [data_source [$object($name) findITerm D]] kind source
   if {$kind eq "flop" && [info exists first($source)] && $domain($source) eq $domain($name)} {

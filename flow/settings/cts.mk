@@ -5,6 +5,8 @@ export CTS_ARGS = -max_skew 20
 # the port budgets follow the built tree, so the constraints are read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-# Hold is repaired to 20 ps, after the tree and again after global routing. The long write data
-# nets to the leaf macros lost 12 ps between the global route's estimate and extraction.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 7 ps after global routing (the tree stage repairs setup alone): the spread
+# of the placement and global route estimates against sign-off at registers (specification,
+# Timing margins). The macros' pins, which no estimate sees well, carry their own margin in the
+# layout's constraints and are closed on extracted wires after routing.
+export HOLD_SLACK_MARGIN = 7
