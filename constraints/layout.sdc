@@ -7,3 +7,9 @@ source [file join [file dirname [info script]] flow.sdc]
 # carry 2.5 ps of hold uncertainty over the clock's own 8 ps in the layout, so that the routed
 # hold repair's margin of 4 ps becomes 6.5 ps there; the repairs before routing see it too.
 set_clock_uncertainty -hold [expr {8 + 2.5}] [get_pins {*u_ram/clk}]
+
+# Setup reserve for the planned late changes. ECO 1 puts about 100 ps of gates into the paths that
+# end on the rule match registers (Nacrite-PCE specification, Spare cells), and made from the
+# spares alone it cannot swap a base cell. Those registers' clock pins carry 100 ps of setup
+# uncertainty over the clock's 25 ps in the layout, so that the base leaves that time on them.
+set_clock_uncertainty -setup [expr {25 + 100}] [get_pins {u_leaf.match_hit*/CLK}]

@@ -239,3 +239,37 @@ A read of release 1.0 as chip integration receives it reported two cases. Both a
      - Spare cells planned from the late changes (the specification, Spare cells), ECO 3 made in metal only, and a trial of ECO 1 made from the spares alone.
      - run release-1.1 (the base signed off with its spares, and ECO 3 signed off with its base layers frozen and no cell added) and the trial record (``runs/spares.rst``)
      - closed
+
+Review of release 1.1
+---------------------
+
+A read of release 1.1 as a production block found that its hold repair, not its function, set a third of its cell count, and two cases behind it. All three are fixed in release 1.2 and were closed by run release-1.2.
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - Hold cells are a third of the block. The routed base of release 1.1 holds 7,343 cells placed by hold repair among 22,845 placed cells; 3,910 of them lead to scan inputs alone, 916 to scan inputs and logic, 1,078 to macro pins, 710 to D pins alone and 729 to other logic. They cost leakage, switching power in the functional mode (a cell on a scan input hangs on the flop's functional output) and sites in the leaf region where the late changes and the spares stand. The repair margin was a uniform 20 ps on top of the clock's 8 ps of hold uncertainty.
+     - serious for area and power
+     - Scan chains put in clock tree order after the tree, so that a hop's two flops share their clock path (specification, Chain order); hold repaired after global routing only, to the margin that the measured spread supports, and again on extracted wires after detailed routing at the ends that miss it, with the macros' pins given their own margin (specification, Timing margins).
+     - run release-1.2: the base's hold cells counted by ``scripts/hold_buffers.py`` (at most half of release 1.1's was the goal), sign-off's hold and setup in both modes, and the own scan shift simulation through every chain
+     - closed
+   * - H2
+     - The flow's timing does not agree with sign-off's, so each margin in it is a guess. In release 1.0 the flow read ECO 1's worst path at -19.3 ps where sign-off read +4.7 ps, and hold lost up to 12 ps between the global route estimate and extraction.
+     - serious for every run
+     - ``make flow-correlate`` sets the flow's timing of a routed layout, per endpoint and per wire, against sign-off's; the router's estimates follow the extraction rules; every margin is derived from the measured spread (specification, Timing margins).
+     - runs correlation-1.1, correlation-1.1-rules and correlation-1.2 (the spread before and after, with lines from both timers, in the run record of release 1.2)
+     - closed
+   * - H3
+     - The release record lacks the exit status of ``make signoff``: run release-1.1 says that it was not recorded.
+     - minor
+     - The release run writes the exit status and the time of ``make signoff`` beside its log, and the record quotes them.
+     - run release-1.2
+     - closed

@@ -38,9 +38,13 @@ for {set round 1} {$round <= 20} {incr round} {
   if {![llength $ends]} break
   set candidates {}
   foreach end $ends {
-    foreach pin [[$end path] pins] {
+    # the path's pins run from the endpoint back to the launching register or macro, and then
+    # along its clock: only the data part is taken
+    foreach pin [lrange [[$end path] pins] 1 end] {
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || $inst in $candidates} continue
+      if {$inst eq "NULL"} continue
+      if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]} break
+      if {$inst in $candidates} continue
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*)_ASAP7_75t_L$} $master -> function]} continue
       if {[regexp {^(SDF|DFF|ICG|DLL|DHL)} $function] || [$inst isDoNotTouch]} continue

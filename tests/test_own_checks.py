@@ -250,6 +250,35 @@ def test_corner_factor_fails_on_changed_sdc():
     expect_failure(script("corner_factor.py", "--lib-dir", library, "--sdc", copy), r"^MISS\s+.*late 1.1\b")
 
 
+# the flow's timing against sign-off's
+
+def correlate_inputs(flow_lines):
+    folder = WORK / "correlate"
+    shutil.rmtree(folder, ignore_errors=True)
+    facts = folder / "signoff" / "func" / "FF" / "sta.tsv"
+    facts.parent.mkdir(parents=True)
+    facts.write_text("slack\tmin\thold\t0\t0.010\tu_a/D\tu_b/QN\nslack\tmin\thold\t0\t0.020\tu_c/SI\tu_a/QN\n")
+    table = folder / "extraction.func.FF.tsv"
+    table.write_text("".join(line + "\n" for line in flow_lines))
+    return folder / "signoff", table
+
+
+GOOD_ENDS = ["end\tmin\tu_a/D\t11.00\t150.00", "end\tmin\tu_c/SI\t19.50\t151.00"]
+
+
+def test_correlate_fails_on_unread_line():
+    signoff, table = correlate_inputs(GOOD_ENDS)
+    good = script("correlate.py", "--signoff", signoff, "--flow", table)
+    assert good.returncode == 0 and re.search(r"register D\s+1\s+1\.00", good.stdout), good.stdout + good.stderr
+    signoff, table = correlate_inputs(GOOD_ENDS + ["end\tmin\tu_d/D"])
+    expect_failure(script("correlate.py", "--signoff", signoff, "--flow", table), r"unread line")
+
+
+def test_correlate_fails_on_missing_endpoint():
+    signoff, table = correlate_inputs(GOOD_ENDS[:1])
+    expect_failure(script("correlate.py", "--signoff", signoff, "--flow", table), r"1 endpoints on one side only, such as u_c/SI")
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_") and callable(function)]
     failures = 0
