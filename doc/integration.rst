@@ -145,7 +145,7 @@ The block's own static IR drop is within 2% on each rail (12.6 mV at the 0.63 V 
    * - eight tree macros (64-bit), 1.5 mW each
      - 12.0
    * - standard cells
-     - 15.1 over the sustained workload at TT (sign-off run release-1.1, 91.4 mW in all with the macros' own Liberty power, an estimate)
+     - 13.7 over the sustained workload at TT (sign-off run release-1.2, 90.0 mW in all with the macros' own Liberty power, an estimate; 15.1 and 91.4 mW in release 1.1)
 
 Monitor square
 --------------
@@ -331,4 +331,4 @@ Scan
 
 The block has eight scan chains, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge and ``scan_en`` beside them. In shift, ``scan_en`` is held at 1 and both clocks run at 10 ns (100 MHz) from the tester. The tester drives ``core_clk`` and ``ctl_clk`` from one clock, in phase, and their rising edges must reach the two pins within 100 ps of each other. The block is timed in shift for that skew in either direction, at every corner. In functional operation ``scan_en`` is held at 0. Every clock gate is open while ``scan_en`` is 1.
 
-The chains hold 613 to 614 flops each in the base revision and 613 to 621 in the late revision, whose 18 flops from ECO 1 and ECO 2 join the chains beside the registers of their stage. The 68 spare flops stay off the chains, and a change that takes one puts it into the chain beside a register of its clock. The chains include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.
+The chains hold 613 to 614 flops each in the base revision and 613 to 621 in the late revision, whose 18 flops from ECO 1 and ECO 2 join the chains beside the registers of their stage. From release 1.2 the order of the flops within a chain follows the clock tree (flops of one clock leaf together), so a test program must take the order from the netlist of the revision it tests, not from an earlier release. The 68 spare flops stay off the chains, and a change that takes one puts it into the chain beside a register of its clock. The chains include the control port's flops, with a lockup latch where a chain crosses from ``ctl_clk`` to ``core_clk``. Reset is synchronous everywhere, so shift needs no reset control. The scan outputs are low in the RTL, and the chains exist only in the netlist.

@@ -380,7 +380,7 @@ Clocking and reset
      - from the tester
      - the same trees
 
-The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run release-1.1 ``core_clk`` reached its registers 269 ps after the pin at SS on average, with 16 ps of skew, and every port register was within 6.9 ps of the mean arrival (sign-off's figures, on extracted wires). ``make check-clocks`` reads the same tree on estimated wires of that layout: registers from 286 to 297 ps at SS and the 13 SRAM clock pins from 288 to 298 ps, so the SRAMs sit within the registers' spread, at its late end on average. ``core_clk`` and ``ctl_clk`` are asynchronous in functional operation. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
+The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run release-1.2 ``core_clk`` reached its registers 266 ps after the pin at SS on average, with 15 ps of skew, and every port register was within 6.2 ps of the mean arrival (sign-off's figures, on extracted wires). ``make check-clocks`` reads the same tree on estimated wires of that layout: registers from 280 to 301 ps at SS and the 13 SRAM clock pins from 292 to 299 ps, so the SRAMs sit within the registers' spread, at its late end on average. ``core_clk`` and ``ctl_clk`` are asynchronous in functional operation. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -786,7 +786,7 @@ The macros draw about 51 mA at 0.63 V. The leaf columns draw 8 mW each in 33 by 
 
 The grid as built (``flow/pdn.tcl``) has M5 straps every 2.7 um, offset so that no strap pair sits on a macro edge, M6 straps every 10.8 um, M6 and M7 every 5.4 um over the tree macros only, and 1.6 um M8 and M9 straps every 21.6 um. About 93% of the M6 tracks over the leaf columns stay free. The block is fed at its M9 pins, which are the chip grid's own straps running on over the block from the bumps, so the block's share of the drop starts there and the chip's share lies above them. Each M9 strap then carries about 10 mA and the M8 and M9 layers add under 0.5 mV.
 
-Sign-off run release-1.1 measured 91.4 mW at the typical corner over the sustained workload, 76.3 mW of it in the macros (their Liberty power and the counts above), and a static drop of 1.08% on VDD and 1.03% on VSS, worst at level 6's and level 4's macros (90.8 mW and the same drop in release 1.0). The first grid, with 0.12 um M5 straps every 5.4 um and M6 every 21.6 um, had dropped 3.91% and 3.15%, limited by the climb from the macros' M4 pins through M5. The figures rest on the macros' typical-only models and are estimates.
+Sign-off run release-1.2 measured 90.0 mW at the typical corner over the sustained workload, 76.3 mW of it in the macros (their Liberty power and the counts above), and a static drop of 1.07% on VDD and 1.03% on VSS, worst at level 6's and level 4's macros (91.4 mW and 1.08% in release 1.1, 90.8 mW in release 1.0). The first grid, with 0.12 um M5 straps every 5.4 um and M6 every 21.6 um, had dropped 3.91% and 3.15%, limited by the climb from the macros' M4 pins through M5. The figures rest on the macros' typical-only models and are estimates.
 
 Late changes
 ------------
@@ -823,7 +823,7 @@ ECO 3's sign-off configuration (``signoff/nacrite_pce-eco3.toml``) starts its fr
 Spare cells
 -----------
 
-The base layout holds spare cells, so that a change after the base layers are made can be done in metal and vias only. ``flow/spares.tcl`` places them in the scan stitch step, after the first global placement and before the chains are cut. There are 386 spares, 68 flops and 318 gates, in 46 islands. Each island is one row of abutted cells with a tie-low cell that holds every spare gate input low. In the routed base of run release-1.1 the spares are 1.69% of the 22,845 standard cells (fill and taps aside), and 1.89% with the tie cells.
+The base layout holds spare cells, so that a change after the base layers are made can be done in metal and vias only. ``flow/spares.tcl`` places them in the scan stitch step, after the first global placement and before the chains are cut. There are 386 spares, 68 flops and 318 gates, in 46 islands. Each island is one row of abutted cells with a tie-low cell that holds every spare gate input low. In the routed base of run release-1.2 the spares are 2.24% of the 17,215 standard cells (fill and taps aside), and 2.51% with the tie cells; release 1.2 kept the islands' sites and mix, and the share grew because hold repair left fewer cells (1.69% of 22,845 in release 1.1).
 
 Mix
 ~~~

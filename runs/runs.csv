@@ -40,3 +40,21 @@ ci-5,2026-12-20,88d3c49,fresh clone: .ci/run with an empty HOME (make ci),placem
 ci-6,2026-12-20,bcdcc7e,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 26 min on the release commit, on a machine busy with the release run"
 release-1.1,2026-12-20,bcdcc7e,fresh clone with an empty build folder: make signoff (four revisions to GDS and views; own checks; equivalence; four whole sign-off runs; spare trial) and signoff run --release on each,+40.5,0,+9.9,0,0,3435,48.0,"SIGNOFF PASS for base (29 passed), ECO 1 (30), ECO 2 (30) and ECO 3 (31), record included, figures equal to runs signoff-base-1.1 to signoff-eco3-1.1; trial +27.5 ps setup, +9.9 ps hold; all four release runs PASS; 138 min"
 ci-7,2026-12-20,b5dc0a8,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 15 min (896 s)"
+correlation-1.1,2026-12-20,bcdcc7e,make flow-correlate CORRELATE_WIRE_VALUES=platform on run release-1.1's base and sign-off timing,,,,,,,,"near-critical hold spread, flow minus sign-off, p99.5: placement D 13.6 / SI 9.1 / macro write data 53.2 ps; global route 9.5 / 6.2 / 42.1; flow's extraction 2.9 / 2.5 / 6.1 (runs/correlation.rst)"
+correlation-1.1-rules,2026-12-20,bcdcc7e,make flow-correlate on run release-1.1's base with estimates that follow the extraction rules,,,,,,,,"placement 5.6 / 4.4 / 25.6 ps; global route 6.7 / 4.8 / 28.0"
+hold-1,2026-12-20,6a5f45e (uncommitted flow),routed GDS,,,,0,,,,"rules estimates, hold margin 7 ps after the tree and global routing, routed hold repair at 3 ps, macros +3.5 ps: 4,395 hold cells (2,047 on scan inputs alone)"
+hold-2,2026-12-20,(uncommitted flow),routed GDS,,,,0,,,,"no hold repair at the tree stage: 3,755 hold cells (1,769 on scan inputs alone)"
+hold-3,2026-12-20,(uncommitted flow),routed GDS,,,,0,,,,"scan chains in clock tree order: 2,362 hold cells (133 on scan inputs alone); routed netlist not equal to the RTL (the scan output moved with a buffer that also drove logic); sign-off's power check failed on 5 wrong results"
+b1,2026-12-20,(uncommitted flow),tree stage,,,,,,,,"hold-3 with the chain ordering skipped: placed netlist EQUIVALENT"
+b2,2026-12-20,(uncommitted flow),tree stage,,,,,,,,"chain ordering with the scan output moved by the buffers that serve it alone: EQUIVALENT"
+hold-4,2026-12-20,(uncommitted flow),routed GDS and signoff --only timing and power (h4),+30.0,0,+5.9,0,,,,"2,337 hold cells (132 on scan inputs alone); 89.9 mW; EQUIVALENT; scan shift through 8 chains"
+e3,2026-12-20,(uncommitted flow),routed GDS,,,,0,,,,"hold-4 with HOLD_SLACK_MARGIN 3: 2,294 hold cells"
+e4,2026-12-20,(uncommitted flow),routed GDS,,,,0,,,,"hold-4 with HOLD_SLACK_MARGIN 0: 2,242 hold cells"
+e5,2026-12-20,(uncommitted flow),global route,,,,,,,,"RECOVER_POWER 100: the stock recovery step stops with STA-0103 (report_power names no scene)"
+e6,2026-12-20,(uncommitted flow),routed GDS and signoff --only timing and power,+25.8,0,+4.6,0,,,,"repair_timing -recover_power 100, setup margin 20 ps, after global routing: 89.825 mW against 89.896, not kept"
+hold-5,2026-12-20,6c6c006,routed GDS and signoff --only timing and power (h5),+22.9,0,+3.5,0,,,,"routed margin 4 ps, macros 6.5 ps: 2,311 hold cells; ECO 1 on it -28.6 ps (h5-eco1), spare trial -7.4 ps (trial-h5); with SLVT swaps of 31 cells ECO 1 +22.9 ps"
+hold-6,2026-12-20,c9e76d4,routed GDS and signoff --only timing and power (h6),+46.5,0,+7.3,0,,2953,47.0,"100 ps setup reserve on the rule match registers: 2,228 hold cells, SLVT 8.02%, 89.97 mW; ECO 1, 2, 3 +46.5 ps with frozen checks clean; spare trial +46.5 / +7.3 ps"
+correlation-1.2,2026-12-20,c9e76d4,make flow-correlate on hold-6's base and run h6's sign-off timing,,,,,,,,"placement 6.5 / 4.4 / 24.0 ps; global route 6.8 / 4.2 / 22.2; flow's extraction 3.6 / 2.4 / 5.4; sign-off's SPEF through the flow's timer within 0.8 ps"
+signoff-base-1.2,2026-12-20,c9e76d4,whole signoff run --record,+46.5,0,+7.3,0,0,2953,47.0,"SIGNOFF PASS, 28 passed; 36 min beside two others"
+signoff-eco1-1.2,2026-12-20,c9e76d4,whole signoff run --record,+46.5,0,+7.3,0,0,2960,47.0,"SIGNOFF PASS, 29 passed; 38 added, 0 moved, 0 resized"
+signoff-eco2-1.2,2026-12-20,c9e76d4,whole signoff run --record,+46.5,0,+7.3,0,0,2966,47.0,"SIGNOFF PASS, 29 passed; 42 added, 0 moved"
