@@ -14,13 +14,15 @@ $(eval $(call stage_inputs,floorplan_data,$(NETLIST) $(FLOW_DIR)/floorplan.py))
 $(FLOORPLAN_DATA_DIR)/floorplan.mk: $(STAMP_DIR)/floorplan_data.sha256
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --counts $(SYNTH_DIR)/cell_counts.txt --lef $(FLOORPLAN_LEFS) --out $(FLOORPLAN_DATA_DIR)
 
-# stage inputs: the database of the stage before, the stage's settings and hooks
+# stage inputs: the database of the stage before, the stage's settings and hooks, and the
+# constraints for every stage that reads them (placement reads them through the floorplan's SDC,
+# which the floorplan database does not hash)
 $(FLOORPLAN_DATA_DIR)/floorplan.tcl: $(FLOORPLAN_DATA_DIR)/floorplan.mk ;
 $(eval $(call stage_inputs,floorplan,$(NETLIST) $(FLOORPLAN_DATA_DIR)/floorplan.mk $(FLOORPLAN_DATA_DIR)/floorplan.tcl $(FLOW_DIR)/config.mk \
 	$(FLOW_DIR)/settings/floorplan.mk $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl macro_place.tcl pins.tcl \
 	tapcell.tcl pdn.tcl pdn_check.tcl scan_swap.tcl) $(CONSTRAINTS)))
 $(eval $(call stage_inputs,place,$(ORFS_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/place.mk \
-	$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_check.tcl $(ROUTER_HOOKS)))
+	$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_check.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)))
 $(eval $(call stage_inputs,cts,$(ORFS_RESULTS)/3_place.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/cts.mk \
 	$(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/scan_order.tcl $(CONSTRAINTS) $(ROUTER_HOOKS)))
 $(eval $(call stage_inputs,route,$(ORFS_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/route.mk \
