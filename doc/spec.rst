@@ -380,7 +380,7 @@ Clocking and reset
      - from the tester
      - the same trees
 
-The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run release-1.2 ``core_clk`` reached its registers 266 ps after the pin at SS on average, with 15 ps of skew, and every port register was within 6.2 ps of the mean arrival (sign-off's figures, on extracted wires). ``make check-clocks`` reads the same tree on estimated wires of that layout: registers from 280 to 301 ps at SS and the 13 SRAM clock pins from 292 to 299 ps, so the SRAMs sit within the registers' spread, at its late end on average. ``core_clk`` and ``ctl_clk`` are asynchronous in functional operation. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
+The SRAM clock pins are balanced with the flops around them on the register tree, not placed on a separate macro tree. In run release-1.2 ``core_clk`` reached its registers 282 ps after the pin at SS on average, with 19 ps of skew, and every port register was within 8.0 ps of the mean arrival (sign-off's figures, on extracted wires). ``make check-clocks`` reads the same tree on estimated wires of that layout: registers from 297 to 321 ps at SS and the 13 SRAM clock pins from 305 to 320 ps, so the SRAMs sit within the registers' spread, at its late end on average. ``core_clk`` and ``ctl_clk`` are asynchronous in functional operation. Every path between them goes through a synchronizer or is sampled under one, is bounded by ``set_max_delay`` of one core period (833 ps) without clock latency, and has no hold relation.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -443,7 +443,7 @@ Chain order
 
 A chain hop is a hold path from one flop's QN to the next flop's SI, with nothing between them. At FF its data take 25 to 35 ps (clock to QN), against the SI pin's hold time of 6 to 7 ps and the clock's hold uncertainty of 8 ps, which leaves 10 to 20 ps for the clock. The launch clock is read early and the capture clock late, with the derates of 0.95 and 1.05 on each, and only the clock path that the two flops share is credited back. A hop between flops whose clock paths part near the root, on different branches or behind different clock gates, therefore loses about a tenth of the tree's insertion delay: 15 to 20 ps of the 150 to 170 ps at FF. In release 1.1, whose chains followed the cells' places alone, most hops were of that kind, and 3,910 hold cells served scan inputs alone (H1 in the design review).
 
-The flow therefore orders each chain again once the tree is built and before any repair (``flow/scan_order.tcl``). Each chain keeps its flops, its lockup latch and its ends; behind the latch, its core clock flops are put in the order of a walk of the clock tree, each branch visited whole, branches in the order of their first flop along the chain's placed order, and the flops of one leaf in their placed order. A synchronizer's first stage stays just ahead of its second stage, and no chain ends on one. In run release-1.2 (Timing margins) 4,431 of the 4,782 hops between core clock flops join flops of one leaf, against 1,929 before the ordering, and 127 hold cells serve scan inputs alone. The scan shift simulation runs through every chain of the final netlist (``make check-scan``).
+The flow therefore orders each chain again once the tree is built and before any repair (``flow/scan_order.tcl``). Each chain keeps its flops, its lockup latch and its ends; behind the latch, its core clock flops are put in the order of a walk of the clock tree, each branch visited whole, branches in the order of their first flop along the chain's placed order, and the flops of one leaf in their placed order. A synchronizer's first stage stays just ahead of its second stage, and no chain ends on one. In run release-1.2 (Timing margins) 4,324 of the 4,782 hops between core clock flops join flops of one leaf, against 1,736 before the ordering, and 112 hold cells serve scan inputs alone. The scan shift simulation runs through every chain of the final netlist (``make check-scan``).
 
 Timing margins
 --------------
@@ -462,40 +462,40 @@ The flow repairs timing on its own estimates and extraction; sign-off times the 
    * - placement estimate, registers (D / scan hops)
      - 13.6 / 9.1
      - 5.6 / 4.4
-     - 6.5 / 4.4
+     - 5.1 / 3.7
      - none: the tree stage repairs setup alone
    * - global route estimate, registers (D / scan hops)
      - 9.5 / 6.2
      - 6.7 / 4.8
-     - 6.8 / 4.2
+     - 5.0 / 3.0
      - 7 ps (``HOLD_SLACK_MARGIN``)
    * - global route estimate, macros' write data
      - 42.1
      - 28.0
-     - 22.2
+     - 16.3
      - left to the routed repair
    * - flow's extraction, registers (D / scan hops)
      - 2.9 / 2.5 (largest 5.3)
      - same wires
-     - 3.6 / 2.4 (largest 4.5)
+     - 3.0 / 1.6 (largest 5.3)
      - 4 ps (``ROUTED_HOLD_MARGIN``)
    * - flow's extraction, macros' pins
      - 6.1
      - same wires
-     - 5.4
+     - 4.4
      - 6.5 ps: 2.5 ps of hold uncertainty on the macros' clock pins in ``constraints/layout.sdc``
 
 The runs are correlation-1.1 (the flow's timing of release 1.1 with the platform's wire values, as that flow had them), correlation-1.1-rules (the same layout with the flow of release 1.2) and correlation-1.2 (the base of run release-1.2); their tables, with lines from both timers, are in the run record of release 1.2. Three causes part the two timings:
 
 - Wire values. Up to release 1.1 the flow's estimates took the platform's per-layer values, which read the wires of the long write data nets to the leaf macros up to 76 ps slower than sign-off at placement and 41 ps at global routing (63 and 32 ps at the 99.5th percentile). From release 1.2 the router's estimates follow the extraction rules at every stage (``tools/parasitics.tcl``): on the same layout that took those wires to 27 and 23 ps, and halved the hold spread of registers at placement and of the macros' write data at both estimates.
-- Extraction. The flow's router and sign-off extract the same routed layout differently (the total capacitance of a net differs by a median of 16%), so even the flow's own extraction reads hold up to 5.3 ps better at registers and 6.1 ps better at the macros' pins. Read with sign-off's parasitics, the flow's timer agrees with sign-off within 0.8 ps at every near-critical hold endpoint of release 1.2.
-- Timer. On sign-off's parasitics the flow's timer reads the output ports 8 to 31 ps worse than sign-off, which is pessimistic, and reads paths under the clock-crossing bounds up to 2.8 ns better in setup, which is not: the flow cannot be trusted on a crossing path near its bound, and only sign-off judges those (none is within 100 ps of its bound).
+- Extraction. The flow's router and sign-off extract the same routed layout differently (the total capacitance of a net differs by a median of 16%), so even the flow's own extraction reads hold up to 5.3 ps better at registers and 6.1 ps better at the macros' pins. Read with sign-off's parasitics, the flow's timer agrees with sign-off within 0.3 ps at every near-critical hold endpoint of release 1.2's registers and macros' data pins.
+- Timer. On sign-off's parasitics the flow's timer reads the output ports up to 28 ps worse than sign-off, which is pessimistic, and reads paths under the clock-crossing bounds up to 2.9 ns better in setup, which is not: the flow cannot be trusted on a crossing path near its bound, and only sign-off judges those (none is within 100 ps of its bound).
 
-Hold is therefore repaired twice. After global routing, to 7 ps, the spread of the global route estimate at registers; and after detailed routing, on the flow's extracted wires, to 4 ps at registers and 6.5 ps at the macros' pins, only at the ends that miss it, each round routed and extracted again (``tools/routed_repair.tcl``). The 4 ps covers the 99.5th percentile at registers on both layouts; single endpoints reached 5.3 and 4.5 ps, which the clock's uncertainty covers, and the base of run release-1.2 has +7.3 ps of hold at sign-off. The macros' write data, which no estimate before routing reads within 20 ps, are closed there. The clock's own hold uncertainty of 8 ps stays in the constraints on top of every margin, and sign-off judges it.
+Hold is therefore repaired twice. After global routing, to 7 ps, the spread of the global route estimate at registers; and after detailed routing, on the flow's extracted wires, to 4 ps at registers and 6.5 ps at the macros' pins, only at the ends that miss it, each round routed and extracted again (``tools/routed_repair.tcl``). The 4 ps covers the 99.5th percentile at registers on both layouts; single endpoints reached 5.3 ps on each, which the clock's uncertainty covers, and the base of run release-1.2 has +7.1 ps of hold at sign-off. The macros' write data, which no estimate before routing reads within 20 ps, are closed there. The clock's own hold uncertainty of 8 ps stays in the constraints on top of every margin, and sign-off judges it.
 
-Setup reserve for the late changes. ECO 1 puts about 100 ps of gates into the paths that end on the leaf's rule match registers (Spare cells), and made from the spares alone it can change no base cell. The layout's constraints therefore give those registers' clock pins 100 ps of setup uncertainty over the clock's 25 ps, so that the base leaves that time on the paths into them; sign-off times them with the clock's own. In run release-1.2 the worst of them has +187.5 ps in the base and +64.9 ps in ECO 1 at SS. Without the reserve, on the layout of the same flow, ECO 1 missed by 28.6 ps and its trial from the spares by 7.4 ps (runs h5-eco1 and trial-h5 in the release 1.2 record). ECO 1 and ECO 2 also close any setup miss of their own by swapping the cells of a missing path for their SLVT twins in place, which adds, moves and rewires nothing (``flow/eco_vt.tcl``); with the reserve none was needed.
+Setup reserve for the late changes. ECO 1 puts about 100 ps of gates into the paths that end on the leaf's rule match registers (Spare cells), and made from the spares alone it can change no base cell. The layout's constraints therefore give those registers' clock pins 100 ps of setup uncertainty over the clock's 25 ps, so that the base leaves that time on the paths into them; sign-off times them with the clock's own. In run release-1.2 the worst of them has +165.4 ps in the base and +53.6 ps in ECO 1 at SS. Without the reserve, on the layout of the same flow, ECO 1 missed by 28.6 ps and its trial from the spares by 7.4 ps (runs h5-eco1 and trial-h5 in the release 1.2 record). ECO 1 and ECO 2 also close any setup miss of their own by swapping the cells of a missing path for their SLVT twins in place, which adds, moves and rewires nothing (``flow/eco_vt.tcl``); with the reserve none was needed.
 
-Setup carries no margin: at every stage the flow reads the near-critical setup endpoints 1 to 50 ps worse than sign-off (at most 0.5 ps better, on three scan hops with more than 400 ps of slack in ``shift``). Max slew is repaired to 10% under the limit after global routing (``SLEW_MARGIN``), which covers the global route estimate's spread on short nets (the estimate reads their slew up to 9% under sign-off's at the 0.5th percentile); long nets and the macros' write data read up to 24% under there. After routing, limits that the flow's extracted wires break are repaired again without a margin of their own; those wires read slew up to 13% under sign-off's at the 0.5th percentile, so the 10% set at global routing is what covers them, and sign-off's electrical check judges the rest.
+Setup carries no margin. After routing, on its extracted wires, the flow reads every near-critical setup endpoint 2 to 24 ps worse than sign-off, except three scan hops read up to 1.0 ps better, which have over 400 ps of slack in ``shift``; the routed repair therefore holds setup at sign-off at no cost. The estimates before routing read most endpoints 5 to 68 ps worse, but two register inputs up to 2.6 ps better, which the routed repair would catch. Max slew is repaired to 10% under the limit after global routing (``SLEW_MARGIN``), which covers the global route estimate's spread on short nets (the estimate reads their slew up to 8.4% under sign-off's at the 0.5th percentile); long nets and the macros' write data read up to 25% under there. After routing, limits that the flow's extracted wires break are repaired again without a margin of their own; those wires read slew up to 13% under sign-off's at the 0.5th percentile, so the 10% set at global routing is what covers them, and sign-off's electrical check judges the rest.
 
 
 
@@ -786,7 +786,7 @@ The macros draw about 51 mA at 0.63 V. The leaf columns draw 8 mW each in 33 by 
 
 The grid as built (``flow/pdn.tcl``) has M5 straps every 2.7 um, offset so that no strap pair sits on a macro edge, M6 straps every 10.8 um, M6 and M7 every 5.4 um over the tree macros only, and 1.6 um M8 and M9 straps every 21.6 um. About 93% of the M6 tracks over the leaf columns stay free. The block is fed at its M9 pins, which are the chip grid's own straps running on over the block from the bumps, so the block's share of the drop starts there and the chip's share lies above them. Each M9 strap then carries about 10 mA and the M8 and M9 layers add under 0.5 mV.
 
-Sign-off run release-1.2 measured 90.0 mW at the typical corner over the sustained workload, 76.3 mW of it in the macros (their Liberty power and the counts above), and a static drop of 1.07% on VDD and 1.03% on VSS, worst at level 6's and level 4's macros (91.4 mW and 1.08% in release 1.1, 90.8 mW in release 1.0). The first grid, with 0.12 um M5 straps every 5.4 um and M6 every 21.6 um, had dropped 3.91% and 3.15%, limited by the climb from the macros' M4 pins through M5. The figures rest on the macros' typical-only models and are estimates.
+Sign-off run release-1.2 measured 90.0 mW at the typical corner over the sustained workload, 76.3 mW of it in the macros (their Liberty power and the counts above), and a static drop of 1.07% on VDD and 1.02% on VSS, both worst at level 6's macro (91.4 mW and 1.08% in release 1.1, 90.8 mW in release 1.0). The first grid, with 0.12 um M5 straps every 5.4 um and M6 every 21.6 um, had dropped 3.91% and 3.15%, limited by the climb from the macros' M4 pins through M5. The figures rest on the macros' typical-only models and are estimates.
 
 Late changes
 ------------
@@ -823,7 +823,7 @@ ECO 3's sign-off configuration (``signoff/nacrite_pce-eco3.toml``) starts its fr
 Spare cells
 -----------
 
-The base layout holds spare cells, so that a change after the base layers are made can be done in metal and vias only. ``flow/spares.tcl`` places them in the scan stitch step, after the first global placement and before the chains are cut. There are 386 spares, 68 flops and 318 gates, in 46 islands. Each island is one row of abutted cells with a tie-low cell that holds every spare gate input low. In the routed base of run release-1.2 the spares are 2.24% of the 17,215 standard cells (fill and taps aside), and 2.51% with the tie cells; release 1.2 kept the islands' sites and mix, and the share grew because hold repair left fewer cells (1.69% of 22,845 in release 1.1).
+The base layout holds spare cells, so that a change after the base layers are made can be done in metal and vias only. ``flow/spares.tcl`` places them in the scan stitch step, after the first global placement and before the chains are cut. There are 386 spares, 68 flops and 318 gates, in 46 islands. Each island is one row of abutted cells with a tie-low cell that holds every spare gate input low. In the routed base of run release-1.2 the spares are 2.19% of the 17,640 standard cells (fill and taps aside), and 2.45% with the tie cells; release 1.2 kept the islands' sites and mix, and the share grew because hold repair left fewer cells (1.69% of 22,845 in release 1.1).
 
 Mix
 ~~~

@@ -53,8 +53,17 @@ e4,2026-12-20,(uncommitted flow),routed GDS,,,,0,,,,"hold-4 with HOLD_SLACK_MARG
 e5,2026-12-20,(uncommitted flow),global route,,,,,,,,"RECOVER_POWER 100: the stock recovery step stops with STA-0103 (report_power names no scene)"
 e6,2026-12-20,(uncommitted flow),routed GDS and signoff --only timing and power,+25.8,0,+4.6,0,,,,"repair_timing -recover_power 100, setup margin 20 ps, after global routing: 89.825 mW against 89.896, not kept"
 hold-5,2026-12-20,6c6c006,routed GDS and signoff --only timing and power (h5),+22.9,0,+3.5,0,,,,"routed margin 4 ps, macros 6.5 ps: 2,311 hold cells; ECO 1 on it -28.6 ps (h5-eco1), spare trial -7.4 ps (trial-h5); with SLVT swaps of 31 cells ECO 1 +22.9 ps"
-hold-6,2026-12-20,c9e76d4,routed GDS and signoff --only timing and power (h6),+46.5,0,+7.3,0,,2953,47.0,"100 ps setup reserve on the rule match registers: 2,228 hold cells, SLVT 8.02%, 89.97 mW; ECO 1, 2, 3 +46.5 ps with frozen checks clean; spare trial +46.5 / +7.3 ps"
-correlation-1.2,2026-12-20,c9e76d4,make flow-correlate on hold-6's base and run h6's sign-off timing,,,,,,,,"placement 6.5 / 4.4 / 24.0 ps; global route 6.8 / 4.2 / 22.2; flow's extraction 3.6 / 2.4 / 5.4; sign-off's SPEF through the flow's timer within 0.8 ps"
-signoff-base-1.2,2026-12-20,c9e76d4,whole signoff run --record,+46.5,0,+7.3,0,0,2953,47.0,"SIGNOFF PASS, 28 passed; 36 min beside two others"
-signoff-eco1-1.2,2026-12-20,c9e76d4,whole signoff run --record,+46.5,0,+7.3,0,0,2960,47.0,"SIGNOFF PASS, 29 passed; 38 added, 0 moved, 0 resized"
-signoff-eco2-1.2,2026-12-20,c9e76d4,whole signoff run --record,+46.5,0,+7.3,0,0,2966,47.0,"SIGNOFF PASS, 29 passed; 42 added, 0 moved"
+hold-6,2026-12-20,c9e76d4,routed GDS and signoff --only timing and power (h6),+46.5,0,+7.3,0,,2953,47.0,"placement kept from hold-4 by the stamp fault; 100 ps setup reserve on the rule match registers: 2,228 hold cells, SLVT 8.02%, 89.97 mW; ECO 1, 2, 3 +46.5 ps with frozen checks clean; spare trial +46.5 / +7.3 ps"
+correlation-1.2a,2026-12-20,c9e76d4,make flow-correlate on hold-6's base and run h6's sign-off timing,,,,,,,,"superseded by correlation-1.2 (hold-6 kept hold-4's placement): placement 6.5 / 4.4 / 24.0 ps; global route 6.8 / 4.2 / 22.2; flow's extraction 3.6 / 2.4 / 5.4"
+signoff-base-1.2a,2026-12-20,c9e76d4,whole signoff run --record on hold-6's layout (superseded),+46.5,0,+7.3,0,0,2953,47.0,"SIGNOFF PASS, 28 passed; 36 min beside two others"
+signoff-eco1-1.2a,2026-12-20,c9e76d4,whole signoff run --record on hold-6's layout (superseded),+46.5,0,+7.3,0,0,2960,47.0,"SIGNOFF PASS, 29 passed; 38 added, 0 moved, 0 resized"
+signoff-eco2-1.2a,2026-12-20,c9e76d4,whole signoff run --record on hold-6's layout (superseded),+46.5,0,+7.3,0,0,2966,47.0,"SIGNOFF PASS, 29 passed; 42 added, 0 moved"
+signoff-eco3-1.2a,2026-12-20,c9e76d4,whole signoff run --record on hold-6's layout (superseded),+46.5,0,+7.3,0,0,2966,47.0,"SIGNOFF PASS, 30 passed"
+ci-8,2026-12-21,a4f6f72,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 14 min (817 s)"
+release-1.2a,2026-12-21,76422a1,fresh clone with an empty build folder: make signoff,routed GDS (base and late changes),,,,0,,,"stopped by hand after 12 min, in its whole sign-off runs: its base DEF differed from hold-6's, which the recorded runs had signed off; cause: the placement stage's stamp did not hash the constraints (fixed in c14b6cd); exit status of make signoff not reached"
+hold-7,2026-12-21,c14b6cd,routed GDS,+24.2 (flow),0,+4.3 (flow),0,,,,"the base rebuilt with the placement stage redone: DEF equal to release-1.2a's; 2,495 hold cells (112 on scan inputs alone); SLVT 5.27%; ECO 1 and ECO 2 without threshold swaps"
+signoff-base-1.2,2026-12-21,c14b6cd,whole signoff run --record,+25.8,0,+7.1,0,0,2982,47.0,"SIGNOFF PASS, 28 passed; 89.97 mW"
+signoff-eco1-1.2,2026-12-21,c14b6cd,whole signoff run --record,+25.8,0,+7.6,0,0,2989,47.0,"SIGNOFF PASS, 29 passed; 38 added, 0 moved, 0 resized; rule match +53.6 ps"
+signoff-eco2-1.2,2026-12-21,c14b6cd,whole signoff run --record,+25.9,0,+5.7,0,0,2995,47.1,"SIGNOFF PASS, 29 passed; 42 added, 0 moved"
+correlation-1.2,2026-12-21,c14b6cd,make flow-correlate on hold-7's base and signoff-base-1.2's timing,,,,,,,,"near-critical hold, p99.5: placement D 5.1 / SI 3.7 / macro write data 7.7 ps; global route 5.0 / 3.0 / 16.3; flow's extraction 3.0 / 1.6 / 4.4; sign-off's SPEF through the flow's timer within 0.2 ps"
+signoff-eco3-1.2,2026-12-21,c14b6cd,whole signoff run --record,+25.9,0,+5.7,0,0,2995,47.1,"SIGNOFF PASS, 30 passed; 0 added, 0 moved, 5 nets; frozen base layers; fault caught"
