@@ -1,6 +1,310 @@
 Nacrite-PCE releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 hands Nacrite-PCE to chip integration in the same two revisions as release 1.1: the base revision and the late revision, ECO 3, which contains ECO 1 and ECO 2. RTL, bench, outline, macros, pins, spare islands and the functional constraints are those of release 1.1; the layout is new. The design files, constraints and scripts of the release are those of commit eef30ac, from which run release-1.2 rebuilt and signed off every revision in a fresh clone with an empty build folder (runs/release-1.2.rst).
+
+Release 1.2 closes the three cases of the review of release 1.1 (the design review, H1 to H3). Its base holds 2,495 hold cells against release 1.1's 7,343, and 17,640 placed standard cells against 22,845:
+
+- The flow's timing was set against sign-off's on the same routed layouts (runs/correlation.rst). The router's estimates now follow the extraction rules at every stage, and every margin in the flow is the measured spread, by class where the classes differ (the specification, Timing margins).
+- Scan chains are put in clock tree order once the tree is built, so that a hop's two flops share their clock path; hops between branches had taken most of the hold cells (the specification, Chain order).
+- Hold is repaired after global routing only, to 7 ps, and again on extracted wires after detailed routing at the ends that miss 4 ps (6.5 ps at the macros' pins), where release 1.1 repaired every end to 20 ps after the tree and after global routing.
+- The rule match registers, where ECO 1 adds about 100 ps of gates, carry 100 ps of setup reserve in the layout's constraints, and ECO 1 and ECO 2 close any setup miss of their own by swapping cells of the missing path for their SLVT twins in place (none was needed).
+- The release run records the exit status and time of ``make signoff``.
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+As for release 1.1: from a fresh clone with an empty build folder, ``make signoff`` builds the base revision to GDS and views, makes the three late changes, builds the late revision's views, runs the own checks and the equivalence proofs of each revision, signs off the four revisions with one whole run each (two side by side), and runs the spare trial. In run release-1.2 it exited with status 0 after 86 minutes. ``signoff run --release`` then ran on each configuration with its own ``--out``. The hand-off views are ``make views`` (base, ``build/views``) and ``make views-eco3`` (late revision, ``build/views-eco3``), with the same set as in release 1.1; no view is committed.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below is from run release-1.2. Figures on SRAM paths, power and IR drop rest on the fakeram macros' typical-only views with the kit's corner factors, and are estimates.
+
+.. list-table:: Targets against run release-1.2
+   :header-rows: 1
+   :widths: 16 24 18 14 14 14
+
+   * - Target
+     - Requirement
+     - Base
+     - ECO 1
+     - ECO 2
+     - ECO 3
+   * - core clock, setup
+     - 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05
+     - +25.8 ps (estimate)
+     - +25.8 ps (estimate); rule match +53.6 ps
+     - +25.9 ps (estimate)
+     - +25.9 ps (estimate)
+   * - hold
+     - at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95
+     - +7.1 ps (estimate)
+     - +7.6 ps (estimate)
+     - +5.7 ps (estimate)
+     - +5.7 ps (estimate)
+   * - scan shift
+     - 100 MHz, 8 chains, both clock pins from the tester within 100 ps
+     - setup +475 ps, hold +7.1 ps, lockup latches included; chains of 613 to 614 flops in clock tree order, spare flops off the chains
+     - setup +473 ps; 613 to 620 flops
+     - setup +473 ps; 613 to 621 flops
+     - setup +474 ps; 613 to 621 flops
+   * - control clock
+     - 250 MHz, asynchronous
+     - every crossing bounded by 833 ps and listed
+     - same
+     - same
+     - same
+   * - port budgets
+     - key in 340 ps, result out 420 ps, control 1.8 ns
+     - met; port registers within 8.0 ps of the mean arrival
+     - met, 7.9 ps
+     - met, 7.9 ps
+     - met, 7.9 ps
+   * - throughput
+     - at least 595 M lookups/s
+     - 597.9 M/s at 126 keys in 253 cycles
+     - 597.9 M/s
+     - 597.9 M/s
+     - 597.9 M/s
+   * - latency
+     - fixed, at most 30 cycles
+     - 30 cycles
+     - 30
+     - 30
+     - 30
+   * - clock tree
+     - frozen through the changes
+     - 282 ps insertion at SS, 19 ps skew
+     - unchanged (19 ps)
+     - unchanged (19 ps)
+     - unchanged (19 ps)
+   * - late change size
+     - at most 150 cells added and 600 moved; ECO 3 metal only
+     - 
+     - 38 added, 0 moved, 0 resized, 86 nets routed again
+     - 42 added, 0 moved, 0 resized, 88 nets routed again
+     - 0 added, 0 moved, 2 spares wired, 5 nets routed again, base layers frozen
+   * - ``ID``
+     - software tells the revisions apart
+     - 0x4E504301
+     - 0x4E504301
+     - 0x4E504301
+     - 0x4E504303
+   * - hold cells
+     - at most half of release 1.1's 7,343 (3,671)
+     - 2,495
+     - 
+     - 
+     - 
+   * - spare cells
+     - planned from the late changes, sites and mix kept
+     - 386 in 46 islands, at release 1.1's sites: 2.19% of 17,640 standard cells (1.69% of release 1.1's 22,845)
+     - unused
+     - unused
+     - 2 used
+   * - equivalence
+     - each revision proved against its RTL
+     - routed netlist = RTL
+     - EQUIVALENT (own proof and sign-off's equiv and rtl)
+     - EQUIVALENT (same)
+     - EQUIVALENT (same)
+   * - SLVT share
+     - at most 35% of instances
+     - 5.27% of standard cells
+     - 5.43%
+     - 5.42%
+     - 5.42%
+   * - outline
+     - 1.6:1, 46% at the start of placement, die area at most 45,417 um2
+     - 269.568 x 168.480 um (45,417 um2), 46.15%
+     - unchanged
+     - unchanged
+     - unchanged
+   * - monitor square
+     - 16 um at the south-east corner, no cells, no M1 to M5 shapes
+     - none found
+     - none found
+     - none found
+     - none found
+   * - routing layers
+     - signals on M1 to M7, chip grid on M8 and M9
+     - no signal above M7
+     - same
+     - same
+     - same
+   * - static IR drop
+     - at most 2% per rail
+     - 1.07% VDD, 1.02% VSS (estimate)
+     - 1.07%, 1.02% (estimate)
+     - 1.07%, 1.02% (estimate)
+     - 1.07%, 1.02% (estimate)
+   * - power
+     - not bounded
+     - 90.0 mW at TT, 76.3 mW in the macros (estimate)
+     - 90.1 mW (estimate)
+     - 90.2 mW (estimate)
+     - 90.2 mW (estimate)
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - pass, no router violations
+     - pass
+     - pass
+     - pass
+   * - size
+     - 25,400 cells planned
+     - 12,610 synthesized cells, 4,911 flops, 17,640 placed
+     - 12,677; 4,919 flops; 17,678 placed
+     - 12,709; 4,929 flops; 17,720 placed
+     - 12,706; 4,929 flops; 17,720 placed
+   * - coverage, mutants
+     - 90% lines and branches; 26 of 30 and 14 of 20
+     - 100%; 29 of 30 and 20 of 20
+     - 100%; 29 of 30 and 19 of 20
+     - 100%; 29 of 30 and 20 of 20
+     - 100%; 29 of 30 and 20 of 20
+   * - spare trial
+     - ECO 1 from spares alone, metal only (not delivered)
+     - setup +25.8 ps at SS (rule match +60.8 ps), hold +7.5 ps at FF, frozen check clean, all 38 cells from spares within 30 um
+     - 
+     - 
+     - 
+
+The own checks passed on every revision (scan shift through every chain with the free spare flops counted apart, no unknown output after reset, SLVT share, clock arrivals, the macros' corner factors, the floorplan), each seen to fail on a broken input, and the equivalence checker proved each routed netlist equal to its RTL.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Base revision, run release-1.1 against run release-1.2
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - release 1.1
+     - release 1.2
+     - change
+   * - placed standard cells (fill and taps aside)
+     - 22,845
+     - 17,640
+     - -5,205 (-22.8%)
+   * - hold cells
+     - 7,343
+     - 2,495
+     - -4,848 (-66.0%)
+   * - hold cells on scan inputs alone (``shift``)
+     - 3,910
+     - 112
+     - -3,798
+   * - hold cells on scan inputs and logic (both modes)
+     - 916
+     - 0
+     - -916
+   * - hold cells on macro pins (``func``)
+     - 1,078
+     - 769
+     - -309
+   * - hold cells on D pins alone (``func``)
+     - 710
+     - 706
+     - -4
+   * - hold cells on other logic (``func``)
+     - 729
+     - 908
+     - +179
+   * - standard cell area
+     - 3,435.3 um2
+     - 2,981.9 um2
+     - -453.4 um2 (-13.2%)
+   * - utilization at the end
+     - 48.0%
+     - 47.0%
+     - -1.0 points
+   * - routed wire length
+     - 276,978 um
+     - 273,771 um
+     - -3,207 um (-1.2%)
+   * - vias
+     - 203,687
+     - 184,098
+     - -19,589 (-9.6%)
+   * - power at TT over the workload (estimate)
+     - 91.36 mW
+     - 89.97 mW
+     - -1.40 mW (-1.5%)
+   * - macros
+     - 76.27 mW
+     - 76.26 mW
+     - -0.01 mW
+   * - clock network
+     - 3.22 mW
+     - 3.04 mW
+     - -0.18 mW
+   * - sequential
+     - 7.41 mW
+     - 7.50 mW
+     - +0.09 mW
+   * - combinational
+     - 4.46 mW
+     - 3.17 mW
+     - -1.30 mW (-29%)
+   * - internal
+     - 52.10 mW
+     - 50.94 mW
+     - -1.16 mW
+   * - switching
+     - 5.53 mW
+     - 5.32 mW
+     - -0.22 mW
+   * - leakage
+     - 1.727 mW
+     - 1.711 mW
+     - -0.017 mW
+   * - hold cells' own power (sign-off's per-instance power)
+     - 1.61 mW (10.7% of the standard cells' 15.10)
+     - 0.47 mW (3.4% of 13.71)
+     - -1.14 mW
+   * - setup, ``func`` at SS
+     - +40.5 ps
+     - +25.8 ps
+     - -14.7 ps
+   * - hold, both modes at FF
+     - +9.9 ps
+     - +7.1 ps
+     - -2.8 ps
+   * - setup, ``shift`` at SS
+     - +435 ps
+     - +475 ps
+     - +40 ps
+
+The hold cells are counted by ``scripts/hold_buffers.py`` on each base's final netlist, each in the first class that fits what it reaches, and their power by ``scripts/power_share.py`` from sign-off's per-instance table. The macros' power, 85% of the block's, is set by their Liberty and the workload. Power recovery by resizing and threshold swaps was tried and gave 0.07 mW (runs/hold.rst, run e6), so it was left out. Sequential power rose by 0.09 mW and the hold cells on other logic by 179; neither was looked into. Setup fell from +40.5 to +25.8 ps with the new placement, and was not traced; ECO 1's rule match kept +53.6 ps.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+In run release-1.2, ``make signoff`` exited with status 0 after 86 minutes, with SIGNOFF PASS for the base revision (29 checks passed), ECO 1 (30), ECO 2 (30) and ECO 3 (31, with its frozen check and its fault), each with the record check, and the spare trial met setup and hold with its frozen check clean. ``signoff run --release`` then passed on each configuration with nothing open. The lines of the reports are in runs/release-1.2.rst. ``signoff/pending`` is empty, and the bench is the locked copy. CI (``.ci/run`` on a fresh clone with an empty HOME) passed on commit eef30ac (run ci-10).
+
+Not judged
+~~~~~~~~~~
+
+- Antenna rules: the kit has none, so sign-off's antenna check is not applicable.
+- DRC outside the windows drawn: the deck runs on 92 of the 459 windows in each run, as in release 1.1. ECO 3's five rewired nets were checked window by window in release 1.1; on the new base their windows were not looked up again.
+- The SRAMs' own timing beyond their views, LVS below the cells, glitch power, crossings beyond their structure and equivalence with ``scan_en`` at 1, as in release 1.0.
+- The spare trial is judged by sign-off's timing and frozen checks only, and its netlist is not proved against ECO 1's RTL.
+- The flow's timer reads paths under the clock-crossing bounds up to 2.9 ns more optimistically than sign-off in setup (runs/correlation.rst), so the flow would not repair a crossing path near its bound; sign-off judges them, and none is within 100 ps.
+
+Weaknesses
+~~~~~~~~~~
+
+- The hold margins rest on two layouts' correlation. Single register endpoints read up to 5.3 ps better in the flow's extraction than at sign-off, over the routed margin of 4 ps; the clock's 8 ps of uncertainty covers them, and the base has +7.1 ps at sign-off.
+- ECO 1's rule match keeps its margin because the base keeps 100 ps of setup reserve there, planned from ECO 1 itself; a change elsewhere in the leaf compare has no reserve, and made from spares alone it could not swap a base cell.
+- The spare islands were kept at release 1.1's sites and mix, so they are 2.19% of the smaller block's standard cells.
+- Hold cells on other logic rose from 729 to 908; they were not looked into.
+- The spare flops sit on the leaf of their nearest register, so a change that needs a gated leaf moves the spare's clock pin (the trial lists the moves under its frozen check's ``except``), and none is on ``ctl_clk``.
+- Two mutants survive within the bars, a walk failure and a ``STATUS`` clear in the same cycle cannot be told apart at the ports, and the bench never comes near the restarted-write bound, as in release 1.0.
+
 Release 1.1
 -----------
 

@@ -67,3 +67,6 @@ signoff-eco1-1.2,2026-12-21,c14b6cd,whole signoff run --record,+25.8,0,+7.6,0,0,
 signoff-eco2-1.2,2026-12-21,c14b6cd,whole signoff run --record,+25.9,0,+5.7,0,0,2995,47.1,"SIGNOFF PASS, 29 passed; 42 added, 0 moved"
 correlation-1.2,2026-12-21,c14b6cd,make flow-correlate on hold-7's base and signoff-base-1.2's timing,,,,,,,,"near-critical hold, p99.5: placement D 5.1 / SI 3.7 / macro write data 7.7 ps; global route 5.0 / 3.0 / 16.3; flow's extraction 3.0 / 1.6 / 4.4; sign-off's SPEF through the flow's timer within 0.2 ps"
 signoff-eco3-1.2,2026-12-21,c14b6cd,whole signoff run --record,+25.9,0,+5.7,0,0,2995,47.1,"SIGNOFF PASS, 30 passed; 0 added, 0 moved, 5 nets; frozen base layers; fault caught"
+ci-9,2026-12-21,76422a1,fresh clone: .ci/run with an empty HOME (make ci),,,,,,,,"stopped by hand with release-1.2a before it ended; no verdict"
+ci-10,2026-12-21,eef30ac,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 14 min (810 s) on the release commit, beside the release run"
+release-1.2,2026-12-21,eef30ac,fresh clone with an empty build folder: make signoff (four revisions to GDS and views; own checks; equivalence; four whole sign-off runs; spare trial) and signoff run --release on each,+25.8,0,+7.1,0,0,2982,47.0,"make signoff exit 0 after 5,133 s; SIGNOFF PASS for base (29 passed), ECO 1 (30), ECO 2 (30) and ECO 3 (31), record included, figures equal to signoff-base-1.2 to signoff-eco3-1.2; 2,495 hold cells; trial +25.8 ps setup (rule match +60.8), +7.5 ps hold; all four release runs PASS; 117 min in all"

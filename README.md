@@ -4,50 +4,53 @@ Nacrite-PCE is the range-tree packet classifier of a firewall ASIC, one per 400G
 
 ![Routed layout: the tree SRAMs in two facing columns at the west, the five leaf SRAMs, the spare cell islands, the monitor square at the south-east corner](doc/layout.png)
 
-The picture is written by `make flow-routed-picture` from the routed base layout of run release-1.1.
+The picture is written by `make flow-routed-picture` from the routed base layout of run release-1.2.
 
 ## Targets and results
 
 Four revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1, and ECO 3 (`ID` reads 0x4E504303, so that software can tell the revisions apart) on top of ECO 2. The base revision and ECO 3, the late revision, are handed off. The base layout holds 386 spare cells in 46 islands, and ECO 3 was made from two of them in metal and vias only. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. The fakeram macros have a typical-only Liberty view, so their arcs are scaled by corner factors taken from the kit's cells (the specification, Macro corner factors), and every figure that rests on those views (SRAM paths, power, IR drop) is an estimate.
 
-Release 1.1 hands off the base revision and the late revision ([doc/release.rst](doc/release.rst)). Its figures come from run release-1.1, `make signoff` in a fresh clone of commit bcdcc7e with an empty build folder, which rebuilt all four revisions from synthesis to GDS and views, passed the own checks and the equivalence proofs of each, ended in SIGNOFF PASS for the base, ECO 1, ECO 2 and ECO 3, and ran the spare trial, in 77 minutes. `signoff run --release` then passed on all four with nothing open ([runs/release-1.1.rst](runs/release-1.1.rst)). The same figures came from the whole runs with `--record` before it. Release 1.0 stays described, with its own commit 36ec2a0 and run, in the same file.
+Release 1.2 hands off the base revision and the late revision ([doc/release.rst](doc/release.rst)). It keeps release 1.1's RTL, bench, outline, macros, pins, spare islands and functional constraints, and recovers the area and power that hold repair had taken: the base holds 2,495 hold cells against 7,343 and 17,640 placed standard cells against 22,845, with 13% less cell area and 1.4 mW less power, because the scan chains now follow the clock tree and every margin in the flow is derived from a measured correlation of the flow's timing with sign-off's ([runs/correlation.rst](runs/correlation.rst), [runs/hold.rst](runs/hold.rst)). Its figures come from run release-1.2, `make signoff` in a fresh clone of commit eef30ac with an empty build folder, which rebuilt all four revisions from synthesis to GDS and views, passed the own checks and the equivalence proofs of each, ended in SIGNOFF PASS for the base, ECO 1, ECO 2 and ECO 3, and ran the spare trial; it exited with status 0 after 86 minutes. `signoff run --release` then passed on all four with nothing open ([runs/release-1.2.rst](runs/release-1.2.rst)), and CI passed on the release commit (run ci-10). The same figures came from the whole runs with `--record` before it. Releases 1.1 and 1.0 stay described, with their own commits and runs, in the same file.
 
 | Target | Requirement | Base | ECO 1 | ECO 2 | ECO 3 (late) |
 |---|---|---|---|---|---|
-| core clock, setup | 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05 | +40.5 ps (estimate) | +40.4 ps (estimate) | +40.3 ps (estimate) | +40.3 ps (estimate) |
-| hold | at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95 | +9.9 ps (estimate) | +9.9 ps (estimate) | +9.7 ps (estimate) | +9.7 ps (estimate) |
-| scan shift | 100 MHz, 8 chains, both clock pins from the tester within 100 ps | setup +435 ps, hold +9.9 ps, lockup latches included; chains of 613 to 614 flops, spare flops off the chains | setup +435 ps; 613 to 620 flops | setup +435 ps; 613 to 621 flops | setup +435 ps; 613 to 621 flops |
+| core clock, setup | 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05 | +25.8 ps (estimate) | +25.8 ps (estimate); rule match +53.6 ps | +25.9 ps (estimate) | +25.9 ps (estimate) |
+| hold | at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95 | +7.1 ps (estimate) | +7.6 ps (estimate) | +5.7 ps (estimate) | +5.7 ps (estimate) |
+| scan shift | 100 MHz, 8 chains, both clock pins from the tester within 100 ps | setup +475 ps, hold +7.1 ps, lockup latches included; chains of 613 to 614 flops in clock tree order, spare flops off the chains | setup +473 ps; 613 to 620 flops | setup +473 ps; 613 to 621 flops | setup +474 ps; 613 to 621 flops |
 | control clock | 250 MHz, asynchronous | every crossing bounded by 833 ps and listed | same | same | same |
-| port budgets | key in 340 ps, result out 420 ps, control 1.8 ns | met; port registers within 6.9 ps of the mean arrival | met, 6.7 ps | met, 6.9 ps | met, 6.9 ps |
+| port budgets | key in 340 ps, result out 420 ps, control 1.8 ns | met; port registers within 8.0 ps of the mean arrival | met, 7.9 ps | met, 7.9 ps | met, 7.9 ps |
 | throughput | at least 595 M lookups/s | 597.9 M/s at 126 keys in 253 cycles | 597.9 M/s | 597.9 M/s | 597.9 M/s |
 | latency | fixed, at most 30 cycles | 30 cycles | 30 | 30 | 30 |
-| clock tree | frozen through the changes | 269 ps insertion at SS, 16 ps skew | unchanged (16 ps) | unchanged (18 ps on extracted wires) | unchanged (18 ps) |
-| late change size | at most 150 cells added and 600 moved; ECO 3 metal only |  | 38 added, 0 moved, 86 nets routed again | 42 added, 0 moved, 92 nets routed again | 0 added, 0 moved, 2 spares wired, 5 nets routed again, base layers frozen |
+| clock tree | frozen through the changes | 282 ps insertion at SS, 19 ps skew | unchanged (19 ps) | unchanged (19 ps) | unchanged (19 ps) |
+| late change size | at most 150 cells added and 600 moved; ECO 3 metal only |  | 38 added, 0 moved, 0 resized, 86 nets routed again | 42 added, 0 moved, 0 resized, 88 nets routed again | 0 added, 0 moved, 2 spares wired, 5 nets routed again, base layers frozen |
 | ID | software tells the revisions apart | 0x4E504301 | 0x4E504301 | 0x4E504301 | 0x4E504303 |
-| spare cells | about 1 to 2% of instances, planned from the late changes | 386 in 46 islands, 1.69% of 22,845 standard cells | unused | unused | 2 used |
+| hold cells | at most half of release 1.1's 7,343 (3,671) | 2,495: 112 on scan inputs alone, 769 on macro pins, 706 on D pins alone, 908 on other logic |  |  |  |
+| spare cells | planned from the late changes, release 1.1's sites and mix | 386 in 46 islands, 2.19% of 17,640 standard cells | unused | unused | 2 used |
 | equivalence | each revision proved against its RTL | routed netlist = RTL | EQUIVALENT (own proof and sign-off's equiv and rtl) | EQUIVALENT (same) | EQUIVALENT (same) |
-| SLVT share | at most 35% of instances | 7.43% of standard cells | 7.55% | 7.53% | 7.53% |
-| outline | 1.6:1, 46% at the start of placement, die area at most 45,417 um2 | 269.568 x 168.480 um (45,417 um2), 46.15% | unchanged | unchanged | unchanged |
+| SLVT share | at most 35% of instances | 5.27% of standard cells | 5.43% | 5.42% | 5.42% |
+| outline | 1.6:1, 46% at the start of placement, die area at most 45,417 um2 | 269.568 x 168.480 um (45,417 um2), unchanged | unchanged | unchanged | unchanged |
 | monitor square | 16 um at the south-east corner, no cells, no M1 to M5 shapes | none found | none found | none found | none found |
 | routing layers | signals on M1 to M7, chip grid on M8 and M9 | no signal above M7 | same | same | same |
-| static IR drop | at most 2% per rail | 1.08% VDD, 1.03% VSS (estimate) | 1.08%, 1.03% (estimate) | 1.08%, 1.03% (estimate) | 1.08%, 1.03% (estimate) |
-| power | not bounded | 91.4 mW at TT, 76.3 mW in the macros (estimate) | 91.5 mW (estimate) | 91.6 mW (estimate) | 91.6 mW (estimate) |
+| static IR drop | at most 2% per rail | 1.07% VDD, 1.02% VSS (estimate) | 1.07%, 1.02% (estimate) | 1.07%, 1.02% (estimate) | 1.07%, 1.02% (estimate) |
+| power | not bounded | 90.0 mW at TT, 76.3 mW in the macros (estimate; 91.4 mW in release 1.1) | 90.1 mW (estimate) | 90.2 mW (estimate) | 90.2 mW (estimate) |
 | DRC, LVS | no class of error beyond a stock block's | pass, no router violations | pass | pass | pass |
-| size | 25,400 cells planned | 12,610 synthesized cells, 4,911 flops, 22,845 placed | 12,677; 4,919 flops; 22,883 placed | 12,709; 4,929 flops; 22,925 placed | 12,706; 4,929 flops; 22,925 placed |
+| size | 25,400 cells planned | 12,610 synthesized cells, 4,911 flops, 17,640 placed, 2,982 um2 of cells | 12,677; 4,919 flops; 17,678 placed | 12,709; 4,929 flops; 17,720 placed | 12,706; 4,929 flops; 17,720 placed |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 20 of 20 | 100%; 29 of 30 and 19 of 20 | 100%; 29 of 30 and 20 of 20 | 100%; 29 of 30 and 20 of 20 |
-| spare trial | ECO 1 from spares alone, metal only (not delivered) | setup +27.5 ps at SS, hold +9.9 ps at FF, all 38 cells found a spare within 25 um |  |  |  |
+| spare trial | ECO 1 from spares alone, metal only (not delivered) | setup +25.8 ps at SS (rule match +60.8 ps), hold +7.5 ps at FF, frozen check clean, all 38 cells from spares within 30 um |  |  |  |
 
 The RTL is frozen at commit 1634352 (see the specification, RTL freeze), and the outline is fixed; ECO 3's ID is a late change with its own patch, as ECO 1's and ECO 2's are. The planned size was corrected to the design's own count, 25,400 cells, twice the 12,661 synthesized cells of the frozen RTL with eight rules per bucket; the requirements' 48,000 instances was an estimate. Every unit is present, and against the plan's 5,500 flops and 12,000 gates the design has 4,911 flops and 7,699 gates. The cells and flops of each unit are counted in [doc/units.rst](doc/units.rst), which `make units` writes from the synthesis.
 
-Closed: every target above is met in all four revisions, the two cases of the review of release 1.0 (the design review, E1 and E2) are fixed, and [signoff/pending](signoff/pending) is empty. Open and weak points, with their reasons:
+Closed: every target above is met in all four revisions, the three cases of the review of release 1.1 (the design review, H1 to H3) are fixed, and [signoff/pending](signoff/pending) is empty. The testbench is the locked copy, unchanged. Open and weak points, with their reasons:
 
-- ECO 1's worst path is a leaf rule's match, whose margin at SS follows the base layout more than the change. With one placement rule it went from -6.4 to +48.0 ps on two bases tried during this release; with the present rule it is +40.4 ps on the released base, of which the change's gates take about 100 ps ([runs/spares.rst](runs/spares.rst)).
-- Hold is repaired to a uniform 20 ps, which added about 2,300 hold buffers where a targeted repair of the few paths that extraction put under the old margin would have added a handful.
-- Spare flops sit on the leaf of their nearest `core_clk` register, so a change that needs a gated leaf moves the spare's clock pin and lists it under the frozen check (six of eight in the trial), and no spare flop is on `ctl_clk`.
+- The hold margins rest on the correlation of two layouts. Single register endpoints read up to 5.3 ps better on the flow's extracted wires than at sign-off, over the routed hold margin of 4 ps; the clock's 8 ps of hold uncertainty covers them.
+- The flow's timer reads paths under the clock-crossing bounds up to 2.9 ns more optimistically than sign-off, so the flow would not repair a crossing path near its bound; only sign-off judges those ([runs/correlation.rst](runs/correlation.rst)).
+- ECO 1's rule match keeps its margin because the base holds 100 ps of setup reserve there, planned from ECO 1; a change elsewhere in the leaf compare has none, and made from spares alone it could not swap a base cell.
+- The spare islands keep release 1.1's sites and mix, so they are 2.19% of the smaller block's standard cells. Spare flops sit on the leaf of their nearest `core_clk` register, so a change that needs a gated leaf moves the spare's clock pin, and no spare flop is on `ctl_clk`.
+- Hold cells on other logic rose from 729 to 908, and sequential power by 0.09 mW; neither was looked into. Setup fell from +40.5 to +25.8 ps with the new placement; it was not traced. Power recovery by resizing and threshold swaps gave 0.07 mW and was left out.
 - Two mutants survive within the bars and are reasoned to be invisible at the ports within the specification ([runs/eco.rst](runs/eco.rst)).
 - A walk failure and a `STATUS` clear in the same core cycle cannot be told apart at the ports, and the bench accepts either.
 - The bound on a restarted table write is held by the bench, but the design restarts at once, so the bench never comes near it.
-- Not judged: antenna rules (the kit has none), DRC outside the windows drawn (92 of 459 per run; the five nets that ECO 3 rewired lie wholly in windows drawn by ECO 3's default draw and a second draw (seed 2), which both passed), the SRAMs' own timing beyond their typical views, glitch power, and the spare trial beyond sign-off's timing and frozen checks ([doc/release.rst](doc/release.rst)).
+- Not judged: antenna rules (the kit has none), DRC outside the windows drawn (92 of 459 per run), the SRAMs' own timing beyond their typical views, glitch power, and the spare trial beyond sign-off's timing and frozen checks ([doc/release.rst](doc/release.rst)).
 
 ## Building and testing
 
@@ -66,6 +69,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks and the macro
 | `make views-eco2` | the same views of ECO 2, the late revision of release 1.0, under `build/views-eco2/` |
 | `make trial-spares` | the trial of the spare plan, not delivered: ECO 1 made again from the base's spare cells in metal only, with sign-off's timing and frozen checks |
 | `make check-corner-factor` | the macros' corner factors in the constraints against those derived from the kit's Liberty |
+| `make flow-correlate` | the flow's timing of the final layout, per endpoint and per wire, against sign-off's timing of it (run sign-off first; `THREADS=2` keeps four jobs within the machine) |
 | `make signoff` | every revision from a clean checkout, the own checks and equivalence of each, one whole sign-off run per revision (two side by side), and the spare trial |
 | `make check-own` | the own checks: scan shift through every chain, no unknown output after reset, SLVT share, clock insertion and skew |
 | `make test-own-checks` | each own check run on a broken input, where it must fail |
@@ -84,6 +88,6 @@ The project needs the `signoff` command, which is its sign-off, and the synthesi
 - [doc/interface.rst](doc/interface.rst): ports, registers, the control handshake, table writes and resets
 - [doc/design_review.rst](doc/design_review.rst): the reviews of the plan, of the later pipeline change and of the signed-off layout, with the test or run that covers each finding
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with every hand-off view
-- [doc/release.rst](doc/release.rst): releases 1.1 and 1.0, their targets against their release runs, what was not judged and the weaknesses
+- [doc/release.rst](doc/release.rst): releases 1.2, 1.1 and 1.0, their targets against their release runs, what was not judged and the weaknesses
 - [doc/units.rst](doc/units.rst): synthesized cells and flops by unit, written by `make units`
 - [runs/](runs/): the table of runs (`runs/runs.csv`) and a record of each run that decided something
