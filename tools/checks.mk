@@ -83,7 +83,7 @@ CLOCK_DATABASE ?= $(firstword $(wildcard $(FLOW_BUILD)/final/nacrite_pce.odb $(F
 	$(CHECK_ORFS_RESULTS)/4_1_cts.odb))
 CLOCK_SPEF ?=
 CLOCK_DIR ?= $(CHECKS_BUILD)/clocks
-CLOCK_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
+CLOCK_SDC ?= $(PROJECT_ROOT)/constraints$(if $(FLOW_GRADE),/$(FLOW_GRADE))/func.sdc
 CLOCK_LIB_DIR = $(ASAP7_PLATFORM)/lib/NLDM
 clock_libs = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(CLOCK_LIB_DIR)/asap7sc7p5t_$(group))) \

@@ -1,4 +1,5 @@
-lassign $argv rtl out
+lassign $argv rtl out sdc
+if {$sdc eq ""} { error "usage: synth.tcl RTL_DIR OUT_DIR SDC" }
 set root [file dirname [file dirname [file normalize [info script]]]]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
@@ -55,7 +56,7 @@ if {[file exists $rtl/files.f]} {
   set sources [lsort [glob $rtl/*.sv]]
 }
 read_rtl -top nacrite_pce -include $rtl $sources
-read_sdc -read_dir /opt/signoff $root/constraints/flow.sdc
+read_sdc -read_dir /opt/signoff -read_dir $root/constraints $sdc
 
 synthesize -effort medium -stages $out/stages
 report_results

@@ -19,7 +19,7 @@ ROUTER_PARASITICS = $(TOOLS_DIR)/parasitics.tcl
 ROUTER_HOOKS = $(ROUTER_PARASITICS) $(TOOLS_DIR)/routed_repair.tcl
 ORFS = $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) PROJECT_BUILD=$(FLOW_BUILD) \
-	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) FLOW_GRADE=$(FLOW_GRADE) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
 	LAYER_PARASITICS_FILE=$(ROUTER_PARASITICS) ROUTED_REPAIR_TCL=$(TOOLS_DIR)/routed_repair.tcl
 FLOORPLAN_STEPS = do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -36,7 +36,13 @@ DEF_DIR = $(FLOW_BUILD)/def
 FINAL_DIR = $(FLOW_BUILD)/final
 VIEWS_DIR = $(PROJECT_ROOT)/build/views
 EQUIVALENCE_DIR ?= $(realpath $(FLOW_BUILD))/eqcheck
-CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+# A speed grade (FLOW_GRADE, such as g1400) has its own mode constraints in constraints/GRADE and
+# its own settings in flow/settings/GRADE.mk; without one, the 1.2 GHz revisions' are read.
+FLOW_GRADE ?=
+MODE_SDC_DIR = $(PROJECT_ROOT)/constraints$(if $(FLOW_GRADE),/$(FLOW_GRADE))
+GRADE_SETTINGS = $(if $(FLOW_GRADE),$(PROJECT_ROOT)/flow/settings/$(FLOW_GRADE).mk)
+CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) $(if $(FLOW_GRADE),$(wildcard $(MODE_SDC_DIR)/*.sdc))
+SYNTH_SDC = $(MODE_SDC_DIR)/flow.sdc
 
 # Each stage hashes its inputs into a stamp that is rewritten only when the hash changes,
 # so a stage is redone when the content of an input changes, not its date.
@@ -55,7 +61,7 @@ FORCE:
 $(eval $(call stage_inputs,synth,$(RTL_SOURCES) $(TOOLS_DIR)/synth.tcl $(CONSTRAINTS)))
 $(NETLIST): $(STAMP_DIR)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
-	gatesyn $(TOOLS_DIR)/synth.tcl $(RTL_DIR) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	gatesyn $(TOOLS_DIR)/synth.tcl $(RTL_DIR) $(SYNTH_DIR) $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@! grep -E "SDC-00[0-9]" $(SYNTH_DIR)/synth.log
 
@@ -68,7 +74,7 @@ UNITS_NETLIST = $(UNITS_DIR)/nacrite_pce.v
 $(eval $(call stage_inputs,synth_units,$(RTL_SOURCES) $(TOOLS_DIR)/synth_units.tcl $(CONSTRAINTS)))
 $(UNITS_NETLIST): $(STAMP_DIR)/synth_units.sha256
 	mkdir -p $(UNITS_DIR)
-	gatesyn $(TOOLS_DIR)/synth_units.tcl $(RTL_DIR) $(UNITS_DIR) $(THREADS) > $(UNITS_DIR)/synth.log 2>&1 \
+	gatesyn $(TOOLS_DIR)/synth_units.tcl $(RTL_DIR) $(UNITS_DIR) $(THREADS) $(SYNTH_SDC) > $(UNITS_DIR)/synth.log 2>&1 \
 		|| { tail -40 $(UNITS_DIR)/synth.log; exit 1; }
 	@! grep -E "SDC-00[0-9]" $(UNITS_DIR)/synth.log
 
@@ -81,7 +87,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha256
 	mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)
 	rm -f $(ORFS_RESULTS)/2_*
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	echo "source $(PROJECT_ROOT)/constraints/layout.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	echo "source $(MODE_SDC_DIR)/layout.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(FLOORPLAN_STEPS)
 
 flow-orfs-global-place:
@@ -125,11 +131,11 @@ views-from-final:
 	@test -f $(FINAL_DIR)/nacrite_pce.odb || { echo "error: no final database in $(FINAL_DIR)"; exit 1; }
 	mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
-		ODB=$(FINAL_DIR)/nacrite_pce.odb LIB_CORNER=$$corner OUT=$(VIEWS_DIR) SDC=$(PROJECT_ROOT)/constraints/func.sdc \
+		ODB=$(FINAL_DIR)/nacrite_pce.odb LIB_CORNER=$$corner OUT=$(VIEWS_DIR) SDC=$(MODE_SDC_DIR)/func.sdc \
 			$(ROUTER) $(PROJECT_ROOT)/flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-		ODB=$(FINAL_DIR)/nacrite_pce.odb SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc OUT=$(VIEWS_DIR)/nacrite_pce_$$mode.sdc \
+		ODB=$(FINAL_DIR)/nacrite_pce.odb SDC=$(MODE_SDC_DIR)/$$mode.sdc OUT=$(VIEWS_DIR)/nacrite_pce_$$mode.sdc \
 			$(ROUTER) $(PROJECT_ROOT)/flow/mode_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
 	done
 	cp $(FINAL_DIR)/nacrite_pce.v $(FINAL_DIR)/nacrite_pce.gds $(VIEWS_DIR)/
@@ -152,7 +158,7 @@ flow-defs:
 flow-sdc-check:
 	mkdir -p $(FLOW_BUILD)/sdc_check
 	for mode in flow func shift; do \
-		ODB=$(ORFS_RESULTS)/$(LAST_STAGE).odb SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+		ODB=$(ORFS_RESULTS)/$(LAST_STAGE).odb SDC=$(MODE_SDC_DIR)/$$mode.sdc \
 			REPORT=$(FLOW_BUILD)/sdc_check/$$mode.setup.txt \
 			$(ROUTER) $(PROJECT_ROOT)/flow/sdc_check.tcl > $(FLOW_BUILD)/sdc_check/$$mode.log 2>&1 || exit 1; \
 		if grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)" $(FLOW_BUILD)/sdc_check/$$mode.log; then \
@@ -166,7 +172,7 @@ TIMING_MODES ?= func flow
 .PHONY: flow-timing
 flow-timing:
 	for mode in $(TIMING_MODES); do \
-		ODB=$(ORFS_RESULTS)/$(LAST_STAGE).odb SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+		ODB=$(ORFS_RESULTS)/$(LAST_STAGE).odb SDC=$(MODE_SDC_DIR)/$$mode.sdc \
 			$(ROUTER) $(PROJECT_ROOT)/flow/timing_report.tcl > $(FLOW_BUILD)/timing_$(LAST_STAGE).$$mode.txt 2>&1 || exit 1; \
 	done
 
