@@ -4,15 +4,16 @@ PYTHON ?= python3
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/grade.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci signoff signoff-function signoff-whole eco-function ecos views cases check-cases check-corner-factor units views-eco2 views-eco3 trial-spares
+.PHONY: all ci signoff signoff-function signoff-whole eco-function ecos views cases check-cases check-corner-factor units views-eco2 views-eco3 views-g1400 trial-spares
 
 all: flow-final
 
 # landing checks, as CI runs them
-ci: signoff-function check-corner-factor flow-ci eco-function
+ci: signoff-function check-corner-factor flow-ci eco-function grade-function
 
 # sign-off's function group: lock, design, bench, coverage and mutants
 signoff-function:
@@ -33,17 +34,19 @@ ecos: flow-final
 signoff: flow-final flow-views
 	$(MAKE) ecos
 	$(MAKE) eco-views ECO=eco3
+	$(MAKE) grade-views
 	$(MAKE) check-own check-corner-factor test-own-checks flow-check-final flow-equivalence-final
 	for eco in $(ECOS); do $(MAKE) --no-print-directory eco-checks eco-check-final eco-equivalence ECO=$$eco || exit 1; done
+	$(MAKE) grade-checks grade-check-final grade-equivalence
 	$(MAKE) signoff-whole
 	$(MAKE) trial-spares
 
-# Two whole runs side by side, each logged beside its folder, which is what memory allows at this
-# size (four took 44 GB). Every revision is run, and any failure fails the target.
-SIGNOFF_JOBS ?= 2
+# Three whole runs side by side, each logged beside its folder, which is what memory allows at this
+# size (four took 44 GB). Every revision and grade is run, and any failure fails the target.
+SIGNOFF_JOBS ?= 3
 signoff-whole:
 	mkdir -p build/signoff
-	printf '%s\n' $(SIGNOFF_CONFIG) $(foreach eco,$(ECOS),signoff/nacrite_pce-$(eco).toml) | xargs -P $(SIGNOFF_JOBS) -I CONFIG \
+	printf '%s\n' $(SIGNOFF_CONFIG) $(foreach eco,$(ECOS) $(GRADES),signoff/nacrite_pce-$(eco).toml) | xargs -P $(SIGNOFF_JOBS) -I CONFIG \
 		sh -c 'log=build/signoff/$$(basename CONFIG .toml).log; signoff run CONFIG > $$log 2>&1; status=$$?; tail -1 $$log; exit $$status'
 
 # the macros' corner factors in the constraints are those of the kit's cells
@@ -59,6 +62,10 @@ views-eco2: ecos
 
 views-eco3: ecos
 	$(MAKE) eco-views ECO=eco3
+
+# the 1.4 GHz grade's views, under build/views-g1400
+views-g1400:
+	$(MAKE) grade-views GRADE=g1400
 
 # Trial of the spare plan, not delivered: ECO 1 from the base revision's spares alone, with
 # sign-off's timing and frozen checks. Its verdict is a record, so a FAIL (exit 1) does

@@ -1,18 +1,5 @@
-set here [file dirname [info script]]
-
+# Functional mode of the 1.2 GHz revisions: core_clk at 833 ps, and the crossing bounds of one
+# core period. The mode's constraints are in func_mode.sdc, which every grade shares.
 set core_period 833
-set ctl_period 4000
-source [file join $here clocks.sdc]
-
-# functional mode: scan shift is off
-set_case_analysis 0 [get_ports scan_en]
-
-set key_in_delay 340
-set result_out_delay 420
-set ctl_in_delay 1800
-set ctl_out_delay 1800
-set scan_in_delay [expr {0.4 * $core_period}]
-set scan_out_delay [expr {0.4 * $core_period}]
-set ctl_scan_inputs {}
-source [file join $here interfaces.sdc]
-source [file join $here crossings.sdc]
+set crossing_bound $core_period
+source [file join [file dirname [info script]] func_mode.sdc]

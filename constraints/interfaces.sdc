@@ -49,11 +49,11 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ctl_outside 0 [get_ports ctl_rst_n]
 
-# rst_n is asynchronous and enters a two-flop synchronizer; bound its wire to one core period
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous and enters a two-flop synchronizer; bound its wire to the crossing bound (one core period in func)
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 # no hold relation to the asynchronous rst_n
 set_false_path -hold -from [get_ports rst_n]
-# ctl_rst_n is asynchronous and enters a two-flop synchronizer; bound its wire to one core period
-set_max_delay 833 -ignore_clock_latency -from [get_ports ctl_rst_n]
+# ctl_rst_n is asynchronous and enters a two-flop synchronizer; bound its wire to the crossing bound (one core period in func)
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ctl_rst_n]
 # no hold relation to the asynchronous ctl_rst_n
 set_false_path -hold -from [get_ports ctl_rst_n]

@@ -8,8 +8,9 @@ export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
 
 # netlist and constraints
 export VERILOG_FILES = $(PROJECT_BUILD)/synth/nacrite_pce.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/layout.sdc
-export FLOW_SDC = $(PROJECT_ROOT)/constraints/layout.sdc
+# (a speed grade, FLOW_GRADE, reads its own from constraints/GRADE)
+export SDC_FILE = $(PROJECT_ROOT)/constraints$(if $(FLOW_GRADE),/$(FLOW_GRADE))/layout.sdc
+export FLOW_SDC = $(SDC_FILE)
 
 # libraries: slow corner for setup, fast for hold, with the macros in both
 MACROS = fakeram7_128x64 fakeram_256x64 fakeram7_256x256
@@ -31,3 +32,7 @@ include $(FLOW_SCRIPTS)/settings/place.mk
 include $(FLOW_SCRIPTS)/settings/cts.mk
 include $(FLOW_SCRIPTS)/settings/route.mk
 include $(FLOW_SCRIPTS)/settings/final.mk
+# a speed grade's own settings, over the ones above
+ifneq ($(FLOW_GRADE),)
+include $(FLOW_SCRIPTS)/settings/$(FLOW_GRADE).mk
+endif

@@ -33,14 +33,15 @@ ECO_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 
 .PHONY: eco eco-source eco-synth eco-layout eco-timing eco-views eco-equivalence eco-check-final eco-checks
 
 # the patched sources, with the cases that the patched generator writes
-$(eval $(call stage_inputs,$(ECO)_source,$(ECO_PATCHES) $(foreach item,$(ECO_COPIED),$(shell find $(PROJECT_ROOT)/$(item) -type f | sort))))
+$(eval $(call stage_inputs,$(ECO)_source,$(ECO_PATCHES) $(PROJECT_ROOT)/scripts/eco_design.py $($(ECO)_SOURCE_INPUTS) \
+	$(foreach item,$(ECO_COPIED),$(shell find $(PROJECT_ROOT)/$(item) -type f | sort))))
 $(ECO_SOURCE)/design.json: $(STAMP_DIR)/$(ECO)_source.sha256
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cd $(PROJECT_ROOT) && cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	rm -rf $(ECO_SOURCE)/tests/cases
 	cd $(ECO_SOURCE) && $(PYTHON) tests/gen_cases.py --out tests/cases
-	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_design.py --design $(ECO_SOURCE)/design.json --root $(PROJECT_ROOT)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_design.py --design $(ECO_SOURCE)/design.json --root $(PROJECT_ROOT) $($(ECO)_DESIGN_ARGS)
 
 eco-source: $(ECO_SOURCE)/design.json
 

@@ -18,16 +18,16 @@ $(FLOORPLAN_DATA_DIR)/floorplan.mk: $(STAMP_DIR)/floorplan_data.sha256
 # constraints for every stage that reads them (placement reads them through the floorplan's SDC,
 # which the floorplan database does not hash)
 $(FLOORPLAN_DATA_DIR)/floorplan.tcl: $(FLOORPLAN_DATA_DIR)/floorplan.mk ;
-$(eval $(call stage_inputs,floorplan,$(NETLIST) $(FLOORPLAN_DATA_DIR)/floorplan.mk $(FLOORPLAN_DATA_DIR)/floorplan.tcl $(FLOW_DIR)/config.mk \
+$(eval $(call stage_inputs,floorplan,$(NETLIST) $(FLOORPLAN_DATA_DIR)/floorplan.mk $(FLOORPLAN_DATA_DIR)/floorplan.tcl $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) \
 	$(FLOW_DIR)/settings/floorplan.mk $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl macro_place.tcl pins.tcl \
 	tapcell.tcl pdn.tcl pdn_check.tcl scan_swap.tcl) $(CONSTRAINTS)))
-$(eval $(call stage_inputs,place,$(ORFS_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/place.mk \
+$(eval $(call stage_inputs,place,$(ORFS_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) $(FLOW_DIR)/settings/place.mk \
 	$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_check.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)))
-$(eval $(call stage_inputs,cts,$(ORFS_RESULTS)/3_place.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/cts.mk \
+$(eval $(call stage_inputs,cts,$(ORFS_RESULTS)/3_place.odb $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) $(FLOW_DIR)/settings/cts.mk \
 	$(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/scan_order.tcl $(CONSTRAINTS) $(ROUTER_HOOKS)))
-$(eval $(call stage_inputs,route,$(ORFS_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/route.mk \
+$(eval $(call stage_inputs,route,$(ORFS_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) $(FLOW_DIR)/settings/route.mk \
 	$(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/post_grt.tcl $(FLOW_DIR)/post_route.tcl $(FLOW_DIR)/route_check.tcl $(ROUTER_HOOKS)))
-$(eval $(call stage_inputs,final,$(ORFS_RESULTS)/5_route.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/settings/final.mk \
+$(eval $(call stage_inputs,final,$(ORFS_RESULTS)/5_route.odb $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) $(FLOW_DIR)/settings/final.mk \
 	$(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/write_def.tcl $(ROUTER_HOOKS)))
 $(eval $(call stage_inputs,views,$(FLOW_BUILD)/final/nacrite_pce.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/mode_sdc.tcl $(FLOW_DIR)/abstract.tcl $(CONSTRAINTS)))
 
@@ -58,7 +58,7 @@ IR_CORNERS ?= TT SS
 flow-ir:
 	mkdir -p $(FLOW_BUILD)/ir
 	for corner in $(IR_CORNERS); do \
-		ODB=$(FINAL_DIR)/nacrite_pce.odb SDC=$(PROJECT_ROOT)/constraints/func.sdc LIB_CORNER=$$corner OUT=$(FLOW_BUILD)/ir \
+		ODB=$(FINAL_DIR)/nacrite_pce.odb SDC=$(MODE_SDC_DIR)/func.sdc LIB_CORNER=$$corner OUT=$(FLOW_BUILD)/ir \
 			$(ROUTER) $(FLOW_DIR)/ir_drop.tcl > $(FLOW_BUILD)/ir/ir_$$corner.log 2>&1 || exit 1; \
 		grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(FLOW_BUILD)/ir/ir_$$corner.log | sed "s/^/$$corner: /"; \
 	done
@@ -67,7 +67,7 @@ flow-ir:
 STAGE_MODES ?= flow func shift
 flow-stage-timing:
 	for mode in $(STAGE_MODES); do for corner in SS TT FF; do \
-		ODB=$(ORFS_RESULTS)/$(STAGE).odb SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc LIB_CORNER=$$corner PARASITICS=$(PARASITICS) \
+		ODB=$(ORFS_RESULTS)/$(STAGE).odb SDC=$(MODE_SDC_DIR)/$$mode.sdc LIB_CORNER=$$corner PARASITICS=$(PARASITICS) \
 			SPEF=$(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.spef $(ROUTER) $(FLOW_DIR)/stage_timing.tcl > $(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.txt 2>&1 || exit 1; \
 		grep -E "^(worst slack|tns)" $(FLOW_BUILD)/timing_$(STAGE).$$mode.$$corner.txt | sed "s/^/$(STAGE) $$mode $$corner: /"; \
 	done; done
@@ -86,7 +86,7 @@ flow-correlate:
 	rm -rf $(CORRELATE_DIR) && mkdir -p $(CORRELATE_DIR)
 	for source in placement global_routing extraction spef; do for mode in func shift; do for corner in SS FF; do \
 		echo "LAYER_PARASITICS_FILE=$(if $(filter flow,$(CORRELATE_WIRE_VALUES)),$(ROUTER_PARASITICS)) ODB=$(CORRELATE_ODB) \
-			LIB_CORNER=$$corner SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc PARASITICS=$$source OUT=$(CORRELATE_DIR)/$$source.$$mode.$$corner.tsv \
+			LIB_CORNER=$$corner SDC=$(MODE_SDC_DIR)/$$mode.sdc PARASITICS=$$source OUT=$(CORRELATE_DIR)/$$source.$$mode.$$corner.tsv \
 			SPEF=$$(if [ $$source = spef ]; then echo $(CORRELATE_SIGNOFF)/parasitics/$$corner.spef; else echo $(CORRELATE_DIR)/$$source.$$mode.$$corner.spef; fi) \
 			FLOW_SCRIPTS=$(FLOW_DIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 			$(ROUTER) $(FLOW_DIR)/correlate.tcl > $(CORRELATE_DIR)/$$source.$$mode.$$corner.log 2>&1 || echo FAILED $$source.$$mode.$$corner"; \

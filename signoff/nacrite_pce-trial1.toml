@@ -1,4 +1,4 @@
-include = ["signoff/nacrite_pce.limits.toml", "signoff/nacrite_pce.common.toml"]
+include = ["signoff/nacrite_pce.limits.toml", "signoff/nacrite_pce.common.toml", "signoff/nacrite_pce.modes.toml"]
 name = "nacrite_pce-trial1"
 design = "build/trial1/source/design.json"
 

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # the specification gives the scan ports a budget in shift alone; in func they get the same share of the core period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -279,6 +279,26 @@ def test_correlate_fails_on_missing_endpoint():
     expect_failure(script("correlate.py", "--signoff", signoff, "--flow", table), r"1 endpoints on one side only, such as u_c/SI")
 
 
+def grade_design_copy(label):
+    folder = WORK / label
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    shutil.copy(ROOT / "design.json", folder / "design.json")
+    return folder / "design.json"
+
+
+def test_grade_design_fails_on_missing_constraints():
+    design = grade_design_copy("grade_design")
+    good = script("eco_design.py", "--design", design, "--root", ROOT, "--core-period-ns", "0.714",
+                  "--flow-sdc", "constraints/g1400/flow.sdc", "constraints/g1400/layout.sdc")
+    assert good.returncode == 0, good.stdout + good.stderr
+    clocks = {clock["port"]: clock["period_ns"] for clock in json.loads(design.read_text())["clocks"]}
+    assert clocks == {"core_clk": 0.714, "ctl_clk": 4.0}, clocks
+    design = grade_design_copy("grade_design_missing")
+    expect_failure(script("eco_design.py", "--design", design, "--root", ROOT, "--core-period-ns", "0.714",
+                          "--flow-sdc", "constraints/g1400/missing.sdc"), r"no such constraints: constraints/g1400/missing.sdc")
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_") and callable(function)]
     failures = 0
