@@ -67,3 +67,20 @@ nacrite_pce-eco3,setup_slack_ns,0.025853
 nacrite_pce-eco3,synth_cells,12706
 nacrite_pce-eco3,timed_endpoints,23852
 nacrite_pce-eco3,wire_length_um,274832
+nacrite_pce-g1400,bench_latency_cycles,30
+nacrite_pce-g1400,bench_mlookups_per_s,697.5
+nacrite_pce-g1400,bench_workload_end_ns,24826.1
+nacrite_pce-g1400,bench_workload_start_ns,13265
+nacrite_pce-g1400,cell_area_um2,2984.28
+nacrite_pce-g1400,core_area_um2,45416.8
+nacrite_pce-g1400,die_area_um2,45416.8
+nacrite_pce-g1400,excepted_endpoints,242
+nacrite_pce-g1400,exceptions,11
+nacrite_pce-g1400,hold_slack_ns,0.008482
+nacrite_pce-g1400,max_delays_ns,0.714
+nacrite_pce-g1400,period_ns,0.714
+nacrite_pce-g1400,power_mw,99.9507
+nacrite_pce-g1400,setup_slack_ns,0.019759
+nacrite_pce-g1400,synth_cells,12839
+nacrite_pce-g1400,timed_endpoints,23852
+nacrite_pce-g1400,wire_length_um,277464
