@@ -100,6 +100,22 @@ flow-correlate:
 CORRELATE_NEAR ?= 30
 CORRELATE_NEAR_SETUP ?= 100
 
+# The worst path of each class of sign-off's timing, with its parts (scripts/path_classes.py):
+# setup at SS and hold at FF in func, read again from sign-off's own state of the layout.
+PATHS_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/nacrite_pce
+PATHS_DIR ?= $(FLOW_BUILD)/paths
+.PHONY: flow-path-classes
+flow-path-classes:
+	rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	for job in "SS max" "FF min"; do set -- $$job; \
+		$(PYTHON) $(PROJECT_ROOT)/scripts/path_classes.py $(PATHS_SIGNOFF)/timing/func/$$1 --side $$2 --tcl $(PATHS_DIR)/$$1.tcl || exit 1; \
+		SIGNOFF_RUN=$(PATHS_SIGNOFF) LIB_CORNER=$$1 MODE=func CLASSES_TCL=$(PATHS_DIR)/$$1.tcl \
+			openroad -exit -no_init -no_splash -threads 4 $(FLOW_DIR)/signoff_paths.tcl > $(PATHS_DIR)/$$1.rpt 2>&1 || { tail -20 $(PATHS_DIR)/$$1.rpt; exit 1; }; \
+		$(PYTHON) $(PROJECT_ROOT)/scripts/path_classes.py $(PATHS_SIGNOFF)/timing/func/$$1 --side $$2 --window 10 \
+			--paths $(PATHS_DIR)/$$1.rpt > $(PATHS_DIR)/classes.$$1.txt || exit 1; \
+	done
+	@echo "worst path of each class in $(PATHS_DIR)/classes.SS.txt (setup) and classes.FF.txt (hold)"
+
 flow-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(DEF_DIR)/$(PLACED_STAGE).def IMAGE=$(FLOW_BUILD)/placed.png \
 		openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1

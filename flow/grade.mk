@@ -13,7 +13,7 @@ GRADE_BUILD = $(PROJECT_ROOT)/build/$(GRADE)
 GRADE_VARS = FLOW_BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_BUILD)/source/rtl FLOW_GRADE=$(GRADE)
 
 .PHONY: grade-source grade-synth grade-place grade-cts grade-route grade-final grade-views grade-checks \
-	grade-equivalence grade-check-final grade-function grade-correlate grade-ir
+	grade-equivalence grade-check-final grade-function grade-correlate grade-ir grade-path-classes
 
 grade-source:
 	$(MAKE) --no-print-directory eco-source ECO=$(GRADE)
@@ -53,6 +53,10 @@ grade-check-final:
 # the grade's source and its bench, as CI checks the late revisions'
 grade-function: grade-source
 	signoff run signoff/nacrite_pce-$(GRADE).toml --only lock,design,bench --out build/signoff/$(GRADE)-function
+
+# the worst path of each class in sign-off's timing of the grade
+grade-path-classes:
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-path-classes $(GRADE_VARS) PATHS_SIGNOFF=$(PROJECT_ROOT)/build/signoff/nacrite_pce-$(GRADE)
 
 # the flow's timing of the grade's layout against sign-off's (run correlation-g1400)
 grade-correlate:

@@ -8,7 +8,11 @@ then counted in the first class that fits:
   scan and logic       scan inputs and other pins
   macro pins           some pin reached is on a macro (the macros' write data, mostly)
   register D only      every pin reached is a register's D
-  other logic          the rest (gates, clock gate enables, output ports)
+  other logic          the rest: a repeater or gate that is not a hold cell comes first
+
+Since a hold cell often sits ahead of a repeater or a gate, each is also counted by the timed pins
+that it serves through every combinational cell after it, the first that fits of: macro write
+data, macro address or enable, clock gate enable, output port, register D, scan input.
 
 Exit status 1 when the netlist cannot be read or holds no instance.
 """
@@ -19,6 +23,7 @@ import sys
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\);\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+SERVED = ("macro write data", "macro address or enable", "clock gate enable", "output port", "register D", "scan input")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 
 
@@ -39,6 +44,14 @@ def read(path):
         print(f"hold_buffers: no instance in {path}", file=sys.stderr)
         sys.exit(1)
     return instances
+
+
+def output_ports(path):
+    text = open(path).read()
+    names = []
+    for declaration in re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?([^;]+);", text, re.M):
+        names.extend(name.strip() for name in declaration.split(","))
+    return names
 
 
 def main():
@@ -105,10 +118,46 @@ def main():
         else:
             by_class["other logic"] += 1
 
+    # timed pins reached through any combinational cell
+    served_memo = {}
+
+    def serves(name):
+        if name in served_memo:
+            return served_memo[name]
+        served_memo[name] = set()
+        found = set()
+        net = drives.get(name)
+        for load, master, pin in loads.get(net, []):
+            if master.startswith(args.macro):
+                found.add("macro write data" if pin.startswith("wd_in") else "macro address or enable")
+            elif master.startswith("ICG"):
+                found.add("clock gate enable")
+            elif master.startswith(("SDF", "DFF", "DLL", "DHL")):
+                found.add("scan input" if pin == "SI" else "register D")
+            else:
+                found |= serves(load)
+        if net is not None and net in ports:
+            found.add("output port")
+        served_memo[name] = found
+        return found
+
+    ports = set(output_ports(args.netlist))
+    served = collections.Counter()
+    for name in instances:
+        if not name.startswith(args.prefix):
+            continue
+        reached_pins = serves(name)
+        label = next((kind for kind in SERVED if kind in reached_pins), "nothing timed")
+        served[label] += 1
+
     total = sum(by_master.values())
     print(f"hold cells: {total}")
     for name in ("scan only", "scan and logic", "macro pins", "register D only", "other logic"):
         print(f"  {name:<18} {by_class[name]:>6}")
+    print("hold cells by the timed pins they serve through later cells:")
+    for name in SERVED + ("nothing timed",):
+        print(f"  {name:<24} {served[name]:>6}")
+    print("hold cells by master:")
     for master, count in by_master.most_common():
         print(f"  {master:<24} {count:>6}")
 

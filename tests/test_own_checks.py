@@ -299,6 +299,23 @@ def test_grade_design_fails_on_missing_constraints():
                           "--flow-sdc", "constraints/g1400/missing.sdc"), r"no such constraints: constraints/g1400/missing.sdc")
 
 
+def test_run_figures_fails_on_missing_figure():
+    folder = WORK / "run_figures"
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    figures = {name: 1.0 for name in RUN_FIGURES}
+    (folder / "report.json").write_text(json.dumps({"figures": figures}))
+    good = script("run_figures.py", f"good={folder}")
+    assert good.returncode == 0 and "- 1.00" in good.stdout, good.stdout + good.stderr
+    del figures["leakage_power_mw"]
+    (folder / "report.json").write_text(json.dumps({"figures": figures}))
+    expect_failure(script("run_figures.py", f"bad={folder}"), r"lacks leakage_power_mw")
+
+
+RUN_FIGURES = [line.split('"')[1] for line in (SCRIPTS / "run_figures.py").read_text().splitlines()
+               if line.startswith('    ("')]
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_") and callable(function)]
     failures = 0
