@@ -26,7 +26,8 @@ $(eval $(call stage_inputs,place,$(ORFS_RESULTS)/2_floorplan.odb $(FLOW_DIR)/con
 $(eval $(call stage_inputs,cts,$(ORFS_RESULTS)/3_place.odb $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) $(FLOW_DIR)/settings/cts.mk \
 	$(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/scan_order.tcl $(CONSTRAINTS) $(ROUTER_HOOKS)))
 $(eval $(call stage_inputs,route,$(ORFS_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) $(FLOW_DIR)/settings/route.mk \
-	$(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/post_grt.tcl $(FLOW_DIR)/post_route.tcl $(FLOW_DIR)/route_check.tcl $(ROUTER_HOOKS)))
+	$(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/post_grt.tcl $(FLOW_DIR)/post_route.tcl $(FLOW_DIR)/route_check.tcl $(ROUTER_HOOKS) \
+	$(CONSTRAINTS)))
 $(eval $(call stage_inputs,final,$(ORFS_RESULTS)/5_route.odb $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) $(FLOW_DIR)/settings/final.mk \
 	$(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/write_def.tcl $(ROUTER_HOOKS)))
 $(eval $(call stage_inputs,views,$(FLOW_BUILD)/final/nacrite_pce.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/mode_sdc.tcl $(FLOW_DIR)/abstract.tcl $(CONSTRAINTS)))

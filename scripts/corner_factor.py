@@ -44,10 +44,10 @@ def mid_table_delays(path):
     return delays
 
 
-def library(lib_dir, group, corner):
-    matches = sorted(lib_dir.glob(f"asap7sc7p5t_{group}_{VT}_{corner}_nldm_2*.lib*"))
+def library(lib_dir, group, corner, vt=VT):
+    matches = sorted(lib_dir.glob(f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_2*.lib*"))
     if not matches:
-        sys.exit(f"error: no {group} {VT} {corner} library in {lib_dir}")
+        sys.exit(f"error: no {group} {vt} {corner} library in {lib_dir}")
     return matches[0]
 
 
@@ -59,6 +59,19 @@ def ratios(lib_dir, corner):
         values += [other[arc] / delay for arc, delay in typical.items() if arc in other and delay > 0]
     if len(values) < 100:
         sys.exit(f"error: only {len(values)} arcs matched at {corner}")
+    return sorted(values)
+
+
+# SLVT against LVT at SS, arc by arc, for the speed grade's budgets; the arcs are matched by cell
+# name without its flavour suffix
+def flavour_ratios(lib_dir):
+    values = []
+    for group in GROUPS[:-1]:
+        standard = mid_table_delays(library(lib_dir, group, "SS", "LVT"))
+        fast = mid_table_delays(library(lib_dir, group, "SS", "SLVT"))
+        values += [fast[arc] / delay for arc, delay in standard.items() if arc in fast and delay > 0]
+    if len(values) < 100:
+        sys.exit(f"error: only {len(values)} arcs matched between LVT and SLVT")
     return sorted(values)
 
 
@@ -91,6 +104,9 @@ def main():
     print(f"SS/TT  min {slow[0]:.3f}  median {percentile(slow, 50):.3f}  p{SLOW_PERCENTILE} {late:.2f}  max {slow[-1]:.3f}")
     print(f"FF/TT  min {fast[0]:.3f}  p{FAST_PERCENTILE} {early:.2f}  median {percentile(fast, 50):.3f}  max {fast[-1]:.3f}")
     print(f"late factor {late:.2f} (SS), early factor {early:.2f} (FF)")
+    flavour = flavour_ratios(args.lib_dir)
+    print(f"SLVT/LVT at SS  {len(flavour)} arcs  min {flavour[0]:.3f}  median {percentile(flavour, 50):.3f}  "
+          f"p90 {percentile(flavour, 90):.3f}  max {flavour[-1]:.3f}")
 
     if args.sdc:
         found = sdc_factors(args.sdc)
