@@ -101,29 +101,45 @@ The read cycle is the design's main budget at the slow corner (SS, 0.63 V, 100 C
 
 A split bit feeds up to five comparators, about 10 fF with the wire, which slows the macro's output edge without changing its delay table.
 
-The plan's budget gave the compare and select 240 ps and left 244 ps, against a macro read of 240 ps. The layout signed off in run fresh-2 met SS by 44 ps on the same read, because synthesis builds the compare only as fast as its own estimate of the layout requires, and that estimate counted the read at 240 ps. It built a chain of 14 to 16 gates (about 500 ps), and left the rest of the period unused. Read with the corner factor, that layout misses by 50 ps. With the factor in the constraints, synthesis sees the longer read and builds a shorter compare. The table compares the worst read-cycle path (level 4) of both layouts at SS with the factor applied.
+The plan's budget gave the compare and select 240 ps and left 244 ps, against a macro read of 240 ps. The layout signed off in run fresh-2 met SS by 44 ps on the same read, because synthesis builds the compare only as fast as its own estimate of the layout requires, and that estimate counted the read at 240 ps. It built a chain of 14 to 16 gates (about 500 ps), and left the rest of the period unused. Read with the corner factor, that layout misses by 50 ps. With the factor in the constraints, synthesis sees the longer read and builds a shorter compare. The table compares the worst read-cycle path of the layouts at SS with the factor applied.
 
-.. list-table:: Worst read-cycle path at SS, level 4 (ps)
+.. list-table:: Worst read-cycle path at SS (ps)
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 40 12 12 12 12 12
 
    * - Item
      - Plan
      - Run fresh-2 layout
      - Run closure-1 layout
+     - Run release-1.2
+     - Run signoff-g1400-2, 714 ps
+   * - level
+     - any
+     - 4
+     - 4
+     - 3
+     - 3
    * - SRAM clock to read data
      - 330
      - 330
      - 330
+     - 329.6
+     - 329.6
    * - compare and select, with the wire and fan-out of the read data
      - 380
      - 500
      - 402
+     - 400.0
+     - 285.1
    * - node register setup
      - 20
      - 13
      - 16
+     - 17.6
+     - 16.8
    * - setup uncertainty
+     - 25
+     - 25
      - 25
      - 25
      - 25
@@ -131,12 +147,16 @@ The plan's budget gave the compare and select 240 ps and left 244 ps, against a 
      - 25
      - 16
      - 23
+     - 35.2
+     - 37.9
    * - **slack**
      - **33**
      - **-50**
      - **+37**
+     - **+25.8**
+     - **+19.8**
 
-The fresh-2 figures come from the flow's timing of that routed layout under the present constraints, and the closure-1 figures from sign-off's report. The key registers and the node fields that select a compare result arrive long before the read data, so they are off this path. The leaf SRAM reads and the SRAM setup and hold checks are timed with the same factors.
+The fresh-2 figures come from the flow's timing of that routed layout under the present constraints, and the others from sign-off's reports. In release 1.2 the SRAM clock pin of level 3 is reached 35 ps after its node register's, 10 ps over the budget, and 9 of the 21 ps that its slack lost against release 1.1 (design review, G2); why the tree reaches that pin later was not traced. The grade's figures are at 714 ps (1.4 GHz grade). The key registers and the node fields that select a compare result arrive long before the read data, so they are off this path. The leaf SRAM reads and the SRAM setup and hold checks are timed with the same factors.
 
 Macro corner factors
 ~~~~~~~~~~~~~~~~~~~~
@@ -148,44 +168,56 @@ Every macro arc is timed late with 1.44 times the cells' 5% OCV (1.51), and earl
 Child cycle
 ~~~~~~~~~~~
 
-The child cycle runs from the node register through the child choice and the write-address select to the next table's address pins.
+The child cycle runs from the node register through the child choice and the write-address select to the next table's address pins. Its logic is short, but the address pins need hold. The fakeram view's address hold of 50 ps is 75.5 ps with the check factor of 1.51 (Macro corner factors), and the clock's 8 ps of hold uncertainty comes on top. At FF the node register's clock to output is about 30 ps, the child select 35 to 60 ps, and the table's clock pin is reached about 10 ps after the register's once the derates and the common path are counted (the worst hold paths of both runs below). The hold repair therefore puts delay cells on the short branches, and where they sit on a segment that a longer branch shares, the longer branch carries them too: in both runs the worst setup path to an address pin passes four to seven of them in series. They, not the logic, set the cycle.
 
-.. list-table:: Child-cycle budget at SS
+The plan gave the hold cells 70 ps and left about 490 ps of the period. That was a plan figure: sign-off's timing of run release-1.2 found 218 to 281 ps of hold cells in series on the worst address paths, and 44 of the 100 address pins within 119 ps of their limit. The table gives the worst path of the plan, of release 1.2's base and of the 1.4 GHz grade, each item in ps at SS. The clock item is the table's clock pin against the launching register's, less the common path's credit, so a negative figure takes time from the path. Logic counts the cells that are not hold cells, with buffers and the select.
+
+.. list-table:: Worst child-cycle path at SS (ps)
    :header-rows: 1
-   :widths: 50 12 38
+   :widths: 40 20 20 20
 
    * - Item
-     - ps
-     - Basis
-   * - scan flop clock to output
+     - Plan
+     - Run release-1.2, 833 ps
+     - Run signoff-g1400-2, 714 ps
+   * - path
+     - node register to the next table
+     - ``u_control.command_table[0]`` through the write-address select to level 5's ``addr_in[0]``
+     - level 3's ``take_left_q`` to level 4's ``addr_in[6]``
+   * - clock to output
      - 60
-     - 57 to 60 ps at SS
-   * - child and write-address select
+     - 93.9
+     - 76.5
+   * - child and write-address select, with buffers
      - 60
-     -
-   * - hold buffering on the SRAM address
+     - 270.6 (6 cells, LVT)
+     - 262.6 (9 cells, 6 of them SLVT)
+   * - hold cells in series
      - 70
-     - fakeram address hold of 50 ps is 76 ps with the late factor, 84 ps with the 8 ps hold uncertainty
-   * - wire to the next table, up to 75 um
+     - 274.4 (7 cells)
+     - 218.3 (5 cells)
+   * - wire
      - 40
-     - at the flow's signal RC, plus the 5 fF pin (estimate)
-   * - OCV, 5% of the data path
-     - 11
-     -
-   * - SRAM address setup
+     - 18.2
+     - 7.0
+   * - SRAM address setup with the check factor
      - 76
-     - 50 ps times the late factor of 1.51 (estimate)
+     - 75.6
+     - 75.6
    * - setup uncertainty
      - 25
-     -
-   * - **required**
-     - **342**
-     -
-   * - **left of the 833 ps period**
-     - **491**
-     - before clock skew
+     - 25.0
+     - 25.0
+   * - clock, table against register
+     - not counted
+     - -20.4
+     - -22.2
+   * - **slack**
+     - **491 left, OCV 11 included**
+     - **+54.8**
+     - **+26.8**
 
-The hold buffers go on the child-index and write-address branches ahead of the last multiplexer, and the budget counts them in full. The level-to-level hop stays within 75 um because the tree path zigzags across the tree channel.
+The figures of the two runs include the 5% OCV. Both cycles of a level are near-critical in the grade: its read cycle has +19.8 ps and its child cycle +26.8 ps (1.4 GHz grade, Budgets). Hold cells on the address sit ahead of the last multiplexer, on the child-index and write-address branches, so they lie on the setup path too.
 
 Level 10's child address fans out to all five leaf macros (40 address pins). Its longest branch runs to leaf macro 3 at the north-east corner, about 200 um east of level 10's logic at the south end of the tree channel. All leaf macros are flipped so that their address pins are at their south ends, facing level 10, and the branch to macro 3 is about 340 um. About 200 ps of repeated wire and 40 ps of fan-out leave about 290 ps on that path (estimate). The trial placement measured 168 ps of slack on level 10's worst leaf address pin before hold buffering, so the leaf address register that the plan held in reserve is not needed and the spare edges 25 to 29 stay in the leaf compare (R13).
 
@@ -463,7 +495,7 @@ The flow repairs timing on its own estimates and extraction; sign-off times the 
      - 13.6 / 9.1
      - 5.6 / 4.4
      - 5.1 / 3.7
-     - none: the tree stage repairs setup alone
+     - none of its own: placement repairs hold on ideal clocks, the tree stage setup alone
    * - global route estimate, registers (D / scan hops)
      - 9.5 / 6.2
      - 6.7 / 4.8
@@ -491,13 +523,272 @@ The runs are correlation-1.1 (the flow's timing of release 1.1 with the platform
 - Extraction. The flow's router and sign-off extract the same routed layout differently (the total capacitance of a net differs by a median of 16%), so even the flow's own extraction reads hold up to 5.3 ps better at registers and 6.1 ps better at the macros' pins. Read with sign-off's parasitics, the flow's timer agrees with sign-off within 0.3 ps at every near-critical hold endpoint of release 1.2's registers and macros' data pins.
 - Timer. On sign-off's parasitics the flow's timer reads the output ports up to 28 ps worse than sign-off, which is pessimistic, and reads paths under the clock-crossing bounds up to 2.9 ns better in setup, which is not: the flow cannot be trusted on a crossing path near its bound, and only sign-off judges those (none is within 100 ps of its bound).
 
-Hold is therefore repaired twice. After global routing, to 7 ps, the spread of the global route estimate at registers; and after detailed routing, on the flow's extracted wires, to 4 ps at registers and 6.5 ps at the macros' pins, only at the ends that miss it, each round routed and extracted again (``tools/routed_repair.tcl``). The 4 ps covers the 99.5th percentile at registers on both layouts; single endpoints reached 5.3 ps on each, which the clock's uncertainty covers, and the base of run release-1.2 has +7.1 ps of hold at sign-off. The macros' write data, which no estimate before routing reads within 20 ps, are closed there. The clock's own hold uncertainty of 8 ps stays in the constraints on top of every margin, and sign-off judges it.
+Hold is repaired after global routing, to 7 ps, the spread of the global route estimate at registers, and after detailed routing, on the flow's extracted wires, to 4 ps at registers and 6.5 ps at the macros' pins, only at the ends that miss it, each round routed and extracted again (``tools/routed_repair.tcl``). The macros' write data, which no estimate before routing reads within 20 ps, are closed there. Two more repairs add hold cells that the table above does not show. The placement stage's timing repair fixes hold as well as setup, on ideal clocks, and put 555 hold cells into the base of run release-1.2 (516 into the 1.4 GHz grade). The tree stage, which asks for setup repair alone, still inserted 44 (32 in the grade) where its setup moves broke hold. Of the base's 2,495 hold cells, 1,896 come from the repair after global routing and none from the one after routing.
+
+The routed margin of 4 ps covers the 99.5th percentile of the spread at registers on both layouts, but not its largest value. Single register endpoints read up to 5.3 ps better on the flow's extracted wires than at sign-off. The clock's 8 ps of hold uncertainty does not cover them, because both timers subtract it from their slack, so such an endpoint left at the flow's 4 ps would read -1.3 ps at sign-off and fail it. The released 1.2 GHz revisions keep the 4 ps: sign-off judges every run, and in theirs no such endpoint was left at the margin (the base of run release-1.2 has +7.1 ps of hold at sign-off). The risk is a run that fails sign-off and needs another routed repair with a larger margin, not a miss that reaches a hand-off. The 1.4 GHz grade sets each class's routed margin to the largest spread measured on its own layouts instead (1.4 GHz grade, Margins of the grade). The clock's own hold uncertainty of 8 ps stays in the constraints on top of every margin, and sign-off judges it.
 
 Setup reserve for the late changes. ECO 1 puts about 100 ps of gates into the paths that end on the leaf's rule match registers (Spare cells), and made from the spares alone it can change no base cell. The layout's constraints therefore give those registers' clock pins 100 ps of setup uncertainty over the clock's 25 ps, so that the base leaves that time on the paths into them; sign-off times them with the clock's own. In run release-1.2 the worst of them has +165.4 ps in the base and +53.6 ps in ECO 1 at SS. Without the reserve, on the layout of the same flow, ECO 1 missed by 28.6 ps and its trial from the spares by 7.4 ps (runs h5-eco1 and trial-h5 in the release 1.2 record). ECO 1 and ECO 2 also close any setup miss of their own by swapping the cells of a missing path for their SLVT twins in place, which adds, moves and rewires nothing (``flow/eco_vt.tcl``); with the reserve none was needed.
 
 Setup carries no margin. After routing, on its extracted wires, the flow reads every near-critical setup endpoint 2 to 24 ps worse than sign-off, except three scan hops read up to 1.0 ps better, which have over 400 ps of slack in ``shift``; the routed repair therefore holds setup at sign-off at no cost. The estimates before routing read most endpoints 5 to 68 ps worse, but two register inputs up to 2.6 ps better, which the routed repair would catch. Max slew is repaired to 10% under the limit after global routing (``SLEW_MARGIN``), which covers the global route estimate's spread on short nets (the estimate reads their slew up to 8.4% under sign-off's at the 0.5th percentile); long nets and the macros' write data read up to 25% under there. After routing, limits that the flow's extracted wires break are repaired again without a margin of their own; those wires read slew up to 13% under sign-off's at the 0.5th percentile, so the 10% set at global routing is what covers them, and sign-off's electrical check judges the rest.
 
 
+
+1.4 GHz grade
+-------------
+
+The grade ``nacrite_pce-g1400`` is the late revision's function, ECO 1, ECO 2 and ECO 3 on the frozen RTL, laid out afresh with ``core_clk`` at 714 ps. Its RTL is the late revision's, unchanged, with the same ID (0x4E504303), and it takes no patch of its own. It keeps the released floorplan: outline, macro sites and orientations, pins, monitor square, grid and spare islands. Its constraints differ from the 1.2 GHz revisions' only in the period and in the crossing bounds of one core period (``constraints/g1400``), and every other target is the requirements'. At 714 ps the engine has 700 M lookup slots a second, of which a port at its full 595 M keys leaves 105 M for table writes, and the bench measures 697.5 M lookups a second (126 keys in 253 cycles). Each level keeps two cycles and the latency stays 30.
+
+Budgets
+~~~~~~~
+
+At 714 ps every path loses 119 ps against the 1.2 GHz layouts, except where a budget scales with the period: the scan ports' external delay of 40% gives 48 ps back. The table sets each class's worst path of release 1.2's base at SS (run release-1.2) against the period of the grade. The room is what the period leaves for logic and hold cells once the path's fixed items are taken: its start (clock to output, the macro's read or the port's external delay), wire, the check (setup time, or the port's output delay), the setup uncertainty of 25 ps and the clock, the capture clock against the launch clock less the common path's credit. Every figure includes the 5% OCV, and those of the SRAM paths rest on the macros' corner factors.
+
+.. list-table:: Room for logic and hold cells at 714 ps against release 1.2's worst path of each class (ps)
+   :header-rows: 1
+   :widths: 22 10 10 22 12 24
+
+   * - Class
+     - Slack at 833
+     - Slack at 714, as laid out
+     - Fixed items (start, wire, check, clock)
+     - Room at 714
+     - Used in release 1.2
+   * - read cycle
+     - +25.8
+     - -93.2
+     - read 329.6, wire 2.2, setup 17.6, clock -35.2
+     - 304.4
+     - 397.8, 13 gates, 2 LVT
+   * - child cycle, with the write-address select
+     - +54.8
+     - -64.2
+     - clock to output 93.9, wire 18.2, setup 75.6, clock -20.4
+     - 480.9
+     - 545.0: select 270.6 (6 LVT), hold cells 274.4 (7)
+   * - flop levels (level 0's compare)
+     - +45.7
+     - -73.3
+     - clock to output 66.6, wire 3.5, setup 22.6, clock -22.0
+     - 574.3
+     - 648.0, 21 gates, 11 LVT
+   * - leaf read
+     - +403.6
+     - +284.6
+     - read 329.6, wire 15.5, setup 23.0, clock -36.4
+     - 284.5
+     - none
+   * - rule match
+     - +165.4
+     - +46.4
+     - clock to output 78.4, wire 17.0, setup 22.9, clock -26.2
+     - 544.5
+     - 497.8, 16 gates, 6 LVT
+   * - macros' write data
+     - +96.2
+     - -22.8
+     - clock to output 81.5, wire 43.8, setup 75.6, clock -21.0
+     - 467.1
+     - 490.0: repeaters 319.4 (5 LVT), hold cells 170.6 (4)
+   * - macros' chip enable (write enable alike)
+     - +95.9
+     - -23.1
+     - clock to output 105.2, wire 22.7, setup 75.6, clock -31.1
+     - 454.4
+     - 477.5: logic 320.9 (5 LVT), hold cells 156.6 (4)
+   * - key input
+     - +230.8
+     - +111.8
+     - external delay 340.0, wire 3.2, clock gate setup 55.8, clock -117.4
+     - 172.6
+     - 60.9, the port's hold buffer
+   * - result output
+     - +156.8
+     - +37.8
+     - clock to output 74.8, wire 27.5, output delay 420.0, clock -2.7
+     - 164.0
+     - 126.2, 2 LVT buffers
+   * - crossing bound, ``scan_in`` into the control port's registers
+     - +57.5
+     - -13.9
+     - external delay 285.6 at 714 ps, launch clock 301.9, wire 1.3, setup 16.4
+     - 108.8
+     - 122.6, hold cells (4)
+
+Each short class has a fix that costs less than an RTL change, named here in the order in which it was tried.
+
+- Read cycle, short by 93 ps. Synthesis at the new period. The compare's depth follows synthesis's own estimate of the period, and the kit's SLVT gates are 18% faster than LVT at SS (median of 0.816 over 1,222 arcs at mid-table, printed by ``make check-corner-factor``), at no cost up to 35% of the instances. Eleven of its 13 gates are SLVT already, so SLVT alone would save about 14 ps; the compare must get shallower, which synthesis does when it sees 714 ps. The next lever is the tables' clock: release 1.2 clocks level 3's table 35 ps after its node register, and an earlier table clock gives the read cycle that time. It would come out of the child cycle's address setup, which is why it comes second.
+- Child cycle, short by 64 ps. The hold cells in series are half the path. The cheapest fix puts hold delay only on the short branches, off the segments that the setup paths share, which the hold repair does on extracted wires when it works per endpoint, and SLVT in the select. An earlier table clock also lowers the address hold, and with it the hold cells, at the cost of the address setup.
+- Flop levels, short by 73 ps. As the read cycle: synthesis at the new period and SLVT. All 11 LVT gates in SLVT save about 73 ps, exactly the shortfall, so the structure must shorten too.
+- Macros' write data and enables, short by 23 ps. SLVT in the repeaters and the enable logic: the five LVT cells of each path take about 320 ps, and SLVT saves about 58 ps of it. The hold cells stay, since the macros' hold sets them.
+- Crossing bound, short by 14 ps. The path is the scan input of a chain that begins in the control port, timed in ``func`` under the crossing bound with its external delay of 40% of the period; its hold cells serve ``shift``, where the port's clock arrives at the chain's first register later than at the port's mean. One hold cell fewer closes it, which the hold repair finds on extracted wires.
+- Rule match, leaf read, key input and result output keep slack at 714 ps. The rule match keeps +46 ps only without the 100 ps reserve that the base's layout constraints put on it for ECO 1, which the grade therefore drops.
+
+The first synthesis at 714 ps (run g1400-1) estimated +1.9 ps at SS with 2.5% SLVT, its worst register path the read cycle of level 9 at +17.1 ps, and the result outputs 6.8 ps short on ideal clocks; the same synthesis at 833 ps estimates +11.8 ps. After placement and its repair, before the tree, the grade's final run read -47.6 ps at leaf macro 3's address pins, the end of level 10's longest child branch (Child cycle), and -26.2 ps at the rule match registers, on ideal clocks. Every read cycle and flop level met, with +23.8 ps and more. The tree stage's setup repair closed both, and no RTL change was needed.
+
+Closure
+~~~~~~~
+
+The grade runs the released flow from synthesis at 714 ps to the routed hold repair, GDS and views (``make grade-final``, ``make views-g1400``), with settings of its own in ``flow/settings/g1400.mk``. The table gives each class's worst path at SS in sign-off's timing of the grade (run signoff-g1400-2, read by ``make grade-path-classes``). Logic counts the cells that are not hold cells.
+
+.. list-table:: Worst path of each class at SS, grade at 714 ps (ps)
+   :header-rows: 1
+   :widths: 20 8 30 20 10 12
+
+   * - Class
+     - Slack
+     - Path
+     - Logic (LVT of all)
+     - Hold cells
+     - Clock
+   * - read cycle
+     - +19.8
+     - level 3's table to its ``take_left_q``
+     - 282.6 (0 of 9)
+     - none
+     - -37.9
+   * - child cycle
+     - +26.8
+     - level 3's ``take_left_q`` to level 4's ``addr_in[6]``
+     - 262.6 (3 of 9)
+     - 218.3 (5)
+     - -22.2
+   * - flop levels
+     - +22.2
+     - level 1's ``node_q[0]`` to its ``take_left_q``
+     - 540.5 (8 of 20)
+     - none
+     - -14.6
+   * - rule match
+     - +36.1
+     - ``u_leaf.info_q[215]`` to ``match_hit[6]``
+     - 462.6 (4 of 12)
+     - none
+     - -30.2
+   * - leaf read
+     - +291.8
+     - leaf macro 4 to ``u_leaf.info_q[27]``
+     - none
+     - none
+     - -29.8
+   * - macros' write data
+     - +46.0
+     - ``u_control.g_data[0].word_q[4]`` to level 10's ``wd_in[4]``
+     - 220.2 (0 of 4)
+     - 195.5 (4)
+     - -25.5
+   * - macros' chip enable
+     - +37.0
+     - level 10's ``node_valid`` to leaf macro 4's ``ce_in``
+     - 228.8 (1 of 5)
+     - 225.5 (4)
+     - -26.9
+   * - macros' write enable
+     - +119.0
+     - level 10's ``node_valid`` to leaf macro 3's ``we_in``
+     - 251.8 (0 of 6)
+     - 100.5 (4)
+     - -32.7
+   * - key input
+     - +112.5
+     - ``key_valid`` to the input stage's clock gate
+     - none
+     - 52.7 (1)
+     - -126.8
+   * - result output
+     - +87.4
+     - ``u_resolve.result_valid`` to its port
+     - 69.9 (0 of 2)
+     - none
+     - -0.7
+   * - crossing bound
+     - +33.7
+     - ``scan_in[4]`` to ``u_ctl_port.data_q[12]`` (SI)
+     - none
+     - 92.1 (3)
+     - launch 284.0
+   * - other
+     - +39.7
+     - level 3's ``take_left_q`` to ``u_control.state[0]``
+     - 450.0 (3 of 12)
+     - 47.6 (2)
+     - -28.2
+
+The read cycle and the flop levels closed as the budget foresaw: synthesis at 714 ps built level 3's compare in 9 SLVT gates (282.6 ps against 397.8 ps in 13), and the flop levels' worst compare, level 1's, has +22.2 ps (level 0's +32.4 ps, against +45.7 ps at 833 ps). The child cycle closed with two hold cells fewer in series (218.3 ps against 274.4 ps), a faster launch (76.5 ps against 93.9 ps) and 11 ps less wire, and the macros' pins by SLVT repeaters. The tables' clocks were left where the tree put them. SLVT is 9.61% of the standard cells, against 5.42% in the late revision of release 1.2.
+
+Margins of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's SLVT cells and shorter paths change the spread between the flow's timing and sign-off's, so its margins were measured again on its own layouts with ``make grade-correlate`` (Timing margins). Run correlation-g1400-1 read the first layout, made with the 1.2 GHz revisions' margins, and run correlation-g1400-2 the final one. The figures are the 99.5th percentile of the spread over the near-critical endpoints, with the largest value after the slash, for the flow's extraction against sign-off. The setup spread is the largest amount by which the flow read an endpoint better than sign-off.
+
+.. list-table:: Spread of the flow's extraction against sign-off on the grade's layouts (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - correlation-g1400-1
+     - correlation-g1400-2
+     - Margin set
+   * - hold at FF, register D pins
+     - 3.8 / 6.0
+     - 4.3 / 4.6
+     - 6.5 ps (``ROUTED_HOLD_MARGIN``)
+   * - hold at FF, scan inputs
+     - 1.9 / 4.1
+     - 1.8 / 3.1
+     - 6.5 ps
+   * - hold at FF, macros' write data
+     - 6.0 / 6.0
+     - 7.9 / 7.9
+     - 8 ps: 1.5 ps of hold uncertainty on the macros' clock pins for the routed repair (``constraints/g1400/routed.sdc``)
+   * - hold at FF, macros' address and enables
+     - 4.2 / 4.2
+     - 3.5 / 3.5
+     - 8 ps
+   * - setup at SS, largest optimistic reading
+     - 0.1 (write data)
+     - 3.0 (address), 2.3 (register D)
+     - 3 ps (``ROUTED_SETUP_MARGIN``)
+
+Each routed margin is the largest spread of its class on either layout, rounded up to half a picosecond, so that no endpoint that the flow leaves at its margin can fail at sign-off by the spread seen so far. The spread of a third layout may still exceed it, and sign-off judges each run. The global route estimate read register D pins up to 12.4 ps better than sign-off on the first layout, against 5.7 ps at the 99.5th percentile, so the repair after global routing keeps its 7 ps and leaves single endpoints to the routed repair.
+
+The macros' margin is given to the routed repair alone. In the 1.2 GHz revisions the extra hold uncertainty on the macros' clock pins stands in the layout's constraints, where every repair before routing sees it as well; those repairs read the macros' pins far apart from sign-off, and pad them for it. The grade's runs measured the cost, each a layout from synthesis to GDS at 714 ps with 8 threads:
+
+.. list-table:: Hold cells of the grade's layouts under the margins tried
+   :header-rows: 1
+   :widths: 16 44 14 13 13
+
+   * - Run
+     - Margins
+     - Hold cells
+     - Flow's routed setup / hold (ps)
+     - Sign-off setup / hold (ps)
+   * - g1400-1
+     - the 1.2 GHz revisions': 4 ps routed, 2.5 ps more at the macros in every repair
+     - 2,700
+     - +17.9 / +7.7
+     - +25.2 / +8.3
+   * - g1400-2
+     - 6.5 ps routed, none more at the macros
+     - 2,235
+     - +14.5 / +8.4
+     - +19.8 / +8.5 (run signoff-g1400-2)
+   * - g1400-m4
+     - 4 ps routed, none more at the macros
+     - 2,235, the layout of g1400-2
+     - +14.5 / +8.4
+     - not run
+   * - g1400-a
+     - 6.5 ps routed, 1.5 ps more at the macros in every repair, 3 ps setup
+     - 2,874
+     - +12.2 / +8.9
+     - not run
+   * - g1400-b (final)
+     - 6.5 ps routed, 1.5 ps more at the macros in the routed repair alone, 3 ps setup
+     - 2,235, the layout of g1400-2
+     - +14.5 / +8.4
+     - as g1400-2
+
+The routed margins cost no cell on the grade's layout: after the repair at global routing every endpoint already stood above them on the flow's extraction, so g1400-m4, g1400-2 and g1400-b routed the same layout bit for bit. The extra 2.5 ps at the macros in every repair cost 465 hold cells (g1400-1 against g1400-2), and 1.5 ps cost 639 (g1400-a): 499 of them in the repair after global routing (2,187 cells against 1,688), whose estimate reads the macros' write data up to 25 ps apart from sign-off, 106 at the tree stage and 37 at placement. The final settings are those of g1400-b.
 
 Floorplan
 ---------
