@@ -766,7 +766,7 @@ The macros' margin is given to the routed repair alone. In the 1.2 GHz revisions
      - the 1.2 GHz revisions': 4 ps routed, 2.5 ps more at the macros in every repair
      - 2,700
      - +17.9 / +7.7
-     - +25.2 / +8.3
+     - +25.2 / +6.0
    * - g1400-2
      - 6.5 ps routed, none more at the macros
      - 2,235

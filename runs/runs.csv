@@ -70,3 +70,13 @@ signoff-eco3-1.2,2026-12-21,c14b6cd,whole signoff run --record,+25.9,0,+5.7,0,0,
 ci-9,2026-12-21,76422a1,fresh clone: .ci/run with an empty HOME (make ci),,,,,,,,"stopped by hand with release-1.2a before it ended; no verdict"
 ci-10,2026-12-21,eef30ac,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 14 min (810 s) on the release commit, beside the release run"
 release-1.2,2026-12-21,eef30ac,fresh clone with an empty build folder: make signoff (four revisions to GDS and views; own checks; equivalence; four whole sign-off runs; spare trial) and signoff run --release on each,+25.8,0,+7.1,0,0,2982,47.0,"make signoff exit 0 after 5,133 s; SIGNOFF PASS for base (29 passed), ECO 1 (30), ECO 2 (30) and ECO 3 (31), record included, figures equal to signoff-base-1.2 to signoff-eco3-1.2; 2,495 hold cells; trial +25.8 ps setup (rule match +60.8), +7.5 ps hold; all four release runs PASS; 117 min in all"
+g1400-1,2026-12-21,af7577e,grade at 714 ps: synthesis to GDS with the released margins (make grade-final),+17.9,0,+7.7,0,0,3030,47.1,"flow's routed figures; 2,700 hold cells; SLVT 8.57%; first synthesis at 714 ps estimated +1.9 ps"
+signoff-g1400-1,2026-12-21,af7577e,whole signoff run of g1400-1,+25.2,0,+6.0,0,0,3030,47.1,"not a verdict: slack and every layout check passed; gatesim, power, ir and mutants read cases that a concurrent make was rewriting"
+correlation-g1400-1,2026-12-21,af7577e,make grade-correlate on g1400-1 and signoff-g1400-1,,,,,,,,"hold spread of the flow's extraction, p99.5 / largest: register D 3.8 / 6.0, SI 1.9 / 4.1, macro write data 6.0 / 6.0 ps"
+g1400-2,2026-12-21,9ed3531,grade: routed hold margin 6.5 ps; no extra hold uncertainty at the macros,+14.5,0,+8.4,0,0,2984,47.0,"flow's routed figures; 2,235 hold cells; SLVT 9.61%"
+signoff-g1400-2,2026-12-21,9ed3531,whole signoff run --record of g1400-2,+19.8,0,+8.5,0,0,2984,47.0,"SIGNOFF PASS at 714 ps, 29 passed; 697.5 M lookups/s; 99.95 mW at TT over the workload (1,155.5 nJ); IR 1.19%"
+correlation-g1400-2,2026-12-21,9ed3531,make grade-correlate on g1400-2 and signoff-g1400-2,,,,,,,,"hold spread p99.5 / largest: register D 4.3 / 4.6, SI 1.8 / 3.1, macro write data 7.9 / 7.9 ps; setup read up to 3.0 ps optimistic (macro address)"
+g1400-m4,2026-12-21,9ed3531,g1400-2 with the routed hold margin at 4 ps (scratch build),+14.5,0,+8.4,0,0,2984,47.0,"the layout of g1400-2 bit for bit: the routed margins cost no cell"
+g1400-a,2026-12-21,9ed3531,1.5 ps more hold uncertainty at the macros in every repair; routed setup margin 3 ps (scratch build),+12.2,0,+8.9,0,0,,,"flow's routed figures; 2,874 hold cells (+639)"
+g1400-b,2026-12-21,9fdd0d0,the same 1.5 ps for the routed repair alone; routed setup margin 3 ps (final settings),+14.5,0,+8.4,0,0,2984,47.0,"the layout of g1400-2 bit for bit"
+trace-1.2,2026-12-21,b232691,make flow-path-classes on release-1.1 and release-1.2 sign-off timing; hold cells by what they serve,,,,,,,,"G2: setup +40.5 -> +25.8 ps from the read cycle's compare sizing (LVT gates) and level 3's SRAM clock; other-logic hold cells are write data behind repeaters"
