@@ -273,3 +273,37 @@ A read of release 1.1 as a production block found that its hold repair, not its 
      - The release run writes the exit status and the time of ``make signoff`` beside its log, and the record quotes them.
      - run release-1.2
      - closed
+
+Review of release 1.2
+---------------------
+
+A read of release 1.2, ahead of the 1.4 GHz grade, found one misstated margin and two changes of timing that had not been traced. All three are closed in release 1.3.
+
+.. list-table:: Findings on release 1.2
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The specification and the README said that the register endpoints whose hold the flow's extraction reads up to 5.3 ps better than sign-off, over the routed margin of 4 ps, are covered by the clock's 8 ps of hold uncertainty. Sign-off's slack already subtracts that uncertainty, so such an endpoint left at the flow's 4 ps would read -1.3 ps at sign-off and fail. The released layouts pass because sign-off's own timing of them passes.
+     - minor
+     - The specification (Timing margins) states the risk for the 1.2 GHz revisions, whose layouts stay as released: a run that fails sign-off and needs another routed repair. The 1.4 GHz grade sets each class's routed margin to the largest spread measured on its own two layouts (6.5 ps at registers, 8 ps at the macros' pins, 3 ps for setup), and the runs measured their cost: no cell on the grade's layout, where 2.5 ps more at the macros in every repair would have cost 465 hold cells.
+     - runs correlation-g1400-1 and correlation-g1400-2, g1400-m4, g1400-a and g1400-b (run record of the 1.4 GHz grade), and sign-off's hold in run release-1.3
+     - closed
+   * - G2
+     - Two changes of release 1.2 were not traced: setup at SS fell from +40.5 to +25.8 ps with the new placement, and the hold cells on other logic rose from 729 to 908.
+     - minor for 1.2, serious for a faster grade
+     - Traced class by class on sign-off's timing of both layouts (``make flow-path-classes``). Setup: the read cycle limits both, and level 3 lost 20.9 ps, 10.3 ps in its compare, whose first two gates the flow of release 1.2 left in LVT, and 9.3 ps in its clock, the SRAM's clock pin being reached 24 ps later; the flow repairs setup without a margin, and its own runs signed off between +22.9 and +46.5 ps. No hold cell lies on a worst read-cycle or flop-level path. Hold cells on other logic are mostly hold cells on the macros' write data ahead of a repeater, counted by the first cell they reach: 1,339 serve the write data in release 1.2 against 1,397 in release 1.1. The placement stage's repair, which fixes hold on ideal clocks, put 555 of release 1.2's cells in. ``scripts/hold_buffers.py`` now also counts every hold cell by the timed pins it serves.
+     - run trace-1.2 (run record Setup slack and hold cells of release 1.2 against release 1.1)
+     - closed
+   * - G3
+     - The specification's child-cycle budget left about 490 ps of the period to the child cycle, a plan figure that the layout does not bear out: on the worst address paths of release 1.2, four to seven hold cells (218 to 281 ps at SS) sit in series with the logic, put there for the tables' address hold at FF. Both cycles of a level are near-critical, and at 714 ps every class of release 1.2's layout but the leaf, the rule match and the ports would be short by 14 to 93 ps.
+     - serious for the 1.4 GHz grade
+     - The specification corrects the child-cycle budget from the runs, gives the composition of each class's worst path at 833 ps and at 714 ps, and sets each class's room at 714 ps against release 1.2's layout with its cheapest fix (Child cycle; 1.4 GHz grade, Budgets). Synthesis at 714 ps with SLVT closed the read cycle and the flop levels; the hold repair on extracted wires, SLVT and faster launch registers closed the child cycle and the macros' pins. No RTL change was needed.
+     - runs release-1.2 and signoff-g1400-2 (worst path of each class), and sign-off's timing of the grade in run release-1.3
+     - closed
