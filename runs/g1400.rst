@@ -37,8 +37,11 @@ Runs of 2026-12-21 that laid out the grade ``nacrite_pce-g1400``, the late revis
    * - g1400-b
      - the same 1.5 ps for the routed repair alone (``ROUTED_SDC``); routed setup margin 3 ps; the final settings
      - the layout of g1400-2, bit for bit; ``make grade-final`` at commit 9fdd0d0 gives it too
+   * - g1400-c
+     - g1400-b with the placement stage's timing repair held to setup (a scratch hook, not kept)
+     - 3,341 hold cells; flow routed +19.3 / +6.6 ps
 
-The grade met 714 ps at the first layout. Synthesis at the new period built shallower compares in SLVT cells, and the flow's repairs closed the rest with no RTL change and no setting of their own (1.4 GHz grade in the specification, with the budget of each class). The later runs set the grade's margins from its own correlation and measured their cost in cells.
+The grade met 714 ps at the first layout. Synthesis at the new period built shallower compares in SLVT cells, and the flow's repairs closed the rest with no RTL change and no setting of their own (1.4 GHz grade in the specification, with the budget of each class). The later runs set the grade's margins from its own correlation and measured their cost in cells, and g1400-c tried the flow without its hold repair at placement.
 
 signoff-g1400-1 is not a verdict. While it ran, a second make of the grade (``make grade-place``, for the placement timing report) regenerated the grade's sources because a test script that the copy carries had changed, and deleted and rewrote the cases that the bench reads. The runs that read them at that moment found them empty ("holds no operations") in the gate simulation, the power and IR workload and the mutants' first run. Every other check passed. The whole run was made again on the next layout (signoff-g1400-2), with nothing else running on the sources.
 
@@ -230,4 +233,4 @@ At FF the worst hold of each class in the grade is +8.5 ps (scan hops) to +123 p
 Not checked
 -----------
 
-Only ``func`` was read class by class, at SS for setup and FF for hold; ``shift`` was judged by sign-off's slack check alone. The tables' clock arrival, a lever of the budget, was left where the tree put it and not tried. The grade's flow still repairs hold on ideal clocks at placement (516 cells), as the 1.2 GHz revisions' does; removing that repair was not tried.
+Only ``func`` was read class by class, at SS for setup and FF for hold; ``shift`` was judged by sign-off's slack check alone. The tables' clock arrival, a lever of the budget, was left where the tree put it and not tried. The grade's flow still repairs hold on ideal clocks at placement (516 cells), as the 1.2 GHz revisions' does. Run g1400-c held that repair to setup: the placement and tree stages then added 24 and 209 hold cells, but the repair after global routing added 3,108 against 1,688, and the layout ended with 3,341 hold cells against 2,235. The repair on ideal clocks pads the macros' write data with fewer cells than the one on global routes does, so it stays.
