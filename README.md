@@ -1,16 +1,16 @@
 # Nacrite-PCE
 
-Nacrite-PCE is the range-tree packet classifier of a firewall ASIC, one per 400GbE port. A 104-bit 5-tuple key and a 16-bit tag enter on the west edge, walk eleven tree levels and a leaf bucket of eight rules in each of two rule-set partitions, and leave on the east edge exactly 30 core cycles later with a hit bit and the lowest matching 10-bit rule ID. The block takes one key every two cycles at 1.2 GHz on ASAP7, with 13 SRAM macros, and software loads its tables through a request and acknowledge port on its own clock.
+Nacrite-PCE is the range-tree packet classifier of a firewall ASIC, one per 400GbE port. A 104-bit 5-tuple key and a 16-bit tag enter on the west edge, walk eleven tree levels and a leaf bucket of eight rules in each of two rule-set partitions, and leave on the east edge exactly 30 core cycles later with a hit bit and the lowest matching 10-bit rule ID. The block takes one key every two cycles at 1.2 GHz on ASAP7, or at 1.4 GHz in its faster speed grade, with 13 SRAM macros, and software loads its tables through a request and acknowledge port on its own clock.
 
 ![Routed layout: the tree SRAMs in two facing columns at the west, the five leaf SRAMs, the spare cell islands, the monitor square at the south-east corner](doc/layout.png)
 
-The picture is written by `make flow-routed-picture` from the routed base layout of run release-1.2.
+The picture is written by `make flow-routed-picture` from the routed base layout of run release-1.2. The grade's layout, from `make grade-final`, is [doc/layout-g1400.png](doc/layout-g1400.png).
 
 ## Targets and results
 
 Four revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1, and ECO 3 (`ID` reads 0x4E504303, so that software can tell the revisions apart) on top of ECO 2. The base revision and ECO 3, the late revision, are handed off. The base layout holds 386 spare cells in 46 islands, and ECO 3 was made from two of them in metal and vias only. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. The fakeram macros have a typical-only Liberty view, so their arcs are scaled by corner factors taken from the kit's cells (the specification, Macro corner factors), and every figure that rests on those views (SRAM paths, power, IR drop) is an estimate.
 
-Release 1.2 hands off the base revision and the late revision ([doc/release.rst](doc/release.rst)). It keeps release 1.1's RTL, bench, outline, macros, pins, spare islands and functional constraints, and recovers the area and power that hold repair had taken: the base holds 2,495 hold cells against 7,343 and 17,640 placed standard cells against 22,845, with 13% less cell area and 1.4 mW less power, because the scan chains now follow the clock tree and every margin in the flow is derived from a measured correlation of the flow's timing with sign-off's ([runs/correlation.rst](runs/correlation.rst), [runs/hold.rst](runs/hold.rst)). Its figures come from run release-1.2, `make signoff` in a fresh clone of commit eef30ac with an empty build folder, which rebuilt all four revisions from synthesis to GDS and views, passed the own checks and the equivalence proofs of each, ended in SIGNOFF PASS for the base, ECO 1, ECO 2 and ECO 3, and ran the spare trial; it exited with status 0 after 86 minutes. `signoff run --release` then passed on all four with nothing open ([runs/release-1.2.rst](runs/release-1.2.rst)), and CI passed on the release commit (run ci-10). The same figures came from the whole runs with `--record` before it. Releases 1.1 and 1.0 stay described, with their own commits and runs, in the same file.
+Release 1.3 adds a 1.4 GHz speed grade, `nacrite_pce-g1400`: the late revision's RTL, ECO 1 to ECO 3 with the same ID, laid out afresh with `core_clk` at 714 ps on the released floorplan ([doc/release.rst](doc/release.rst)). At 714 ps the engine has 700 M lookup slots a second, so a port at its full 595 M keys leaves 105 M for table writes, against 5 M at 1.2 GHz. The grade needed no RTL change: synthesis at the new period built shallower compares in SLVT cells, and its margins are set by class from its own correlation with sign-off (the specification, 1.4 GHz grade; [runs/g1400.rst](runs/g1400.rst)). The base revision and ECO 1 to ECO 3 of release 1.2 are built and signed off as before, with layouts equal to release 1.2's. Release 1.3 is not yet signed off as a whole: the grade's figures below come from the whole sign-off run signoff-g1400-2 (SIGNOFF PASS) and the others from run release-1.2, whose layouts the head rebuilds bit for bit; run release-1.3 follows. Releases 1.2, 1.1 and 1.0 stay described, with their own commits and runs, in the same file.
 
 | Target | Requirement | Base | ECO 1 | ECO 2 | ECO 3 (late) |
 |---|---|---|---|---|---|
@@ -38,19 +38,44 @@ Release 1.2 hands off the base revision and the late revision ([doc/release.rst]
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 20 of 20 | 100%; 29 of 30 and 19 of 20 | 100%; 29 of 30 and 20 of 20 | 100%; 29 of 30 and 20 of 20 |
 | spare trial | ECO 1 from spares alone, metal only (not delivered) | setup +25.8 ps at SS (rule match +60.8 ps), hold +7.5 ps at FF, frozen check clean, all 38 cells from spares within 30 um |  |  |  |
 
+The grade against the late revision of release 1.2:
+
+| Target | Requirement | Grade `nacrite_pce-g1400` | Late revision (ECO 3) |
+|---|---|---|---|
+| core clock, setup | 714 ps for the grade, 833 ps for the revisions; SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05 | +19.8 ps (estimate): read cycle +19.8, child cycle +26.8, flop levels +22.2, rule match +36.1, macros' write data +46.0, chip enable +37.0 | +25.9 ps (estimate) |
+| hold | at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95 | +8.5 ps (estimate) in both modes | +5.7 ps (estimate) |
+| scan shift | 100 MHz, 8 chains, tester pin skew 100 ps | setup +379 ps, hold +8.5 ps; chains of 616 to 617 flops | setup +474 ps, hold +5.7 ps |
+| crossings | bounded by one core period | every crossing bounded by 714 ps; worst `scan_in[4]` into the control port +33.7 ps | bounded by 833 ps |
+| port budgets | key in 340 ps, result out 420 ps, control 1.8 ns | met: key +112.5 ps, result +87.4 ps; port registers within 6.1 ps of the mean arrival | met; 7.9 ps |
+| throughput | at least 695 M lookups/s for the grade, 595 M/s for the revisions | 697.5 M/s at 126 keys in 253 cycles | 597.9 M/s |
+| latency | fixed, 30 cycles | 30 | 30 |
+| clock tree | built afresh | 264 ps insertion at SS, 18.1 ps skew | 282 ps, 19.0 ps |
+| SLVT share | at most 35% of instances | 9.61% of standard cells | 5.42% |
+| hold cells | counted by what they reach | 2,235: 81 on scan inputs alone, 630 on macro pins, 786 on D pins alone, 738 on other logic | 2,495 |
+| size | placed cells and cell area | 12,839 synthesized, 17,665 placed, 2,984 um2 of cells, 277.5 mm of wire | 12,706; 17,720; 2,995 um2; 274.8 mm |
+| power | not bounded | 99.95 mW at TT over the workload at 714 ps (macros 83.45, clock 3.84, sequential 8.83, combinational 3.84; leakage 1.719), 1,155.5 nJ for the workload (estimate) | 90.18 mW at 833 ps, 1,216.3 nJ (estimate) |
+| static IR drop | at most 2% per rail | 1.19% VDD, 1.14% VSS (estimate) | 1.07%, 1.02% (estimate) |
+| floorplan | the released outline, macro sites, pins, monitor square, grid and spare islands | kept: outline 269.568 x 168.480 um, ports, pins, pin order and the grid's own layers unchanged (sign-off's frozen check against the base) | the release's |
+| equivalence | the routed netlist proved against its RTL | EQUIVALENT (own proof, and sign-off's equiv and rtl) | EQUIVALENT |
+| DRC, LVS | no class of error beyond a stock block's | pass, no router violations | pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 20 of 20 | 100%; 29 of 30 and 20 of 20 |
+
 The RTL is frozen at commit 1634352 (see the specification, RTL freeze), and the outline is fixed; ECO 3's ID is a late change with its own patch, as ECO 1's and ECO 2's are. The planned size was corrected to the design's own count, 25,400 cells, twice the 12,661 synthesized cells of the frozen RTL with eight rules per bucket; the requirements' 48,000 instances was an estimate. Every unit is present, and against the plan's 5,500 flops and 12,000 gates the design has 4,911 flops and 7,699 gates. The cells and flops of each unit are counted in [doc/units.rst](doc/units.rst), which `make units` writes from the synthesis.
 
-Closed: every target above is met in all four revisions, the three cases of the review of release 1.1 (the design review, H1 to H3) are fixed, and [signoff/pending](signoff/pending) is empty. The testbench is the locked copy, unchanged. Open and weak points, with their reasons:
+Closed: every target above is met by all five layouts, the three cases of the review of release 1.2 (the design review, G1 to G3) are closed, and [signoff/pending](signoff/pending) is empty. The testbench is the locked copy, unchanged. Open and weak points, with their reasons:
 
-- The hold margins rest on the correlation of two layouts. Single register endpoints read up to 5.3 ps better on the flow's extracted wires than at sign-off, over the routed hold margin of 4 ps; the clock's 8 ps of hold uncertainty covers them.
-- The flow's timer reads paths under the clock-crossing bounds up to 2.9 ns more optimistically than sign-off, so the flow would not repair a crossing path near its bound; only sign-off judges those ([runs/correlation.rst](runs/correlation.rst)).
-- ECO 1's rule match keeps its margin because the base holds 100 ps of setup reserve there, planned from ECO 1; a change elsewhere in the leaf compare has none, and made from spares alone it could not swap a base cell.
-- The spare islands keep release 1.1's sites and mix, so they are 2.19% of the smaller block's standard cells. Spare flops sit on the leaf of their nearest `core_clk` register, so a change that needs a gated leaf moves the spare's clock pin, and no spare flop is on `ctl_clk`.
-- Hold cells on other logic rose from 729 to 908, and sequential power by 0.09 mW; neither was looked into. Setup fell from +40.5 to +25.8 ps with the new placement; it was not traced. Power recovery by resizing and threshold swaps gave 0.07 mW and was left out.
+- The margins rest on measured spreads. The 1.2 GHz revisions keep a routed hold margin of 4 ps, under the 5.3 ps by which single register endpoints read better on the flow's extraction than at sign-off; such an endpoint left at the margin would fail sign-off, and a run that meets one needs another routed repair (the specification, Timing margins). The grade's margins are the largest spreads of its two layouts, and a third layout may exceed them. Sign-off judges every run.
+- The flow's timer reads paths under the clock-crossing bounds up to 2.9 ns more optimistically than sign-off, so the flow would not repair a crossing path near its bound; only sign-off judges those ([runs/correlation.rst](runs/correlation.rst)). The grade's worst, `scan_in[4]` into the control port, has +33.7 ps.
+- Both cycles of a level are near-critical in the grade, with +19.8 ps in the read cycle and +26.8 ps in the child cycle at SS. The tables' clock arrival, which both share, was left where the tree put it; in the grade and in release 1.2 level 3's table is clocked 35 to 38 ps after its node register, and why was not traced.
+- The 1.2 GHz revisions' layout constraints give the macros' clock pins 2.5 ps of extra hold uncertainty in every repair. On the grade that cost 465 hold cells, so the grade gives its macro margin to the routed repair alone; the released layouts keep theirs.
+- Every layout still gets hold repair on ideal clocks at placement (516 cells in the grade). Taking it out cost 1,106 more hold cells on the grade (run g1400-c), so it stays.
+- ECO 1's rule match keeps its margin because the base holds 100 ps of setup reserve there, planned from ECO 1; a change elsewhere in the leaf compare has none. The grade has no such reserve, and no late change is planned on it; its spare islands are placed but unused.
+- The spare islands keep release 1.1's sites and mix, so they are 2.19% of the base's standard cells. Spare flops sit on the leaf of their nearest `core_clk` register, and no spare flop is on `ctl_clk`.
+- Power recovery by resizing and threshold swaps gave 0.07 mW on the base and was left out.
 - Two mutants survive within the bars and are reasoned to be invisible at the ports within the specification ([runs/eco.rst](runs/eco.rst)).
 - A walk failure and a `STATUS` clear in the same core cycle cannot be told apart at the ports, and the bench accepts either.
 - The bound on a restarted table write is held by the bench, but the design restarts at once, so the bench never comes near it.
-- Not judged: antenna rules (the kit has none), DRC outside the windows drawn (92 of 459 per run), the SRAMs' own timing beyond their typical views, glitch power, and the spare trial beyond sign-off's timing and frozen checks ([doc/release.rst](doc/release.rst)).
+- Not judged: antenna rules (the kit has none), DRC outside the windows drawn, the SRAMs' own timing beyond their typical views, glitch power, the spare trial beyond sign-off's timing and frozen checks, and the grade's `shift` mode class by class (sign-off's slack check judged it whole) ([doc/release.rst](doc/release.rst)).
 
 ## Building and testing
 
@@ -58,7 +83,7 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks and the macros' corner factor check, then synthesis, the floorplan, the scan swap, global placement with the scan chains stitched, the constraints of every mode against the placed netlist, the floorplan and scan check with its failure test, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. Last, it builds each late revision's patched sources (ECO 1, ECO 2 and ECO 3) and runs sign-off's lock, design and bench checks on them.
+It runs sign-off's lock, design, bench, coverage and mutant checks and the macros' corner factor check, then synthesis, the floorplan, the scan swap, global placement with the scan chains stitched, the constraints of every mode against the placed netlist, the floorplan and scan check with its failure test, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. Last, it builds the patched sources of each late revision (ECO 1, ECO 2 and ECO 3) and of the 1.4 GHz grade, and runs sign-off's lock, design and bench checks on them.
 
 | Target | What it does |
 |---|---|
@@ -66,11 +91,15 @@ It runs sign-off's lock, design, bench, coverage and mutant checks and the macro
 | `make views` | the base revision's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner, SDC by mode) under `build/views/` |
 | `make ecos` | the late changes on the routed base, each on the one before: patched sources, synthesis of the changed RTL, the change on the database (ECO 3 in metal only, from spare cells), final report and GDS under `build/eco1/`, `build/eco2/` and `build/eco3/` |
 | `make views-eco3` | the hand-off views of the late revision (ECO 3, with ECO 1 and ECO 2) under `build/views-eco3/` |
+| `make grade-final` | the 1.4 GHz grade `nacrite_pce-g1400` from its patched sources to the routed DEF, netlist, database and GDS under `build/g1400/final/`, with the grade's constraints (`constraints/g1400`) and settings (`flow/settings/g1400.mk`) |
+| `make views-g1400` | the grade's hand-off views under `build/views-g1400/` |
+| `make grade-checks`, `grade-equivalence`, `grade-correlate`, `grade-path-classes` | the own checks, the equivalence proof, the correlation with sign-off and the worst path of each class, for the grade |
+| `make flow-path-classes` | the worst path of each class, with its parts, in sign-off's timing of the base (`PATHS_SIGNOFF` names another run) |
 | `make views-eco2` | the same views of ECO 2, the late revision of release 1.0, under `build/views-eco2/` |
 | `make trial-spares` | the trial of the spare plan, not delivered: ECO 1 made again from the base's spare cells in metal only, with sign-off's timing and frozen checks |
 | `make check-corner-factor` | the macros' corner factors in the constraints against those derived from the kit's Liberty |
 | `make flow-correlate` | the flow's timing of the final layout, per endpoint and per wire, against sign-off's timing of it (run sign-off first; `THREADS=2` keeps four jobs within the machine) |
-| `make signoff` | every revision from a clean checkout, the own checks and equivalence of each, one whole sign-off run per revision (two side by side), and the spare trial |
+| `make signoff` | every revision and the grade from a clean checkout, the own checks and equivalence of each, one whole sign-off run of each (three side by side), and the spare trial |
 | `make check-own` | the own checks: scan shift through every chain, no unknown output after reset, SLVT share, clock insertion and skew |
 | `make test-own-checks` | each own check run on a broken input, where it must fail |
 | `make cases` | the testbench's inputs in `tests/cases/`, from the reference model in `model/` |
@@ -88,6 +117,6 @@ The project needs the `signoff` command, which is its sign-off, and the synthesi
 - [doc/interface.rst](doc/interface.rst): ports, registers, the control handshake, table writes and resets
 - [doc/design_review.rst](doc/design_review.rst): the reviews of the plan, of the later pipeline change and of the signed-off layout, with the test or run that covers each finding
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with every hand-off view
-- [doc/release.rst](doc/release.rst): releases 1.2, 1.1 and 1.0, their targets against their release runs, what was not judged and the weaknesses
+- [doc/release.rst](doc/release.rst): releases 1.3, 1.2, 1.1 and 1.0, their targets against their release runs, what was not judged and the weaknesses
 - [doc/units.rst](doc/units.rst): synthesized cells and flops by unit, written by `make units`
 - [runs/](runs/): the table of runs (`runs/runs.csv`) and a record of each run that decided something
