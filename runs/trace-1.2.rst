@@ -440,7 +440,7 @@ Hold cells on other logic
      - 545
      - -249
 
-The write data did not get more hold cells, and 58 fewer serve it. They moved from the macro pins to the driver side, ahead of a repeater or the data inverter, where the script cannot see what they serve. Most of the change comes from the first hold repair. Hold cells are numbered in the order of insertion, which gives each one's step. The placement step's own timing repair, which repairs hold on ideal clocks at no margin, inserted 555 hold cells in release 1.2 and 407 in release 1.1, although the specification's table of margins counts no hold repair before global routing (Nacrite-PCE specification, Timing margins). In release 1.2, 309 of these (281 on the write data) end ahead of a repeater or gate, against 66 in release 1.1. They directly feed 113 repeaters that were already there when they were inserted and 61 that the tree step's setup repair added behind them afterwards (46 and 0 in release 1.1). The later steps are about even. The global route step of release 1.2 left 593 cells on other logic, against 663 from the tree and global route steps of release 1.1. The placement step found 412 hold ends in release 1.2 (worst -30.4 ps at ``u_leaf.u_bank4.u_ram/wd_in[120]``) against 254 in release 1.1 (worst -28.2 ps at ``wd_in[156]`` of the same macro). The likely reasons are the 2.5 ps of hold uncertainty on the macros' clock pins that the layout's constraints add for every repair, and estimates that follow the extraction rules. That is a guess and was not separated by a run.
+The write data did not get more hold cells, and 58 fewer serve it. They moved from the macro pins to the driver side, ahead of a repeater or the data inverter, where the script cannot see what they serve. Most of the change comes from the first hold repair. Hold cells are numbered in the order of insertion, which gives each one's step. The placement step's own timing repair, which repairs hold on ideal clocks at no margin, inserted 555 hold cells in release 1.2 and 407 in release 1.1, although the specification's table of margins counts no hold repair before global routing (Nacrite-PCE specification, Timing margins). In release 1.2, 309 of these (281 on the write data) end ahead of a repeater or gate, against 66 in release 1.1. They directly feed 113 repeaters that were already there when they were inserted and 61 that the tree step's setup repair added behind them afterwards (46 and 0 in release 1.1). The later steps are about even. The global route step of release 1.2 left 593 cells on other logic, against 663 from the tree and global route steps of release 1.1. The placement step found 412 hold ends in release 1.2 (worst -30.4 ps at ``u_leaf.u_bank4.u_ram/wd_in[120]``) against 254 in release 1.1 (worst -28.2 ps at ``wd_in[156]`` of the same macro). The likely reasons are the 2.5 ps of hold uncertainty on the macros' clock pins that the layout's constraints add for every repair, and estimates that follow the extraction rules. No run separated them on the 1.2 GHz layouts; on the 1.4 GHz grade, taking the 2.5 ps away took 465 hold cells off the layout (runs g1400-1 and g1400-2 in the run record of the grade).
 
 .. list-table:: Other logic by the step that inserted the hold cell
    :header-rows: 1
@@ -466,26 +466,20 @@ Sign-off's folders are those of runs release-1.1 and release-1.2. Below, SIGNOFF
 
 .. code-block:: text
 
-   python3 scripts/path_classes.py SIGNOFF/timing/func/SS --tcl classes-SS.tcl
-   python3 scripts/path_classes.py SIGNOFF/timing/func/FF --side min --tcl classes-FF.tcl
-   openroad -no_splash -no_init -threads 4 -exit session.tcl > paths-SS.rpt
-       # session.tcl: read_liberty of sign-off's libraries (its SEQ views, the kit's others, the three fakeram views),
-       # read_db SIGNOFF/layout/final.odb, read_spef SIGNOFF/parasitics/SS.spef,
-       # set_cmd_units -time ns -capacitance fF -resistance kohm, read_sdc timing/func/SS/effective.sdc,
-       # sta::set_analysis_type_cmd on_chip_variation, recovery and removal checks and gated clock checks on,
-       # then source classes-SS.tcl
-   python3 scripts/path_classes.py SIGNOFF/timing/func/SS --paths paths-SS.rpt
-   python3 scripts/path_classes.py SIGNOFF/timing/func/FF --side min --window 5 --paths paths-FF.rpt
+   make flow-path-classes PATHS_SIGNOFF=SIGNOFF PATHS_DIR=OUT
+       # for each of SS (setup) and FF (hold): path_classes.py --tcl writes the report commands,
+       # flow/signoff_paths.tcl reads sign-off's libraries, database, SPEF and effective SDC in
+       # OpenROAD and runs them, and path_classes.py --paths writes OUT/classes.SS.txt and classes.FF.txt
    python3 tests/test_path_classes.py
    python3 scripts/hold_buffers.py BUILD/final/nacrite_pce.v
 
-The session read the same worst slacks as sign-off's ``sta.tsv``: +40.5 and +25.8 ps of setup and +28.1 and +21.4 ps of hold at SS. The read-cycle table comes from the same session with ``report_checks -from [get_cells u_levelN.u_bank.u_ram] -to [get_pins u_levelN.u_logic.take_left_q$_DFF_P_/D]`` for levels 3 to 10. The breakdown of other logic, the cones of the node registers and the step of each hold cell came from a short script that follows the final netlists as ``scripts/hold_buffers.py`` does, on through buffers, inverters and gates. That script is not in the repository. The flow's repair figures are from the placement, tree and global route steps' logs of each release's build. pytest is not installed, so the test ran as a plain script. It passed its four cases (a complete folder, a truncated ``setup.rpt``, a folder without ``setup.rpt``, a class with no endpoint), and a copy of the script that let a truncated path through failed it. On release 1.2's folder with ``setup.rpt`` cut after 200 lines, the script stopped with ``path to u_level3.u_logic.take_left_q$_DFF_P_ ends without its slack``.
+The runs of this record used the same steps by hand, before ``make flow-path-classes`` held them; the target gives the same tables on release 1.2's folder. The session read the same worst slacks as sign-off's ``sta.tsv``: +40.5 and +25.8 ps of setup and +28.1 and +21.4 ps of hold at SS. The read-cycle table comes from the same session with ``report_checks -from [get_cells u_levelN.u_bank.u_ram] -to [get_pins u_levelN.u_logic.take_left_q$_DFF_P_/D]`` for levels 3 to 10. ``scripts/hold_buffers.py`` now also counts every hold cell by the timed pins that it serves through later cells, which gives the breakdown of other logic. The cones of the node registers and the step of each hold cell came from a short script that is not in the repository. The flow's repair figures are from the placement, tree and global route steps' logs of each release's build. pytest is not installed, so the test ran as a plain script. It passed its four cases (a complete folder, a truncated ``setup.rpt``, a folder without ``setup.rpt``, a class with no endpoint), and a copy of the script that let a truncated path through failed it. On release 1.2's folder with ``setup.rpt`` cut after 200 lines, the script stopped with ``path to u_level3.u_logic.take_left_q$_DFF_P_ ends without its slack``.
 
 Not checked
 -----------
 
 - The flow was not run again, so the cause of the lost SLVT cells rests on the two builds' logs and the spread of the hold runs. No run separated the reserve, the estimates and the hold margins.
 - Why level 3's SRAM clock pin is reached 24.2 ps later in release 1.2 was not traced through the tree.
-- The reasons why the placement step found more hold ends in release 1.2 are a guess.
+- The reasons why the placement step found more hold ends in release 1.2 rest on the grade's runs, not on a run of the 1.2 GHz layouts.
 - Only ``func`` at SS (setup) and FF (hold) was read. ``shift`` and TT were not, and ECO 1 to ECO 3 were not traced.
 - The derate shares that the script prints are derived from ``effective.sdc`` and were not checked against a timing run without derates.
