@@ -47,7 +47,7 @@ Clocks
      - Edge
      - Source
    * - ``core_clk``
-     - 833 ps (1.2 GHz)
+     - 833 ps (1.2 GHz); 714 ps (1.4 GHz) in the grade ``nacrite_pce-g1400``
      - west
      - the chip's core clock, shared with the parser and the policy block
    * - ``ctl_clk``
@@ -323,6 +323,8 @@ Two revisions are handed off: the base revision and the late revision (ECO 3, wh
      - ``nacrite_pce_func.sdc``, ``nacrite_pce_shift.sdc``
      - ``func``, ``shift``
      - ``constraints/func.sdc`` and ``constraints/shift.sdc`` as the timer reads them on the routed block, with each port budget's reference pin resolved
+
+From release 1.3 a third product is handed off beside them: the 1.4 GHz grade ``nacrite_pce-g1400``, the late revision's function and ID at ``core_clk`` 714 ps. ``make views-g1400`` builds its views in ``build/views-g1400``, the same set of files, with the Liberty models and SDC written from the grade's own constraints (``constraints/g1400/func.sdc`` and ``shift.sdc``). Its crossing bounds are one core period, 714 ps; the port budgets, the control clock and the shift mode are those of the revisions. Its LEF has the base revision's size, pins and M8 and M9 supply straps, so it drops into the same chip floorplan, but its cells are placed afresh and its scan chains (616 to 617 flops each) are its own: a test program takes their order from the grade's netlist. The chip's tree must deliver 714 ps to it, with the insertion delay that its Liberty models give.
 
 ECO 1 and ECO 2 added cells only, and ECO 3 changed metal and vias only, wiring two spare cells. Macros, pins, outline, power grid and clock tree are those of the base revision, and no cell of the base layout moved, so the LEF of both revisions has the same size, pins and supply straps, and the chip floorplan does not change. The function differs in the rule's reserved bit (ECO 1) and in walks that leave level 10 without a bucket, with bit 1 of ``STATUS`` (ECO 2). ``ID`` reads 0x4E504301 in the base revision and 0x4E504303 in the late revision (ECO 3), so that software can tell them apart before it writes any rule, as the interface specification describes under Revisions.
 
