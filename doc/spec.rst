@@ -536,7 +536,7 @@ Setup carries no margin. After routing, on its extracted wires, the flow reads e
 1.4 GHz grade
 -------------
 
-The grade ``nacrite_pce-g1400`` is the late revision's function, ECO 1, ECO 2 and ECO 3 on the frozen RTL, laid out afresh with ``core_clk`` at 714 ps. Its RTL is the late revision's, unchanged, with the same ID (0x4E504303), and it takes no patch of its own. It keeps the released floorplan: outline, macro sites and orientations, pins, monitor square, grid and spare islands. Its constraints differ from the 1.2 GHz revisions' only in the period and in the crossing bounds of one core period (``constraints/g1400``), and every other target is the requirements'. At 714 ps the engine has 700 M lookup slots a second, of which a port at its full 595 M keys leaves 105 M for table writes, and the bench measures 697.5 M lookups a second (126 keys in 253 cycles). Each level keeps two cycles and the latency stays 30.
+The grade ``nacrite_pce-g1400`` is the late revision's function, ECO 1, ECO 2 and ECO 3 on the frozen RTL, laid out afresh with ``core_clk`` at 714 ps. Its RTL is the late revision's, unchanged, with the same ID (0x4E504303), and it takes no patch of its own. It keeps the released floorplan: outline, macro sites and orientations, pins, monitor square, grid and spare islands. Sign-off's frozen check holds its ports, pins, pin order, outline and the grid's own layers to the base revision's, and ``make grade-check-final`` its 13 macros and 432 spare cells to the base's sites, masters and orientations (``scripts/check_same_sites.py``). Its constraints differ from the 1.2 GHz revisions' only in the period and in the crossing bounds of one core period (``constraints/g1400``), and every other target is the requirements'. At 714 ps the engine has 700 M lookup slots a second, of which a port at its full 595 M keys leaves 105 M for table writes, and the bench measures 697.5 M lookups a second (126 keys in 253 cycles). Each level keeps two cycles and the latency stays 30.
 
 Budgets
 ~~~~~~~

@@ -47,8 +47,11 @@ grade-checks:
 grade-equivalence:
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-equivalence-final $(GRADE_VARS)
 
+# the floorplan checks, and the macros and spare cells on the base revision's sites
 grade-check-final:
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-check-final $(GRADE_VARS)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_same_sites.py --reference $(PROJECT_ROOT)/build/flow/final/nacrite_pce.def \
+		--placed $(GRADE_BUILD)/final/nacrite_pce.def
 
 # the grade's source and its bench, as CI checks the late revisions'
 grade-function: grade-source

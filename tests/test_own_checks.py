@@ -316,6 +316,19 @@ RUN_FIGURES = [line.split('"')[1] for line in (SCRIPTS / "run_figures.py").read_
                if line.startswith('    ("')]
 
 
+def test_same_sites_fails_on_moved_spare():
+    reference = FLOW / "final" / "nacrite_pce.def"
+    text = reference.read_text()
+    match = re.search(r"(- spare_\S+ \S+ \+ (?:FIXED|PLACED) \( )(\d+)", text)
+    assert match, "no spare cell in the base DEF"
+    moved = WORK / "same_sites" / "moved.def"
+    moved.parent.mkdir(parents=True, exist_ok=True)
+    moved.write_text(text[:match.start(2)] + str(int(match.group(2)) + 54) + text[match.end(2):])
+    good = script("check_same_sites.py", "--reference", reference, "--placed", reference)
+    assert good.returncode == 0, good.stdout + good.stderr
+    expect_failure(script("check_same_sites.py", "--reference", reference, "--placed", moved), r"^MISS  spare_", r"FAIL  1 macros")
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_") and callable(function)]
     failures = 0
