@@ -7,7 +7,8 @@
 GRADE ?= g1400
 GRADES = g1400
 g1400_PATCHES = $(eco3_PATCHES)
-g1400_DESIGN_ARGS = --core-period-ns 0.714 --flow-sdc constraints/g1400/flow.sdc constraints/g1400/layout.sdc
+g1400_DESIGN_ARGS = --core-period-ns 0.714 --flow-sdc constraints/g1400/flow.sdc constraints/g1400/layout.sdc \
+	constraints/g1400/routed.sdc
 g1400_SOURCE_INPUTS = $(PROJECT_ROOT)/flow/grade.mk
 GRADE_BUILD = $(PROJECT_ROOT)/build/$(GRADE)
 GRADE_VARS = FLOW_BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_BUILD)/source/rtl FLOW_GRADE=$(GRADE)
