@@ -298,10 +298,10 @@ Not judged
 Weaknesses
 ~~~~~~~~~~
 
-- The hold margins rest on two layouts' correlation. Single register endpoints read up to 5.3 ps better in the flow's extraction than at sign-off, over the routed margin of 4 ps; the clock's 8 ps of uncertainty covers them, and the base has +7.1 ps at sign-off.
+- The hold margins rest on two layouts' correlation. Single register endpoints read up to 5.3 ps better in the flow's extraction than at sign-off, over the routed margin of 4 ps. Release 1.2 said here that the clock's 8 ps of uncertainty covers them; it does not, since sign-off's slack already subtracts it (the design review, G1). They pass because sign-off's own timing of them passes, and the base has +7.1 ps at sign-off.
 - ECO 1's rule match keeps its margin because the base keeps 100 ps of setup reserve there, planned from ECO 1 itself; a change elsewhere in the leaf compare has no reserve, and made from spares alone it could not swap a base cell.
 - The spare islands were kept at release 1.1's sites and mix, so they are 2.19% of the smaller block's standard cells.
-- Hold cells on other logic rose from 729 to 908; they were not looked into.
+- Hold cells on other logic rose from 729 to 908; they were not looked into in release 1.2 (traced for release 1.3: the design review, G2).
 - The spare flops sit on the leaf of their nearest register, so a change that needs a gated leaf moves the spare's clock pin (the trial lists the moves under its frozen check's ``except``), and none is on ``ctl_clk``.
 - Two mutants survive within the bars, a walk failure and a ``STATUS`` clear in the same cycle cannot be told apart at the ports, and the bench never comes near the restarted-write bound, as in release 1.0.
 
