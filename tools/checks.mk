@@ -105,3 +105,4 @@ check-clocks:
 # each check is seen to fail on a broken copy of its input
 test-own-checks:
 	$(PYTHON) $(PROJECT_ROOT)/tests/test_own_checks.py
+	$(PYTHON) $(PROJECT_ROOT)/tests/test_path_classes.py
