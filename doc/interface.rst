@@ -356,7 +356,7 @@ Control reset alone
 Revisions
 ---------
 
-The block is delivered in two revisions: the base revision, which the sections above describe, and the late revision, ECO 3, which contains ECO 1 and ECO 2. Each change is built and signed off on top of the one before, so four revisions are built, of which ECO 1 and ECO 2 are steps that are not delivered. The revisions differ only as given here. Ports, pins, timing at the ports, tables and register addresses are the same in all four. From release 1.3 the late revision is also delivered as a 1.4 GHz grade, whose ``core_clk`` period is 714 ps. Its function, registers and ``ID`` are the late revision's, so software cannot tell the two apart and needs not, and its port budgets are the same in picoseconds.
+The block is delivered in two revisions: the base revision, which the sections above describe, and the late revision, ECO 3, which contains ECO 1 and ECO 2. Each change is built and signed off on top of the one before, so four revisions are built, of which ECO 1 and ECO 2 are steps that are not delivered. The revisions differ only as given here. Ports, pins, timing at the ports, tables and register addresses are the same in all four. From release 1.3 the late revision is also delivered as a 1.4 GHz grade, whose ``core_clk`` period is 714 ps. Its function, registers and ``ID`` are the late revision's, so software cannot tell the two apart and need not, and its port budgets are the same in picoseconds.
 
 .. list-table:: Revisions
    :header-rows: 1
