@@ -81,3 +81,5 @@ g1400-a,2026-12-21,9ed3531,1.5 ps more hold uncertainty at the macros in every r
 g1400-b,2026-12-21,9fdd0d0,the same 1.5 ps for the routed repair alone; routed setup margin 3 ps (final settings),+14.5,0,+8.4,0,0,2984,47.0,"the layout of g1400-2 bit for bit"
 trace-1.2,2026-12-21,b232691,make flow-path-classes on release-1.1 and release-1.2 sign-off timing; hold cells by what they serve,,,,,,,,"G2: setup +40.5 -> +25.8 ps from the read cycle's compare sizing (LVT gates) and level 3's SRAM clock; other-logic hold cells are write data behind repeaters"
 g1400-c,2026-12-21,92924e7,g1400-b with the placement stage's repair held to setup (scratch hook; not kept),+19.3,0,+6.6,0,0,,,"3,341 hold cells against 2,235: the repair after global routing inserted 3,108 against 1,688"
+ci-11,2026-12-21,cc13ced,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 16 min (937 s); the grade's sources and bench included (697.5 M lookups/s)"
+ci-12,2026-12-21,1f49194,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 14 min (852 s) on the release commit, beside the release run"
