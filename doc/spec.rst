@@ -616,7 +616,7 @@ At 714 ps every path loses 119 ps against the 1.2 GHz layouts, except where a bu
 
 Each short class has a fix that costs less than an RTL change, named here in the order in which it was tried.
 
-- Read cycle, short by 93 ps. Synthesis at the new period. The compare's depth follows synthesis's own estimate of the period, and the kit's SLVT gates are 18% faster than LVT at SS (median of 0.816 over 1,222 arcs at mid-table, printed by ``make check-corner-factor``), at no cost up to 35% of the instances. Eleven of its 13 gates are SLVT already, so SLVT alone would save about 14 ps; the compare must get shallower, which synthesis does when it sees 714 ps. The next lever is the tables' clock: release 1.2 clocks level 3's table 35 ps after its node register, and an earlier table clock gives the read cycle that time. It would come out of the child cycle's address setup, which is why it comes second.
+- Read cycle, short by 93 ps. Synthesis at the new period. The compare's depth follows synthesis's own estimate of the period, and the kit's SLVT gates are 18% faster than LVT at SS (median of 0.816 over 1,222 arcs at mid-table, printed by ``make check-corner-factor``), at no cost up to 35% of the instances. Eleven of its 13 gates are SLVT already, so SLVT alone would save about 14 ps; the compare must get shallower, which synthesis does when it sees 714 ps. The next lever is the tables' clock: release 1.2 clocks level 3's table 35 ps after its node register, and an earlier table clock gives the read cycle that time. It would come out of the child cycle's address setup, which is why it comes second. Placement gives nothing here: the compares already sit against the read data pins, with 2.2 ps of wire.
 - Child cycle, short by 64 ps. The hold cells in series are half the path. The cheapest fix puts hold delay only on the short branches, off the segments that the setup paths share, which the hold repair does on extracted wires when it works per endpoint, and SLVT in the select. An earlier table clock also lowers the address hold, and with it the hold cells, at the cost of the address setup.
 - Flop levels, short by 73 ps. As the read cycle: synthesis at the new period and SLVT. All 11 LVT gates in SLVT save about 73 ps, exactly the shortfall, so the structure must shorten too.
 - Macros' write data and enables, short by 23 ps. SLVT in the repeaters and the enable logic: the five LVT cells of each path take about 320 ps, and SLVT saves about 58 ps of it. The hold cells stay, since the macros' hold sets them.

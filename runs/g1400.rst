@@ -156,19 +156,19 @@ The late revision of release 1.2 (ECO 3, run release-1.2) has the same RTL at 83
 Worst paths by class
 --------------------
 
-``make grade-path-classes`` and ``make flow-path-classes`` with sign-off's timing of each run (release 1.2's base for the 1.2 GHz layout, whose worst paths the late revision shares). Clock is the capture clock against the launch clock, less the common path's credit.
+``make grade-path-classes``, and ``make flow-path-classes`` with ``PATHS_SIGNOFF`` at the late revision's sign-off run of release 1.2. Logic gives the cells that are not hold cells, with their count.
 
 .. list-table:: Worst setup path of each class at SS (ps)
    :header-rows: 1
    :widths: 22 13 13 26 26
 
    * - Class
-     - release-1.2 (833 ps)
+     - release-1.2, ECO 3 (833 ps)
      - signoff-g1400-2 (714 ps)
-     - Logic / hold cells, 1.2
+     - Logic / hold cells, ECO 3
      - Logic / hold cells, grade
    * - read cycle
-     - +25.8
+     - +25.9
      - +19.8
      - 397.8 (13) / none
      - 282.6 (9, SLVT) / none
@@ -183,9 +183,9 @@ Worst paths by class
      - 648.0 (21) / none
      - 540.5 (20) / none
    * - rule match
-     - +165.4
+     - +53.6
      - +36.1
-     - 497.8 (16) / none
+     - 597.2 (19) / none
      - 462.6 (12) / none
    * - leaf read
      - +403.6
@@ -193,42 +193,42 @@ Worst paths by class
      - none
      - none
    * - macros' write data
-     - +96.2
+     - +95.7
      - +46.0
      - 319.4 (5) / 170.6 (4)
      - 220.2 (4) / 195.5 (4)
    * - macros' chip enable
-     - +95.9
+     - +93.3
      - +37.0
-     - 320.9 (7) / 156.6 (4)
+     - 321.4 (7) / 156.6 (4)
      - 228.8 (5) / 225.5 (4)
    * - macros' write enable
-     - +154.1
+     - +151.5
      - +119.0
-     - 262.9 (6) / 156.6 (4)
+     - 263.4 (6) / 156.6 (4)
      - 251.8 (6) / 100.5 (4)
    * - key input
-     - +230.8
+     - +230.1
      - +112.5
      - none / 60.9 (1)
      - none / 52.7 (1)
    * - result output
-     - +156.8
+     - +157.7
      - +87.4
      - 126.2 (2) / none
      - 69.9 (2) / none
    * - crossing bound (``scan_in`` to the control port)
-     - +57.5
+     - +56.9
      - +33.7
      - none / 122.6 (4)
      - none / 92.1 (3)
    * - scan hops
-     - +283.6
+     - +282.9
      - +209.3
      - 49.1 (1) / 60.1 (2)
      - 47.3 (1) / 62.0 (2)
 
-At FF the worst hold of each class in the grade is +8.5 ps (scan hops) to +123 ps (leaf read); the child cycle has +25.1 ps and the macros' write data +12.6 ps.
+At FF the worst hold of each class in the grade is +8.5 ps (scan hops) to +123 ps (leaf read); the child cycle has +25.1 ps and the macros' write data +12.6 ps, against +8.1, +29.2 and +16.9 ps in ECO 3.
 
 Not checked
 -----------
