@@ -1,6 +1,269 @@
 Nacrite-PCE releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 hands off three products: the base revision and the late revision (ECO 3, which contains ECO 1 and ECO 2) of release 1.2, unchanged, and the 1.4 GHz speed grade ``nacrite_pce-g1400``, the late revision's function and ID laid out afresh with ``core_clk`` at 714 ps on the released floorplan. The design files, constraints and scripts of the release are those of commit 1f49194, from which run release-1.3 rebuilt and signed off all five layouts in a fresh clone with an empty build folder (runs/release-1.3.rst).
+
+At 1.2 GHz the engine has 600 M lookup slots a second and the port brings up to 595 M keys, which leaves about 5 M slots for table writes at full line rate. The grade has 700 M slots and leaves about 105 M. Release 1.3 also closes the three cases of the review of release 1.2 (the design review, G1 to G3):
+
+- The grade needed no RTL change. Synthesis at 714 ps built shallower compares in SLVT cells (9.61% of the standard cells, against 5.42%), and the flow's repairs closed the rest at its first layout (the specification, 1.4 GHz grade, with the budget and fix of every class).
+- Its routed margins are set by class to the largest spreads measured on its own two layouts (runs correlation-g1400-1 and -2): 6.5 ps of hold at registers, 8 ps at the macros' pins, given to the routed repair alone, and 3 ps of setup. They cost no cell on its layout, where the 1.2 GHz revisions' way of giving the macros' margin to every repair would have cost 465 hold cells. The 1.2 GHz revisions keep their margins, and the specification states the risk that their 4 ps carries (G1).
+- The two untraced changes of release 1.2 are traced (run trace-1.2, G2), and the specification's child-cycle budget is corrected from the runs, with the composition of each class's worst path at both periods (G3).
+- The constraints are split into shared mode bodies and files that set a grade's period and crossing bound, so that the 1.2 GHz revisions read exactly the constraints of release 1.2 and the head rebuilds their layouts bit for bit.
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+From a fresh clone with an empty build folder, ``make signoff`` builds the base revision to GDS and views, makes the three late changes, builds the late revision's views, builds the grade from its patched sources to GDS and views, runs the own checks and the equivalence proofs of every layout, signs off the five with one whole run each (three side by side), and runs the spare trial. In run release-1.3 it exited with status 0 after 99 minutes (5,947 s). ``signoff run --release`` then ran on each configuration with its own ``--out``. The hand-off views are ``make views`` (base, ``build/views``), ``make views-eco3`` (late revision, ``build/views-eco3``) and ``make views-g1400`` (grade, ``build/views-g1400``), each with the same set of files; no view is committed.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below is from run release-1.3. Figures on SRAM paths, power and IR drop rest on the fakeram macros' typical-only views with the kit's corner factors, and are estimates. The base revision and ECO 1 to ECO 3 gave the figures of release 1.2 (below), from layouts equal to release 1.2's bit for bit.
+
+.. list-table:: The grade's targets against run release-1.3
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Target
+     - Requirement
+     - Grade ``nacrite_pce-g1400``
+   * - core clock, setup
+     - 714 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05
+     - +19.8 ps (estimate)
+   * - hold
+     - at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95
+     - +8.5 ps (estimate), in ``func`` and ``shift``
+   * - scan shift
+     - 100 MHz, 8 chains, both clock pins from the tester within 100 ps
+     - setup +379 ps, hold +8.5 ps, lockup latches included; chains of 616 to 617 flops in clock tree order
+   * - control clock
+     - 250 MHz, asynchronous
+     - every crossing listed and bounded by 714 ps; worst +33.7 ps
+   * - port budgets
+     - key in 340 ps, result out 420 ps, control 1.8 ns, from the mean clock arrival
+     - met; port registers within 6.1 ps of the mean arrival
+   * - throughput
+     - at least 695 M lookups/s
+     - 697.5 M/s at 126 keys in 253 cycles
+   * - latency
+     - fixed, 30 cycles
+     - 30 cycles
+   * - clock tree and gating
+     - clock gating on every stage; synchronous reset
+     - 78 clock gates as in the RTL; 264 ps insertion at SS, 18.1 ps skew
+   * - SLVT share
+     - at most 35% of instances
+     - 9.61% of standard cells
+   * - outline, floorplan
+     - the released outline, macro sites and orientations, pins, monitor square, grid and spare islands
+     - 269.568 x 168.480 um (45,417 um2); ports, pins, pin order and the grid's own layers as the base's (sign-off's frozen check); 13 macros and 432 spare cells on the base's sites (``make grade-check-final``)
+   * - routing layers
+     - signals on M1 to M7
+     - no signal above M7
+   * - static IR drop
+     - at most 2% per rail
+     - 1.19% VDD, 1.14% VSS (estimate)
+   * - equivalence
+     - the routed netlist proved against the late revision's RTL
+     - EQUIVALENT (own proof, and sign-off's equiv and rtl)
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - pass, no router violations
+   * - coverage, mutants
+     - 90% lines and branches; 26 of 30 and 14 of 20
+     - 100%; 29 of 30 and 20 of 20
+
+.. list-table:: The 1.2 GHz revisions in run release-1.3
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Base
+     - ECO 1
+     - ECO 2
+     - ECO 3
+   * - setup at SS / hold at FF (ps, estimates)
+     - +25.8 / +7.1
+     - +25.8 / +7.6
+     - +25.9 / +5.7
+     - +25.9 / +5.7
+   * - lookups (M/s), latency
+     - 597.9, 30
+     - 597.9, 30
+     - 597.9, 30
+     - 597.9, 30
+   * - placed cells, cell area (um2)
+     - 17,640, 2,982
+     - 17,678, 2,989
+     - 17,720, 2,995
+     - 17,720, 2,995
+   * - power at TT (mW, estimate)
+     - 89.97
+     - 90.12
+     - 90.18
+     - 90.18
+
+Against the late revision of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off figures, run release-1.3 (written by scripts/run_figures.py)
+   :header-rows: 1
+   :widths: 40 26 26
+
+   * - Figure
+     - late revision, ECO 3 (833 ps)
+     - grade (714 ps)
+   * - core_clk period (ps)
+     - 833
+     - 714
+   * - setup, func, SS (ps)
+     - 25.9
+     - 19.8
+   * - hold, func, FF (ps)
+     - 5.7
+     - 8.5
+   * - setup, shift, SS (ps)
+     - 473.9
+     - 378.6
+   * - hold, shift, FF (ps)
+     - 5.7
+     - 8.5
+   * - lookups (M/s)
+     - 597.9
+     - 697.5
+   * - synthesized cells
+     - 12,706
+     - 12,839
+   * - placed cells
+     - 17,720
+     - 17,665
+   * - cell area (um2)
+     - 2,994.7
+     - 2,984.3
+   * - utilization (%)
+     - 47.1
+     - 47.0
+   * - wire length (um)
+     - 274,832
+     - 277,464
+   * - vias
+     - 185,141
+     - 185,502
+   * - core_clk insertion, SS (ps)
+     - 282
+     - 264
+   * - core_clk skew, SS (ps)
+     - 19.0
+     - 18.1
+   * - port registers from the mean arrival (ps)
+     - 7.9
+     - 6.1
+   * - power, TT workload (mW)
+     - 90.18
+     - 99.95
+   * - macros (mW)
+     - 76.31
+     - 83.45
+   * - clock (mW)
+     - 3.05
+     - 3.84
+   * - sequential (mW)
+     - 7.60
+     - 8.83
+   * - combinational (mW)
+     - 3.22
+     - 3.84
+   * - internal (mW)
+     - 51.05
+     - 59.80
+   * - switching (mW)
+     - 5.42
+     - 6.43
+   * - leakage (mW)
+     - 1.711
+     - 1.719
+   * - static IR drop, worst rail (%)
+     - 1.07
+     - 1.19
+
+.. list-table:: Worst setup path by class at SS, run release-1.3 (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Late revision (833 ps)
+     - Grade (714 ps)
+   * - read cycle
+     - +25.9
+     - +19.8
+   * - child cycle, with the write-address select
+     - +54.8
+     - +26.8
+   * - flop levels
+     - +45.7
+     - +22.2
+   * - leaf read / rule match
+     - +403.6 / +53.6
+     - +291.8 / +36.1
+   * - macros' write data / chip enable / write enable
+     - +95.7 / +93.3 / +151.5
+     - +46.0 / +37.0 / +119.0
+   * - key input / result output
+     - +230.1 / +157.7
+     - +112.5 / +87.4
+   * - crossing bound (``scan_in`` into the control port)
+     - +56.9
+     - +33.7
+
+.. list-table:: Hold cells, SLVT share and IR drop, run release-1.3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Late revision
+     - Grade
+   * - hold cells (``scripts/hold_buffers.py``)
+     - 2,495
+     - 2,235
+   * - on scan inputs alone / macro pins / D pins alone / other logic
+     - 112 / 769 / 706 / 908
+     - 81 / 630 / 786 / 738
+   * - SLVT share of standard cells
+     - 5.42%
+     - 9.61%
+   * - static IR drop, VDD / VSS
+     - 1.07% / 1.02%
+     - 1.19% / 1.14%
+
+The grade's power is higher for its faster clock; over the same workload it takes 1,155.5 nJ against 1,216.3 nJ. Worst paths by class come from ``make flow-path-classes`` and ``make grade-path-classes`` on the same layouts (runs/g1400.rst): run release-1.3 rebuilt every layout with a DEF equal to theirs bit for bit, and every sign-off figure equal.
+
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+In run release-1.3, ``make signoff`` exited with status 0 after 99 minutes, with SIGNOFF PASS for the base revision (29 checks passed), ECO 1 (30), ECO 2 (30), ECO 3 (31, with its frozen check and its fault) and the grade (30, with its frozen check against the base), each with the record check, and the spare trial met setup and hold with its frozen check clean. ``signoff run --release`` then passed on each configuration with nothing open; the run took 135 minutes in all. The lines of the reports are in runs/release-1.3.rst. ``signoff/pending`` is empty, the bench is the locked copy, and the grade's locked limits are copied unchanged. CI (``.ci/run`` on a fresh clone with an empty HOME) passed on commit 1f49194 in 14 minutes (run ci-12).
+
+Not judged
+~~~~~~~~~~
+
+- Antenna rules: the kit has none, so sign-off's antenna check is not applicable.
+- DRC outside the windows drawn, the SRAMs' own timing beyond their views, LVS below the cells, glitch power, crossings beyond their structure and equivalence with ``scan_en`` at 1, as in release 1.2.
+- The spare trial is judged by sign-off's timing and frozen checks only. The grade's spare islands are placed and unused, and no trial was made on them.
+- The grade's ``shift`` mode was judged by sign-off's slack check as a whole, not class by class.
+- The flow's timer reads paths under the clock-crossing bounds up to 2.9 ns more optimistically than sign-off, so the flow would not repair a crossing path near its bound; sign-off judges them, and the grade's worst has +33.7 ps.
+
+Weaknesses
+~~~~~~~~~~
+
+- The grade's margins are the largest spreads of its two layouts, and a third may exceed them; the 1.2 GHz revisions keep a routed hold margin under the largest spread measured at registers. Sign-off judges every run.
+- Both cycles of a level are near-critical in the grade (+19.8 ps read cycle, +26.8 ps child cycle). The tables' clock arrival, which both share, was not tried as a lever, and why level 3's table is clocked 35 to 38 ps after its node register in both releases was not traced.
+- The 1.2 GHz revisions' layout constraints give the macros' extra hold margin to every repair, which on the grade cost 465 hold cells; their layouts keep it as released.
+- Every layout keeps the hold repair on ideal clocks at placement; on the grade, taking it out cost 1,106 more hold cells (run g1400-c).
+- As in release 1.2: ECO 1's margin rests on the base's 100 ps reserve; the spare islands are 2.19% of the base's standard cells and have no flop on ``ctl_clk``; two mutants survive within the bars; a walk failure and a ``STATUS`` clear in the same cycle cannot be told apart at the ports; the bench never comes near the restarted-write bound.
+
 Release 1.2
 -----------
 

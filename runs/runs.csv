@@ -83,3 +83,4 @@ trace-1.2,2026-12-21,b232691,make flow-path-classes on release-1.1 and release-1
 g1400-c,2026-12-21,92924e7,g1400-b with the placement stage's repair held to setup (scratch hook; not kept),+19.3,0,+6.6,0,0,,,"3,341 hold cells against 2,235: the repair after global routing inserted 3,108 against 1,688"
 ci-11,2026-12-21,cc13ced,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 16 min (937 s); the grade's sources and bench included (697.5 M lookups/s)"
 ci-12,2026-12-21,1f49194,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 14 min (852 s) on the release commit, beside the release run"
+release-1.3,2026-12-21,1f49194,fresh clone with an empty build folder: make signoff (five layouts to GDS and views; own checks; equivalence; five whole sign-off runs; spare trial) and signoff run --release on each,+19.8,0,+8.5,0,0,2984,47.0,"grade g1400 figures; make signoff exit 0 after 5,947 s; SIGNOFF PASS for base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31) and grade (30), record included; every DEF equal to the project build and every figure to the recorded runs; trial +25.8 / +7.5 ps; all five release runs PASS; 135 min in all"

@@ -8,9 +8,9 @@ The picture is written by `make flow-routed-picture` from the routed base layout
 
 ## Targets and results
 
-Four revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1, and ECO 3 (`ID` reads 0x4E504303, so that software can tell the revisions apart) on top of ECO 2. The base revision and ECO 3, the late revision, are handed off. The base layout holds 386 spare cells in 46 islands, and ECO 3 was made from two of them in metal and vias only. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. The fakeram macros have a typical-only Liberty view, so their arcs are scaled by corner factors taken from the kit's cells (the specification, Macro corner factors), and every figure that rests on those views (SRAM paths, power, IR drop) is an estimate.
+Four revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1, and ECO 3 (`ID` reads 0x4E504303, so that software can tell the revisions apart) on top of ECO 2. The base revision and ECO 3, the late revision, are handed off, and from release 1.3 the 1.4 GHz grade of the late revision as well. The base layout holds 386 spare cells in 46 islands, and ECO 3 was made from two of them in metal and vias only. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. The fakeram macros have a typical-only Liberty view, so their arcs are scaled by corner factors taken from the kit's cells (the specification, Macro corner factors), and every figure that rests on those views (SRAM paths, power, IR drop) is an estimate.
 
-Release 1.3 adds a 1.4 GHz speed grade, `nacrite_pce-g1400`: the late revision's RTL, ECO 1 to ECO 3 with the same ID, laid out afresh with `core_clk` at 714 ps on the released floorplan ([doc/release.rst](doc/release.rst)). At 714 ps the engine has 700 M lookup slots a second, so a port at its full 595 M keys leaves 105 M for table writes, against 5 M at 1.2 GHz. The grade needed no RTL change: synthesis at the new period built shallower compares in SLVT cells, and its margins are set by class from its own correlation with sign-off (the specification, 1.4 GHz grade; [runs/g1400.rst](runs/g1400.rst)). The base revision and ECO 1 to ECO 3 of release 1.2 are built and signed off as before, with layouts equal to release 1.2's. Release 1.3 is not yet signed off as a whole: the grade's figures below come from the whole sign-off run signoff-g1400-2 (SIGNOFF PASS) and the others from run release-1.2, whose layouts the head rebuilds bit for bit; run release-1.3 follows. Releases 1.2, 1.1 and 1.0 stay described, with their own commits and runs, in the same file.
+Release 1.3 adds a 1.4 GHz speed grade, `nacrite_pce-g1400`: the late revision's RTL, ECO 1 to ECO 3 with the same ID, laid out afresh with `core_clk` at 714 ps on the released floorplan ([doc/release.rst](doc/release.rst)). At 714 ps the engine has 700 M lookup slots a second, so a port at its full 595 M keys leaves 105 M for table writes, against 5 M at 1.2 GHz. The grade needed no RTL change: synthesis at the new period built shallower compares in SLVT cells, and its margins are set by class from its own correlation with sign-off (the specification, 1.4 GHz grade; [runs/g1400.rst](runs/g1400.rst)). The base revision and ECO 1 to ECO 3 of release 1.2 are built and signed off as before, with layouts equal to release 1.2's. The figures below come from run release-1.3, `make signoff` in a fresh clone of commit 1f49194 with an empty build folder, which rebuilt all five layouts from synthesis to GDS and views, passed the own checks and the equivalence proof of each, ended in SIGNOFF PASS for the base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31) and the grade (30), record checks included, and ran the spare trial; it exited with status 0 after 99 minutes. The base and the late changes came out bit for bit equal to release 1.2's layouts, with every sign-off figure equal, so none of their figures moved. `signoff run --release` then passed on all five ([runs/release-1.3.rst](runs/release-1.3.rst)), and CI passed on the release commit in 14 minutes (run ci-12). Releases 1.2, 1.1 and 1.0 stay described, with their own commits and runs, in the same file.
 
 | Target | Requirement | Base | ECO 1 | ECO 2 | ECO 3 (late) |
 |---|---|---|---|---|---|
