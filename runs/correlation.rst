@@ -177,7 +177,7 @@ Where the two timings part
 
 - Wire values. The platform's per-layer values of release 1.1 read the long write data nets slow by up to 76 ps at placement; with the router's estimates following the extraction rules, the same wires read within 27 ps.
 - Extraction. The flow's router and sign-off extract the same layout differently: over the 24,327 nets of release 1.1's base, the total capacitance of a net in the router's SPEF is a median 16% above sign-off's. None of the router's extraction versions changed the timing by more than 2 ps (``set_extraction_version``, tried on release 1.1's base).
-- Timer. On sign-off's SPEF the flow's timer agrees with sign-off within 0.2 ps at every near-critical hold endpoint, but reads the 69 output ports up to 18 ps worse in hold and up to 28 ps worse in setup; the reason was not found, and the difference is pessimistic. It also reads some register D endpoints under the clock-crossing bounds (``set_max_delay``) up to 2.9 ns better in setup than sign-off does, optimistic, so the flow does not see those bounds as sign-off does; none of them is within 100 ps of its limit at sign-off, but a crossing path near its bound would not be repaired by the flow (listed as a weakness in the release record).
+- Timer. On sign-off's SPEF the flow's timer agrees with sign-off within 0.2 ps at every near-critical hold endpoint, but reads the 69 output ports up to 18 ps worse in hold and up to 28 ps worse in setup; the reason was not found, and the difference is pessimistic. The register D endpoints under the clock-crossing bounds (``set_max_delay``) were reported here as read up to 2.9 ns better in setup than sign-off. Run trace-1.3 found that figure to come from ``scripts/correlate.py``, which kept the last path group of an endpoint on the flow's side (``ctl_clk``, at about +3.5 ns) and the worst on sign-off's (the bound). With the worst group on both sides, those endpoints read within 0.7 ps of sign-off (p99.5 +0.62 ps, largest +0.71 ps in correlation-1.2's ``spef func SS`` table), and the flow's repairs see the bounds.
 - Clock arrival. The clock nets' wire delays agree within 2 ps at every estimate on release 1.2's layout (3 ps on release 1.1's); the tree's arrival is not a source of spread.
 
 The margins that follow from these figures are set and reasoned in the specification (Timing margins).

@@ -70,7 +70,9 @@ def read_flow(path):
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
         if fields[0] == "end" and len(fields) == 5:
-            ends[unescape(fields[2])] = float(fields[3])
+            # an endpoint under a crossing bound has a line in each of its path groups
+            pin = unescape(fields[2])
+            ends[pin] = min(float(fields[3]), ends.get(pin, math.inf))
         elif fields[0] == "wire" and len(fields) == 9:
             driver, dmaster, load, lmaster = (unescape(fields[2]), fields[3], unescape(fields[4]), fields[5])
             wires[load] = (wire_class(driver, dmaster, load, lmaster, float(fields[8])), float(fields[6]), float(fields[7]))

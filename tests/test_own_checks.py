@@ -279,6 +279,29 @@ def test_correlate_fails_on_missing_endpoint():
     expect_failure(script("correlate.py", "--signoff", signoff, "--flow", table), r"1 endpoints on one side only, such as u_c/SI")
 
 
+def test_correlate_takes_the_worst_path_group():
+    # an endpoint under a crossing bound is listed in each of its path groups, the bound's first
+    signoff, table = correlate_inputs(["end\tmin\tu_a/D\t11.00\t150.00", "end\tmin\tu_a/D\t3500.00\t150.00",
+                                       "end\tmin\tu_c/SI\t19.50\t151.00"])
+    result = script("correlate.py", "--signoff", signoff, "--flow", table)
+    assert result.returncode == 0 and re.search(r"register D\s+1\s+1\.00", result.stdout), result.stdout + result.stderr
+
+
+def test_table_clocks_fail_on_unread_line():
+    folder = WORK / "table_clocks"
+    folder.mkdir(parents=True, exist_ok=True)
+    good = ["macro\tu_level3.u_bank.u_ram\tfakeram7_128x64\t264.1\t309.0",
+            "read\tu_level3.u_bank.u_ram\tu_level3.u_bank.u_ram\tu_level3.u_logic.take_left_q\t309.0\t253.7\t20.1\t25.8\t253.7\t298.6"]
+    table = folder / "SS.tsv"
+    table.write_text("".join(line + "\n" for line in good))
+    result = script("table_clocks.py", table)
+    assert result.returncode == 0 and re.search(r"level 3\s+264\.1 / 309\.0.*\+35\.2", result.stdout), result.stdout + result.stderr
+    table.write_text("".join(line + "\n" for line in good + ["arrival\tu_level3.u_bank.u_ram\t1.0"]))
+    expect_failure(script("table_clocks.py", table), r"unread line")
+    table.write_text(good[0] + "\n")
+    expect_failure(script("table_clocks.py", table), r"has no read-cycle path")
+
+
 def grade_design_copy(label):
     folder = WORK / label
     shutil.rmtree(folder, ignore_errors=True)
