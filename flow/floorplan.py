@@ -30,6 +30,23 @@ COLUMN_GAP = 0.096
 
 TREE_CHANNEL = 30.0
 LEAF_CHANNEL = 38.0
+# the six-rule derivative: an outline of 0.432 by 0.27 um steps (1.6:1, whole rows), and the
+# clearance of the leaf macro above the monitor square
+R6_STEP = (0.432, 0.270)
+R6_MACROS = 12
+R6_SPARE_AREA = 55.0
+R6_CONTROL_EAST = 110.0
+# Spare islands of the derivative, centres in um. General ones sit at the middle of each 20 um
+# square that held 40 cells or more in its first placement (run r6-1), outside the leaf compare; leaf
+# ones sit in each pair's channel beside the read-data registers and the rule compare, and at the
+# channel's north mouth, where the rule matches leave for the priority.
+R6_SPARE_ISLANDS = {
+    "general": [(10, 150), (30, 150), (50, 150), (70, 150), (10, 130), (30, 130), (50, 130), (70, 130),
+                (30, 110), (50, 110), (70, 110), (90, 110), (30, 90), (50, 90), (30, 70), (50, 70),
+                (30, 50), (50, 50), (30, 30), (50, 30), (10, 10), (30, 10), (50, 10)],
+    "leaf": [(104, 10), (118, 10), (104, 30), (118, 30), (110, 50), (90, 95), (110, 95),
+             (197, 10), (211, 10), (197, 30), (211, 30), (204, 50), (195, 95), (210, 95)],
+}
 TREE_SMALL = "fakeram7_128x64"
 TREE_LARGE = "fakeram_256x64"
 LEAF = "fakeram7_256x256"
@@ -126,6 +143,47 @@ def macro_plan(width, height, sizes):
     return macros
 
 
+def macro_plan_r6(width, height, sizes):
+    """The derivative's floorplan: the released tree block, and the four leaf tables in a row along
+    the south edge, in two pairs whose pin edges face a channel, with the north band open."""
+    small_w, small_h = sizes[TREE_SMALL]
+    large_w, large_h = sizes[TREE_LARGE]
+    leaf_w, leaf_h = sizes[LEAF]
+    tree_east = small_w + TREE_CHANNEL
+    macros = []
+
+    west_levels = [(9, TREE_LARGE, large_h), (7, TREE_LARGE, large_h), (5, TREE_SMALL, small_h), (3, TREE_SMALL, small_h)]
+    east_levels = [(10, TREE_LARGE, large_h), (8, TREE_LARGE, large_h), (6, TREE_SMALL, small_h), (4, TREE_SMALL, small_h)]
+    for column, x, orient in ((west_levels, 0.0, "MY"), (east_levels, tree_east, "R0")):
+        y = 0.0
+        for level, master, macro_h in column:
+            macros.append({"group": "tree", "name": f"level{level}", "master": master,
+                           "pattern": rf"^u_level{level}\W(.*\W)?u_bank\W(.*\W)?u_ram$",
+                           "x": x, "y": y, "orient": orient})
+            y += macro_h + STACK_GAP
+
+    # Unflipped, so that the address and clock pins stay at the north end, next to the north band
+    # that carries the key and level 10's address, and the macros stay on the M4 tracks. Table 3
+    # stands flush with the east edge above the monitor square and its clearance.
+    west = tree_east + small_w + COLUMN_GAP
+    channel = (width - west - 4 * leaf_w - COLUMN_GAP) / 2
+    pair_b = west + 2 * leaf_w + channel + COLUMN_GAP
+    raised = snap_up(KEEPOUT + KEEPOUT_CLEARANCE, PIN_TRACK)
+    leaf_places = [(0, west, 0.0, "MY", "pair_a"), (1, west + leaf_w + channel, 0.0, "R0", "pair_a"),
+                   (2, pair_b, 0.0, "MY", "pair_b"), (3, snap_down(width - leaf_w, 0.001), raised, "R0", "pair_b")]
+    for bank, x, y, orient, group in leaf_places:
+        macros.append({"group": group, "name": f"leaf{bank}", "master": LEAF,
+                       "pattern": rf"^u_leaf\W(.*\W)?u_bank{bank}\W(.*\W)?u_ram$",
+                       "x": snap_down(x, 0.001), "y": y, "orient": orient})
+
+    for macro in macros:
+        w, h = sizes[macro["master"]]
+        macro["x"] = round(macro["x"], 3)
+        macro["y"] = round(macro["y"], 3)
+        macro["box"] = [macro["x"], macro["y"], round(macro["x"] + w, 3), round(macro["y"] + h, 3)]
+    return macros
+
+
 def overlaps(low_a, high_a, low_b, high_b):
     return min(high_a, high_b) - max(low_a, low_b) > 1e-6
 
@@ -172,6 +230,23 @@ def pin_plan(width, height, macros):
     ]
 
 
+def pin_plan_r6(width, height, macros):
+    tree_top = max(m["box"][3] for m in macros if m["group"] == "tree")
+    tree_channel = [min(m["box"][2] for m in macros if m["name"] in ("level3", "level5", "level7", "level9")),
+                    max(m["box"][0] for m in macros if m["name"] in ("level4", "level6", "level8", "level10"))]
+    east_top = max(m["box"][3] for m in macros if m["name"] == "leaf3")
+    return [
+        {"side": "west", "layer": "M4", "low": tree_top + PIN_MARGIN, "high": height - PIN_MARGIN,
+         "ports": ["core_clk", "rst_n", "key_valid", "key_data[*]", "key_tag[*]"]},
+        {"side": "north", "layer": "M5", "low": tree_channel[0] + PIN_MARGIN, "high": R6_CONTROL_EAST,
+         "ports": ["ctl_clk", "ctl_rst_n", "ctl_req", "ctl_write", "ctl_addr[*]", "ctl_wdata[*]", "ctl_ack", "ctl_rdata[*]"]},
+        {"side": "east", "layer": "M4", "low": east_top + PIN_MARGIN, "high": height - PIN_MARGIN,
+         "ports": ["result_valid", "result_hit", "result_rule[*]", "result_tag[*]"]},
+        {"side": "south", "layer": "M5", "low": tree_channel[0] + PIN_MARGIN, "high": tree_channel[1] - PIN_MARGIN,
+         "ports": ["scan_en", "scan_in[*]", "scan_out[*]"]},
+    ]
+
+
 def tcl_list(values):
     return "{" + " ".join(str(v) for v in values) + "}"
 
@@ -204,6 +279,9 @@ def write_outputs(out, plan):
     for group in plan["pins"]:
         lines.append(f"  {{{group['side']} {group['layer']} {group['low']:.3f} {group['high']:.3f} {tcl_list(group['ports'])}}}")
     lines.append("}")
+    if "spare_islands" in plan:
+        for kind, centres in plan["spare_islands"].items():
+            lines.append(f"set ::floorplan_spare_islands({kind}) {{" + " ".join(f"{{{x} {y}}}" for x, y in centres) + "}")
     (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
     (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
 
@@ -213,6 +291,8 @@ def main():
     parser.add_argument("--counts", required=True, help="cell counts of the synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--out", required=True, help="folder for the generated floorplan data")
+    parser.add_argument("--plan", choices=["base", "r6"], default="base",
+                        help="the released floorplan, or the six-rule derivative's")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -230,18 +310,39 @@ def main():
     cell_area = sum(count * area(SCAN_TWIN.get(cell, cell)) for cell, count in counts.items() if cell not in macro_masters)
     flops = sum(count for cell, count in counts.items() if cell in SCAN_TWIN)
     macro_count = sum(count for cell, count in counts.items() if cell in macro_masters)
-    if macro_count != 13:
-        sys.exit(f"error: {macro_count} macros in the netlist, 13 expected")
+    expected = 13 if args.plan == "base" else R6_MACROS
+    if macro_count != expected:
+        sys.exit(f"error: {macro_count} macros in the netlist, {expected} expected")
 
-    width, height = OUTLINE
-    tap_area = tap_estimate(width, height) * area(TAP_MASTER)
-    utilization = (cell_area + macro_area + tap_area) / (width * height)
-    leaf_column = PIN_TRACK / 2 + 2 * sizes[LEAF][1] + STACK_GAP
-    if height < leaf_column:
-        sys.exit(f"error: the outline is lower than a leaf column ({leaf_column:.3f} um)")
-
-    macros = macro_plan(width, height, sizes)
+    if args.plan == "base":
+        width, height = OUTLINE
+        tap_area = tap_estimate(width, height) * area(TAP_MASTER)
+        spare_area = 0.0
+    else:
+        # the smallest outline of whole steps at or under the target, with taps and spares in
+        spare_area = R6_SPARE_AREA
+        steps = math.ceil(math.sqrt((cell_area + macro_area + spare_area) / UTILIZATION / (R6_STEP[0] * R6_STEP[1])))
+        while True:
+            width, height = steps * R6_STEP[0], steps * R6_STEP[1]
+            tap_area = tap_estimate(width, height) * area(TAP_MASTER)
+            if (cell_area + macro_area + tap_area + spare_area) / (width * height) <= UTILIZATION:
+                break
+            steps += 1
+        width, height = round(width, 3), round(height, 3)
+    utilization = (cell_area + macro_area + tap_area + spare_area) / (width * height)
+    if args.plan == "base":
+        leaf_column = PIN_TRACK / 2 + 2 * sizes[LEAF][1] + STACK_GAP
+        if height < leaf_column:
+            sys.exit(f"error: the outline is lower than a leaf column ({leaf_column:.3f} um)")
+        macros = macro_plan(width, height, sizes)
+    else:
+        macros = macro_plan_r6(width, height, sizes)
     keepout = [round(width - KEEPOUT, 3), 0.0, width, KEEPOUT]
+    strips = short_strips(macros, width, height) + [keepout]
+    if args.plan == "r6":
+        # nothing under table 3 beside the monitor square
+        leaf3 = next(m for m in macros if m["name"] == "leaf3")
+        strips.append([leaf3["box"][0], 0.0, width, leaf3["box"][1]])
     plan = {
         "die": [0.0, 0.0, round(width, 3), round(height, 3)],
         "utilization": round(utilization, 4),
@@ -253,12 +354,16 @@ def main():
         "scan_flops": flops,
         "keepout": keepout,
         "macros": macros,
-        "strips": short_strips(macros, width, height) + [keepout],
-        "pins": pin_plan(width, height, macros),
+        "strips": strips,
+        "pins": pin_plan(width, height, macros) if args.plan == "base" else pin_plan_r6(width, height, macros),
     }
+    if args.plan == "r6":
+        plan["plan"] = args.plan
+        plan["spare_area_estimate"] = spare_area
+        plan["spare_islands"] = R6_SPARE_ISLANDS
     write_outputs(Path(args.out), plan)
     print(f"die {width:.3f} x {height:.3f} um, cells {cell_area:.1f} um2 with {flops} scan flops, "
-          f"macros {macro_area:.1f} um2, taps about {tap_area:.1f} um2, "
+          f"macros {macro_area:.1f} um2, taps about {tap_area:.1f} um2, spares about {spare_area:.1f} um2, "
           f"utilization about {100 * utilization:.1f}% (target {100 * UTILIZATION:.0f}%)")
 
 

@@ -9,10 +9,13 @@ FLOORPLAN_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7
 PLACED_STAGE = 3_6_place_repair_timing
 CI_STAGE = 3_3_place_gp
 
-# outline, macros and pins from the synthesized area
+# outline, macros and pins from the synthesized area: the released floorplan, or the six-rule
+# derivative's own (FLOORPLAN_PLAN=r6)
+FLOORPLAN_PLAN ?= base
 $(eval $(call stage_inputs,floorplan_data,$(NETLIST) $(FLOW_DIR)/floorplan.py))
 $(FLOORPLAN_DATA_DIR)/floorplan.mk: $(STAMP_DIR)/floorplan_data.sha256
-	$(PYTHON) $(FLOW_DIR)/floorplan.py --counts $(SYNTH_DIR)/cell_counts.txt --lef $(FLOORPLAN_LEFS) --out $(FLOORPLAN_DATA_DIR)
+	$(PYTHON) $(FLOW_DIR)/floorplan.py --plan $(FLOORPLAN_PLAN) --counts $(SYNTH_DIR)/cell_counts.txt --lef $(FLOORPLAN_LEFS) \
+		--out $(FLOORPLAN_DATA_DIR)
 
 # stage inputs: the database of the stage before, the stage's settings and hooks, and the
 # constraints for every stage that reads them (placement reads them through the floorplan's SDC,
@@ -23,8 +26,10 @@ $(eval $(call stage_inputs,floorplan,$(NETLIST) $(FLOORPLAN_DATA_DIR)/floorplan.
 	tapcell.tcl pdn.tcl pdn_check.tcl scan_swap.tcl) $(CONSTRAINTS)))
 $(eval $(call stage_inputs,place,$(ORFS_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) $(FLOW_DIR)/settings/place.mk \
 	$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_check.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)))
+# the six-rule derivative plans its tables' clocks after the tree (flow/table_clock_plan.tcl)
+GRADE_CTS_HOOKS = $(if $(filter r6,$(FLOW_GRADE)),$(FLOW_DIR)/table_clock_plan.tcl)
 $(eval $(call stage_inputs,cts,$(ORFS_RESULTS)/3_place.odb $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) $(FLOW_DIR)/settings/cts.mk \
-	$(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/scan_order.tcl $(CONSTRAINTS) $(ROUTER_HOOKS)))
+	$(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/scan_order.tcl $(CONSTRAINTS) $(ROUTER_HOOKS) $(GRADE_CTS_HOOKS)))
 $(eval $(call stage_inputs,route,$(ORFS_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) $(FLOW_DIR)/settings/route.mk \
 	$(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/post_grt.tcl $(FLOW_DIR)/post_route.tcl $(FLOW_DIR)/route_check.tcl $(ROUTER_HOOKS) \
 	$(CONSTRAINTS)))
@@ -117,6 +122,19 @@ flow-path-classes:
 	done
 	@echo "worst path of each class in $(PATHS_DIR)/classes.SS.txt (setup) and classes.FF.txt (hold)"
 
+# Each table's clock arrival against the registers that launch into it and capture from it, on
+# sign-off's own state of the layout at SS (flow/table_clocks.tcl, scripts/table_clocks.py)
+TABLE_CLOCKS_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/nacrite_pce
+TABLE_CLOCKS_DIR ?= $(FLOW_BUILD)/table_clocks
+.PHONY: flow-table-clocks
+flow-table-clocks:
+	mkdir -p $(TABLE_CLOCKS_DIR)
+	SIGNOFF_RUN=$(TABLE_CLOCKS_SIGNOFF) LIB_CORNER=SS OUT=$(TABLE_CLOCKS_DIR)/SS.tsv \
+		openroad -exit -no_init -no_splash -threads 4 $(FLOW_DIR)/table_clocks.tcl > $(TABLE_CLOCKS_DIR)/SS.log 2>&1 \
+		|| { tail -20 $(TABLE_CLOCKS_DIR)/SS.log; exit 1; }
+	$(PYTHON) $(PROJECT_ROOT)/scripts/table_clocks.py $(TABLE_CLOCKS_DIR)/SS.tsv > $(TABLE_CLOCKS_DIR)/table.txt
+	cat $(TABLE_CLOCKS_DIR)/table.txt
+
 flow-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(DEF_DIR)/$(PLACED_STAGE).def IMAGE=$(FLOW_BUILD)/placed.png \
 		openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
@@ -128,13 +146,14 @@ flow-routed-picture:
 	convert $(FLOW_BUILD)/routed_full.png -resize 800x $(FLOW_BUILD)/routed.png
 
 # the routed design against the floorplan targets, the monitor square's wiring included
+FLOORPLAN_CHECK_PLAN = $(if $(filter r6,$(FLOORPLAN_PLAN)),--plan $(FLOORPLAN_DATA_DIR)/floorplan.json)
 flow-check-final:
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --start $(DEF_DIR)/3_1_place_gp_skip_io.def \
-		--placed $(FLOW_BUILD)/final/nacrite_pce.def --config $(FLOW_DIR)/config.mk --lef $(FLOORPLAN_LEFS)
+		--placed $(FLOW_BUILD)/final/nacrite_pce.def --config $(FLOW_DIR)/config.mk --lef $(FLOORPLAN_LEFS) $(FLOORPLAN_CHECK_PLAN)
 
 flow-check-floorplan:
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --start $(DEF_DIR)/3_1_place_gp_skip_io.def \
-		--placed $(DEF_DIR)/$(LAST_STAGE).def --config $(FLOW_DIR)/config.mk --lef $(FLOORPLAN_LEFS)
+		--placed $(DEF_DIR)/$(LAST_STAGE).def --config $(FLOW_DIR)/config.mk --lef $(FLOORPLAN_LEFS) $(FLOORPLAN_CHECK_PLAN)
 
 # the check is seen to fail on perturbed copies of the placed DEF
 flow-check-floorplan-test:

@@ -28,6 +28,12 @@ set spare_islands(leaf) {
   {180 128} {205 128} {228 128} {180 148} {205 148} {228 148} {180 163} {205 163} {228 163}
 }
 
+# a floorplan of its own brings its own islands
+source $::env(FLOORPLAN_DATA)
+if {[array exists ::floorplan_spare_islands]} {
+  array set spare_islands [array get ::floorplan_spare_islands]
+}
+
 proc spare_master {kind} {
   lassign [split $kind :] cell flavor
   set master [$::spare_db findMaster ${cell}_ASAP7_75t_$flavor]

@@ -14,6 +14,7 @@ ASPECT_TOLERANCE = 0.01
 KEEPOUT = 16.0
 TREE_CHANNEL = 30.0
 LEAF_CHANNEL = 38.0
+MIN_LEAF_CHANNEL_R6 = 20.0
 CHANNEL_TOLERANCE = 1.0
 EDGE_TOLERANCE = 0.1
 CHAIN_COUNT = 8
@@ -145,14 +146,19 @@ def check_utilization(report, definition, sizes):
                  f"utilization at the start of placement {utilization:.2f}% (target {UTILIZATION}% +- {UTILIZATION_TOLERANCE})")
 
 
-def check_outline(report, definition):
+def check_outline(report, definition, plan=None):
     x0, y0, x1, y1 = definition.die
     width, height = x1 - x0, y1 - y0
     ratio = width / height
     report.check(abs(ratio - ASPECT) <= ASPECT_TOLERANCE and width > height,
                  f"outline {width:.3f} x {height:.3f} um, {ratio:.4f}:1, wider east to west")
-    report.check(abs(width - OUTLINE[0]) < 1e-3 and abs(height - OUTLINE[1]) < 1e-3,
-                 f"outline is the frozen {OUTLINE[0]:.3f} x {OUTLINE[1]:.3f} um")
+    if plan is None:
+        report.check(abs(width - OUTLINE[0]) < 1e-3 and abs(height - OUTLINE[1]) < 1e-3,
+                     f"outline is the frozen {OUTLINE[0]:.3f} x {OUTLINE[1]:.3f} um")
+    else:
+        planned = plan["die"]
+        report.check(abs(width - planned[2]) < 1e-3 and abs(height - planned[3]) < 1e-3,
+                     f"outline is the derivative's planned {planned[2]:.3f} x {planned[3]:.3f} um")
 
 
 def check_keepout(report, definition, sizes):
@@ -276,6 +282,63 @@ def check_macros(report, definition, sizes):
     report.check(not clash and not outside, f"macros inside the die and apart{': ' + ', '.join(clash + outside) if clash or outside else ''}")
 
 
+def check_macros_r6(report, definition, sizes, plan):
+    """The six-rule derivative: the released tree block, and four leaf tables along the south edge in
+    two pairs facing their channels, table 3 clear of the monitor square."""
+    x0, y0, x1, y1 = definition.die
+    boxes = {}
+    orients = {}
+    macros = [("fakeram7_128x64", level, rf"^u_level{level}\W(.*\W)?u_bank\W(.*\W)?u_ram$") for level in (3, 4, 5, 6)]
+    macros += [("fakeram_256x64", level, rf"^u_level{level}\W(.*\W)?u_bank\W(.*\W)?u_ram$") for level in (7, 8, 9, 10)]
+    macros += [("fakeram7_256x256", f"leaf{bank}", rf"^u_leaf\W(.*\W)?u_bank{bank}\W(.*\W)?u_ram$") for bank in range(4)]
+    for master, key, pattern in macros:
+        found = find_macro(definition, master, pattern)
+        report.check(len(found) == 1, f"one {master} for {key} (found {len(found)})")
+        if len(found) == 1 and definition.components[found[0]][1]:
+            boxes[key] = box_of(definition, sizes, found[0])
+            orients[key] = definition.components[found[0]][1][2]
+    extra = find_macro(definition, "fakeram7_256x256", r"u_bank4\W")
+    report.check(not extra, "no fifth leaf table")
+    if len(boxes) != 12:
+        return
+
+    def near(a, b):
+        return abs(a - b) < EDGE_TOLERANCE
+
+    def facing(key):
+        return FACING.get(orients[key], (None, None))
+
+    west, east = [3, 5, 7, 9], [4, 6, 8, 10]
+    report.check(all(facing(k) == ("east", "north") for k in west) and all(facing(k) == ("west", "north") for k in east),
+                 "tree columns face each other, address pins north (west column pins east, east column pins west)")
+    report.check(all(near(boxes[k][0], x0) for k in west), "west tree column flush with the west edge")
+    for column in (west, east):
+        stacked = all(near(boxes[upper][1], boxes[lower][3]) for upper, lower in zip(column, column[1:]))
+        report.check(stacked and near(boxes[column[-1]][1], y0),
+                     f"levels {', '.join(map(str, column))} top-down, abutting, flush with the south edge")
+    channel = boxes[4][0] - boxes[3][2]
+    report.check(abs(channel - TREE_CHANNEL) <= CHANNEL_TOLERANCE, f"tree channel {channel:.2f} um")
+
+    report.check(facing("leaf0") == ("east", "north") and facing("leaf2") == ("east", "north"),
+                 "leaf tables 0 and 2 pins east, address pins north")
+    report.check(facing("leaf1") == ("west", "north") and facing("leaf3") == ("west", "north"),
+                 "leaf tables 1 and 3 pins west, address pins north")
+    report.check(near(boxes["leaf0"][0], boxes[4][2]) and all(near(boxes[k][1], y0) for k in ("leaf0", "leaf1", "leaf2")),
+                 "leaf tables 0 to 2 flush with the south edge, table 0 flush with the tree block")
+    channels = [boxes["leaf1"][0] - boxes["leaf0"][2], boxes["leaf3"][0] - boxes["leaf2"][2]]
+    report.check(abs(channels[0] - channels[1]) <= CHANNEL_TOLERANCE and min(channels) >= MIN_LEAF_CHANNEL_R6,
+                 f"leaf channels {channels[0]:.2f} and {channels[1]:.2f} um (at least {MIN_LEAF_CHANNEL_R6})")
+    report.check(near(boxes["leaf3"][2], x1) and boxes["leaf3"][1] >= y0 + KEEPOUT + 4.0 - 1e-6,
+                 "leaf table 3 flush with the east edge, clear of the monitor square")
+    planned = {m["name"]: m["box"] for m in plan["macros"]}
+    moved = [k for k in ("leaf0", "leaf1", "leaf2", "leaf3") if any(abs(a - b) > 1e-3 for a, b in zip(boxes[k], planned.get(k, [0] * 4)))]
+    report.check(not moved, f"leaf tables where the floorplan data puts them{': ' + ', '.join(moved) if moved else ''}")
+    names = list(boxes)
+    clash = [f"{a}/{b}" for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
+    outside = [k for k, b in boxes.items() if b[0] < x0 - 1e-6 or b[1] < y0 - 1e-6 or b[2] > x1 + 1e-6 or b[3] > y1 + 1e-6]
+    report.check(not clash and not outside, f"macros inside the die and apart{': ' + ', '.join(clash + outside) if clash or outside else ''}")
+
+
 def check_chains(report, definition):
     loads = {}
     drives = {}
@@ -346,6 +409,7 @@ def main():
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="the flow's settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--plan", help="the six-rule derivative's floorplan data (floorplan.json); the released floorplan without it")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -353,10 +417,19 @@ def main():
     start = Def(args.start)
     check_utilization(report, start, sizes)
     placed = Def(args.placed)
-    check_outline(report, placed)
+    plan = None
+    if args.plan:
+        import json
+        plan = json.loads(Path(args.plan).read_text())
+        if plan.get("plan") != "r6":
+            report.check(False, f"{args.plan} is not the derivative's floorplan data")
+    check_outline(report, placed, plan)
     check_keepout(report, placed, sizes)
     check_pins(report, placed)
-    check_macros(report, placed, sizes)
+    if plan is None:
+        check_macros(report, placed, sizes)
+    else:
+        check_macros_r6(report, placed, sizes, plan)
     check_chains(report, placed)
     check_settings(report, args.config)
     if report.misses:
