@@ -3,8 +3,9 @@ SIGNOFF_CONFIG ?= signoff/nacrite_pce.toml
 PYTHON ?= python3
 
 include flow/flow.mk
-include flow/eco.mk
+# the grades' patch lists first, since the late changes' make file hashes a copy's patches as it is read
 include flow/grade.mk
+include flow/eco.mk
 
 .DEFAULT_GOAL := all
 

@@ -107,6 +107,59 @@ class Rule:
 
 INERT_PORTS = (0xFFFF, 0x0000)
 
+# leaf layouts: five tables sliced by field, or six rules in four tables sliced by rule, where
+# rules 4 and 5 are split after their source port bounds over tables 0 and 1, and 2 and 3
+FIELDS = 5
+WORD_SLICES = 8
+SPLIT_RULES = {
+    4: [(0, 5), (0, 6), (0, 7), (1, 5), (1, 6)],
+    5: [(2, 5), (2, 6), (2, 7), (3, 5), (3, 6)],
+}
+
+
+def configure(rules_per_bucket=8, leaf_tables=5):
+    global RULES_PER_BUCKET, LEAF_TABLES
+    if leaf_tables == 5 and 6 <= rules_per_bucket <= 8 or (rules_per_bucket, leaf_tables) == (6, 4):
+        RULES_PER_BUCKET = rules_per_bucket
+        LEAF_TABLES = leaf_tables
+    else:
+        raise ValueError(f"no leaf layout of {rules_per_bucket} rules in {leaf_tables} tables")
+
+
+def field_places(slot):
+    """(leaf table, slice) of each of the slot's five fields."""
+    if LEAF_TABLES == FIELDS:
+        return [(field, slot) for field in range(FIELDS)]
+    if slot < LEAF_TABLES:
+        return [(slot, field) for field in range(FIELDS)]
+    return SPLIT_RULES[slot]
+
+
+def slice_owners(table):
+    """(slot, field) held by each slice of a leaf table's word, None where a slice is unused."""
+    owners = [None] * WORD_SLICES
+    for slot in range(RULES_PER_BUCKET):
+        for field, (place_table, position) in enumerate(field_places(slot)):
+            if place_table == table:
+                owners[position] = (slot, field)
+    return owners
+
+
+def unpack_rule(words, slot):
+    return Rule.from_slices([(words[table] >> (32 * position)) & MASK32
+                             for table, position in field_places(slot)])
+
+
+def pack_rules(rules):
+    """Leaf words of a bucket; a slot of None and every unused slice are zero."""
+    words = [0] * LEAF_TABLES
+    for slot, rule in enumerate(rules):
+        if rule is None:
+            continue
+        for value, (table, position) in zip(rule.slices(), field_places(slot)):
+            words[table] |= value << (32 * position)
+    return words
+
 
 def prefix_match(address, prefix, length):
     length = min(length, 32)
@@ -146,7 +199,7 @@ class Tables:
         if table < LEVELS:
             entries = LEVEL_ENTRIES[table]
             self.nodes[table][entry % entries] = word & ((1 << 64) - 1)
-        else:
+        elif table - LEVELS < LEAF_TABLES:
             self.leaf[table - LEVELS][entry & 0xFF] = word & ((1 << 256) - 1)
 
     def node(self, level, index):
@@ -162,8 +215,11 @@ class Tables:
         return word
 
     def rule(self, bucket, slot):
-        return Rule.from_slices(
-            [(self.leaf_word(table, bucket) >> (32 * slot)) & MASK32
+        return unpack_rule(self.bucket_words(bucket), slot)
+
+    def bucket_words(self, bucket):
+        return tuple(
+            [self.leaf_word(table, bucket)
              for table in range(LEAF_TABLES)])
 
     def walk(self, key, partition):

@@ -70,20 +70,25 @@ class Program:
     def bucket(self, bucket, rules, inert=INERT):
         self.buckets({bucket: rules}, inert)
 
-    def buckets(self, rules_by_bucket, inert=INERT, tables=range(pm.LEAF_TABLES)):
-        """Write eight slots a bucket, table by table; a slot of None is inert and keeps the
-        staged data in the other tables."""
-        for table in tables:
+    def buckets(self, rules_by_bucket, inert=INERT, tables=None):
+        """Write every slot of each bucket, table by table; a slot of None is inert and keeps the
+        staged data in its other slices, and an unused slice is zero."""
+        for table in range(pm.LEAF_TABLES) if tables is None else tables:
+            owners = pm.slice_owners(table)
             for bucket, rules in rules_by_bucket.items():
                 word = 0
-                for slot, rule in enumerate(rules):
+                for position, owner in enumerate(owners):
+                    if owner is None:
+                        continue
+                    slot, field = owner
+                    rule = rules[slot] if slot < len(rules) else None
                     if rule is not None:
-                        value = rule.slices()[table]
-                    elif table == 2:
+                        value = rule.slices()[field]
+                    elif field == 2:
                         value = inert[0] | (inert[1] << 16)
                     else:
-                        value = self.port.data[slot]
-                    word |= value << (32 * slot)
+                        value = self.port.data[position]
+                    word |= value << (32 * position)
                 self.table_write(pm.LEVELS + table, bucket, word)
 
     def key(self, key, gap=2, check=True):
@@ -119,9 +124,11 @@ def catch_all(rule_id):
 
 
 def slots(assignments):
+    """A bucket's rules by slot; slots beyond the bucket's size are left out."""
     rules = [None] * pm.RULES_PER_BUCKET
     for slot, rule in assignments.items():
-        rules[slot] = rule
+        if slot < pm.RULES_PER_BUCKET:
+            rules[slot] = rule
     return rules
 
 
@@ -141,8 +148,8 @@ def directed():
     }
     program.bucket(miss, [None] * 8)
     for bucket, rule_id in exits.values():
-        rules = [None] * 8
-        rules[rng.randrange(8)] = catch_all(rule_id)
+        rules = [None] * pm.RULES_PER_BUCKET
+        rules[rng.randrange(pm.RULES_PER_BUCKET)] = catch_all(rule_id)
         program.bucket(bucket, rules)
 
     # spine through every level; child indices carry bits above the next level's index
@@ -340,16 +347,17 @@ def directed():
 def prefix_sweep(program, rng, miss_root):
     """Every prefix length in every slot, probed at the last bit inside and the first bit outside.
 
-    Slot k only matches destination port 100 + k, so each probe tests one slot. The lengths
-    live in leaf table 4 alone, so each setting costs one word."""
+    Slot k only matches destination port 100 + k, so each probe tests one slot. Each setting
+    writes only the tables that hold the lengths, leaf table 4 in the field-sliced layout."""
     bucket = 0x5D
-    sources = [rng.getrandbits(32) for _ in range(8)]
-    destinations = [rng.getrandbits(32) for _ in range(8)]
+    sources = [rng.getrandbits(32) for _ in range(pm.RULES_PER_BUCKET)]
+    destinations = [rng.getrandbits(32) for _ in range(pm.RULES_PER_BUCKET)]
+    length_tables = sorted({pm.field_places(slot)[4][0] for slot in range(pm.RULES_PER_BUCKET)})
     extra = [40, 63, 34, 48, 33, 32, 62, 35]
 
     def rules(setting):
         result = []
-        for slot in range(8):
+        for slot in range(pm.RULES_PER_BUCKET):
             if setting < 34:
                 source_length = (setting + 4 * slot) % 34
                 destination_length = (setting + 4 * slot + 17) % 34
@@ -372,7 +380,7 @@ def prefix_sweep(program, rng, miss_root):
 
     program.bucket(bucket, rules(0))
     for setting in range(36):
-        program.buckets({bucket: rules(setting)}, tables=[4])
+        program.buckets({bucket: rules(setting)}, tables=length_tables)
         root = leaf_node(bucket, code=rng.choice([5, 6, 7]), split=rng.choice([0, 1]))
         program.node(0, setting % 2, root)
         program.node(0, 1 - setting % 2, miss_root)
@@ -395,8 +403,8 @@ def address_walk(program, rng):
         key = make_key(rng.getrandbits(32), rng.getrandbits(32), rng.getrandbits(16),
                        rng.getrandbits(16), rng.getrandbits(8))
         src_ip, dst_ip, src_port, dst_port, protocol = pm.split_key(key)
-        slots_ = [None] * 8
-        slots_[(3 * number) % 8] = Rule(200 + number, src_prefix=src_ip, src_length=32,
+        slots_ = [None] * pm.RULES_PER_BUCKET
+        slots_[(3 * number) % pm.RULES_PER_BUCKET] = Rule(200 + number, src_prefix=src_ip, src_length=32,
                                        dst_prefix=dst_ip, dst_length=32,
                                        src_ports=(src_port, src_port),
                                        dst_ports=(dst_port, dst_port), protocol=protocol,
@@ -438,7 +446,7 @@ def zero_field_walk(program, miss_root):
     rng = random.Random(23)
     left, right = (0x9A, 120), (0x69, 121)
     for bucket, rule_id in (left, right):
-        program.bucket(bucket, slots({rng.randrange(8): catch_all(rule_id)}))
+        program.bucket(bucket, slots({rng.randrange(pm.RULES_PER_BUCKET): catch_all(rule_id)}))
 
     def child(level, entry):
         entries = pm.LEVEL_ENTRIES[level]
@@ -736,9 +744,11 @@ def random_writes(program, rng, pools, keys, count):
             bucket = rng.choice(sorted(buckets))
             table = rng.randrange(pm.LEAF_TABLES)
             word = tables.leaf_word(table, bucket)
-            for slot in rng.sample(range(8), rng.randint(1, 3)):
-                value = random_rule(rng, pools, rng.randrange(1024)).slices()[table]
-                word = (word & ~(pm.MASK32 << (32 * slot))) | (value << (32 * slot))
+            owners = pm.slice_owners(table)
+            used = [position for position, owner in enumerate(owners) if owner is not None]
+            for position in rng.sample(used, rng.randint(1, 3)):
+                value = random_rule(rng, pools, rng.randrange(1024)).slices()[owners[position][1]]
+                word = (word & ~(pm.MASK32 << (32 * position))) | (value << (32 * position))
             program.table_write(pm.LEVELS + table, bucket, word)
         program.check_reachable_written()
 
@@ -766,15 +776,18 @@ def rule_updates(program, rng, pools, keys, count):
         if procedure == 0:
             bucket, slot = rng.choice(slots_by_state[True])
             rule = new_rule(rng, rng.choice(landing[bucket]))
-            for table in (0, 1, 3, 4):
-                write_slot(program, bucket, slot, table, rule.slices()[table])
-            write_slot(program, bucket, slot, 2, rule.slices()[2])
+            places = pm.field_places(slot)
+            fields = dict(enumerate(rule.slices()))
+            write_slot(program, bucket, slot, {field: value for field, value in fields.items()
+                                               if places[field][0] != places[2][0]})
+            write_slot(program, bucket, slot, {field: value for field, value in fields.items()
+                                               if places[field][0] == places[2][0]})
         elif procedure == 1:
             bucket, slot = rng.choice(slots_by_state[False])
-            write_slot(program, bucket, slot, 2, INERT[0] | (INERT[1] << 16))
+            write_slot(program, bucket, slot, {2: INERT[0] | (INERT[1] << 16)})
         else:
             bucket = rng.choice(candidates)
-            replace_bucket(program, rng, nodes, buckets, bucket, rng.randrange(8),
+            replace_bucket(program, rng, nodes, buckets, bucket, rng.randrange(pm.RULES_PER_BUCKET),
                            new_rule(rng, rng.choice(landing[bucket])))
         program.mark(MARK_END)
         program.check_reachable_written()
@@ -824,24 +837,21 @@ def replace_bucket(program, rng, nodes, buckets, bucket, slot, rule):
     (level, entry), sides = next(iter(found.items()))
 
     target = free.pop(rng.randrange(len(free)))
+    words = [tables.leaf_word(table, bucket) for table in range(pm.LEAF_TABLES)]
+    for value, (table, position) in zip(rule.slices(), pm.field_places(slot)):
+        words[table] = (words[table] & ~(pm.MASK32 << (32 * position))) | (value << (32 * position))
     for table in range(pm.LEAF_TABLES):
-        word = tables.leaf_word(table, bucket)
-        value = rule.slices()[table]
-        word = (word & ~(pm.MASK32 << (32 * slot))) | (value << (32 * slot))
-        program.table_write(pm.LEVELS + table, target, word)
+        program.table_write(pm.LEVELS + table, target, words[table])
 
     node = repoint(tables, level, entry, sides, target)
-    reused = [0] * pm.LEAF_TABLES
-    for other in range(pm.RULES_PER_BUCKET):
-        slices = Rule(other, src_prefix=rng.getrandbits(32), dst_prefix=rng.getrandbits(32),
-                      **CATCH_ALL).slices()
-        for table in range(pm.LEAF_TABLES):
-            reused[table] |= slices[table] << (32 * other)
-    reused[4] = (reused[4] & ~((1 << 64) - 1)) | node
-    program.stage(reused[4], first=2)
+    reused = pm.pack_rules([Rule(other, src_prefix=rng.getrandbits(32), dst_prefix=rng.getrandbits(32),
+                                 **CATCH_ALL) for other in range(pm.RULES_PER_BUCKET)])
+    last = pm.LEAF_TABLES - 1
+    reused[last] = (reused[last] & ~((1 << 64) - 1)) | node
+    program.stage(reused[last], first=2)
     program.node(level, entry, node, at_once=True)
-    program.table_write(pm.LEVELS + 4, bucket, reused[4], at_once=True)
-    for table in range(4):
+    program.table_write(pm.LEVELS + last, bucket, reused[last], at_once=True)
+    for table in range(last):
         program.table_write(pm.LEVELS + table, bucket, reused[table])
 
 
@@ -853,17 +863,26 @@ def key_rule(rng, key, rule_id):
                 protocol=protocol, wildcard=False)
 
 
-def write_slot(program, bucket, slot, table, value):
-    word = program.tables.leaf_word(table, bucket)
-    word = (word & ~(pm.MASK32 << (32 * slot))) | (value << (32 * slot))
-    program.table_write(pm.LEVELS + table, bucket, word)
+def write_slot(program, bucket, slot, fields):
+    """Write some fields of one slot, one word for each table that holds them, in field order."""
+    words = {}
+    for field, value in fields.items():
+        table, position = pm.field_places(slot)[field]
+        word = words.get(table, program.tables.leaf_word(table, bucket))
+        words[table] = (word & ~(pm.MASK32 << (32 * position))) | (value << (32 * position))
+    for table, word in words.items():
+        program.table_write(pm.LEVELS + table, bucket, word)
 
 
 def main():
     global CASES
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=CASES)
-    CASES = parser.parse_args().out
+    parser.add_argument("--rules-per-bucket", type=int, default=8)
+    parser.add_argument("--leaf-tables", type=int, default=5)
+    arguments = parser.parse_args()
+    CASES = arguments.out
+    pm.configure(arguments.rules_per_bucket, arguments.leaf_tables)
     directed()
     random_case(1)
     random_case(2)
