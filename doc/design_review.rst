@@ -307,3 +307,37 @@ A read of release 1.2, ahead of the 1.4 GHz grade, found one misstated margin an
      - The specification corrects the child-cycle budget from the runs, gives the composition of each class's worst path at 833 ps and at 714 ps, and sets each class's room at 714 ps against release 1.2's layout with its cheapest fix (Child cycle; 1.4 GHz grade, Budgets). Synthesis at 714 ps with SLVT closed the read cycle and the flop levels; the hold repair on extracted wires, SLVT and faster launch registers closed the child cycle and the macros' pins. No RTL change was needed.
      - runs release-1.2 and signoff-g1400-2 (worst path of each class), and sign-off's timing of the grade in run release-1.3
      - closed
+
+Review of release 1.3
+---------------------
+
+A read of release 1.3, ahead of the six-rule derivative, found two untraced figures and one hand-off step outside the project. All three are closed in release 1.4.
+
+.. list-table:: Findings on release 1.3
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - Level 3's table is clocked 35 to 38 ps after its node register in the 1.2 GHz base and in the grade, and the read cycle that it starts is the worst path of both (+25.8 ps at 833 ps, +19.8 ps at 714 ps). Its clock pin was reached 24 ps later than in release 1.1, with no cause found, and a new floorplan builds a new tree.
+     - minor for the released layouts, serious for a new floorplan
+     - Traced on sign-off's timing of both layouts. The tree builder gives every table's 25 fF clock pin a leaf buffer and a pad buffer of its own and hangs them wherever the skew window allows, so level 3's pin shares three nets with its node register's path. The unshared 145 ps of each path takes the derate on both sides (24.8 ps), and the pin is placed 10.4 ps after its register. The derivative's flow moves each table's leaf buffer onto the ungated net of the clock gate that feeds the registers capturing its read data, and removes the pad buffer (``flow/table_clock_plan.tcl``). ``make flow-table-clocks`` gives each table's arrival against its registers.
+     - run trace-1.3, and the table clocks of runs r6-1 and r6-2 (run record of the six-rule derivative)
+     - closed
+   * - D2
+     - The correlation record said that the flow's timer reads paths under the crossing bounds up to 2.9 ns more optimistically than sign-off, with no cause found, so the flow would not repair a crossing path near its bound.
+     - minor
+     - Both timers bound those paths alike: ``u_ctl_port.ctl_rdata[0]`` reads +685.16 ps in the flow's timer and +685.19 ps in sign-off's on the same netlist and SPEF, with the same bound, start and end points and latencies dropped. Each such endpoint is listed in two path groups, and ``scripts/correlate.py`` kept the last group on the flow's side (``ctl_clk``, about +3.5 ns) and the worst on sign-off's. It now takes the worst on both, and the register inputs under the bounds read within 0.7 ps. No constraint changed.
+     - run trace-1.3, and ``make test-own-checks`` (an endpoint with a line in two groups)
+     - closed
+   * - D3
+     - The ``signoff run --release`` runs of release 1.3 were made by a script outside the project, so the last step of the hand-off cannot be repeated from the repository.
+     - minor
+     - ``make signoff-release`` runs ``--release`` on every configuration, each with its own ``--out`` (``build/signoff/release-NAME``), at most three at a time, and fails if any fails.
+     - run release-1.4
+     - closed

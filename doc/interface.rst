@@ -216,7 +216,7 @@ Bits written as zero are ignored on reads by the lookup. Partition *p* starts at
 Leaf compare
 ~~~~~~~~~~~~
 
-A bucket holds eight rules, each of 160 bits. The bucket is stored as word *b* of five leaf tables of 256 bits each, and rule *k* (0 to 7) takes bits 32\ *k* + 31 to 32\ *k* of each table's word:
+In the eight-rule revisions a bucket holds eight rules, each of 160 bits (the six-rule derivative's layout is under Six-rule derivative). The bucket is stored as word *b* of five leaf tables of 256 bits each, and rule *k* (0 to 7) takes bits 32\ *k* + 31 to 32\ *k* of each table's word:
 
 .. list-table::
    :header-rows: 1
@@ -275,11 +275,11 @@ Registers
    * - 0x00
      - ``ID``
      - read
-     - 0x4E504301 in the base revision, 0x4E504303 in the late revision. Bits 7:0 are the revision field (see Revisions)
+     - 0x4E504301 in the base revision, 0x4E504303 in the late revision, 0x4E504306 in the six-rule derivative. Bits 7:0 are the revision field (see Revisions)
    * - 0x01
      - ``STATUS``
      - read, write 1 to clear
-     - bit 0: key overrun (a key was dropped because it followed an accepted key by one cycle), bit 1: reserved, reads zero in the base revision (walk failure in the late revision), other bits zero. A new overrun in the cycle of a write that clears bit 0 leaves it set
+     - bit 0: key overrun (a key was dropped because it followed an accepted key by one cycle), bit 1: reserved, reads zero in the base revision (walk failure in the late revision and the six-rule derivative), bit 2: reads zero (write to an absent table in the six-rule derivative), other bits zero. A new overrun in the cycle of a write that clears bit 0 leaves it set
    * - 0x02
      - ``COMMAND``
      - read, write
@@ -304,12 +304,12 @@ Table writes
      - node of that level, entry cut to the level's index bits
      - ``DATA1``:``DATA0`` (bits 63:0)
    * - 11 to 15
-     - word of leaf table 0 to 4
+     - word of leaf table 0 to 4 (11 to 14 in the six-rule derivative, where 15 writes nothing)
      - ``DATA7`` to ``DATA0`` (bits 255:0)
 
 Writing ``COMMAND`` starts a table write of the staged word to the named entry, and the write is acknowledged only once the table holds the new word. Levels 0 to 2 are written at once. Every other table is written in the first cycle in which it is not read by a lookup. A key sampled after ``ctl_ack`` rises sees the new entry, and a lookup that is in flight during the write may see either the old or the new entry.
 
-One command writes one whole table word. The tables have no write mask and cannot be read back, so a leaf write replaces one field of all eight rules of the bucket, and software keeps its own copy of every word it has written. A rule spans all five leaf tables, and its five words are written by five commands, between which hundreds of keys can pass. Every lookup must give the result of the old table or of the new one, so software changes the rule set only in these ways:
+One command writes one whole table word. The tables have no write mask and cannot be read back, so a leaf write replaces one field of all eight rules of the bucket, and software keeps its own copy of every word it has written. A rule spans all five leaf tables, and its five words are written by five commands, between which hundreds of keys can pass. Every lookup must give the result of the old table or of the new one, so software changes the rule set of the eight-rule revisions only in these ways (the six-rule derivative has its own, under Six-rule derivative):
 
 - Add a rule to an inert slot: write leaf tables 0, 1, 3 and 4 with the new rule's fields while leaf table 2 keeps the slot inert, then write leaf table 2 with the rule's source port bounds. Only the last write changes what any key matches.
 - Delete a rule: write leaf table 2 with the slot's source port low bound above its high bound. The slot is inert from that write on.
@@ -356,7 +356,7 @@ Control reset alone
 Revisions
 ---------
 
-The block is delivered in two revisions: the base revision, which the sections above describe, and the late revision, ECO 3, which contains ECO 1 and ECO 2. Each change is built and signed off on top of the one before, so four revisions are built, of which ECO 1 and ECO 2 are steps that are not delivered. The revisions differ only as given here. Ports, pins, timing at the ports, tables and register addresses are the same in all four. From release 1.3 the late revision is also delivered as a 1.4 GHz grade, whose ``core_clk`` period is 714 ps. Its function, registers and ``ID`` are the late revision's, so software cannot tell the two apart and need not, and its port budgets are the same in picoseconds.
+The block is delivered in two revisions: the base revision, which the sections above describe, and the late revision, ECO 3, which contains ECO 1 and ECO 2. Each change is built and signed off on top of the one before, so four revisions are built, of which ECO 1 and ECO 2 are steps that are not delivered. The revisions differ only as given here. Ports, pins, timing at the ports, tables and register addresses are the same in all four. From release 1.4 the late revision's function is also delivered as the six-rule derivative, with four leaf tables instead of five and an ``ID`` of its own. From release 1.3 the late revision is also delivered as a 1.4 GHz grade, whose ``core_clk`` period is 714 ps. Its function, registers and ``ID`` are the late revision's, so software cannot tell the two apart and need not, and its port budgets are the same in picoseconds.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -391,6 +391,11 @@ The block is delivered in two revisions: the base revision, which the sections a
      - 0x4E504303
      - inverts the destination port range
      - walk failure
+   * - six-rule derivative ``nacrite_pce-r6``
+     - yes, from release 1.4
+     - 0x4E504306
+     - inverts the destination port range (bit 10 of the rule's slice with its lengths, protocol and ID)
+     - walk failure
 
 ECO 1: inverted destination port range
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,6 +414,72 @@ A partition's walk fails when it has not reached its bucket before level 10 and 
 ECO 3: revision field in ``ID``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bits 7:0 of ``ID`` are the revision field. It reads 0x01 in the base revision and 0x03 in the late revision, and bits 31:8 read 0x4E5043 in both. ECO 3 changes nothing else that is seen at the ports or registers.
+Bits 7:0 of ``ID`` are the revision field. It reads 0x01 in the base revision, 0x03 in the late revision and 0x06 in the six-rule derivative, and bits 31:8 read 0x4E5043 in all of them. The values name layouts and carry no order, and software that reads a value not listed here writes no table. ECO 3 changes nothing else that is seen at the ports or registers.
 
 Software reads ``ID`` before it writes any rule, and writes its rules in the format of the revision it finds. With 0x01, bit 10 of every rule is written as zero and bit 1 of ``STATUS`` reads zero. With 0x03, bit 10 inverts the rule's destination port condition (ECO 1) and bit 1 of ``STATUS`` is the walk failure flag (ECO 2). Nothing at the ports shows a rule set written for the other revision. A rule with bit 10 set, written for the late revision, matches in a base part the destination ports inside its range instead of those outside it, and a base rule set with stale ones in bit 10 matches in a late part the ports outside each range.
+
+Six-rule derivative ``nacrite_pce-r6``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the late revision's function (ECO 1, ECO 2 and the revision field) with six rules per bucket instead of eight, held in four leaf tables instead of five. It has 1,536 rule slots. Ports, timing at the ports, the node tables and the register addresses are those of the other revisions, and it differs from the late revision only as given here.
+
+``ID`` reads 0x4E504306. Software reads the revision field before it writes any rule and takes the leaf's layout from it:
+
+.. list-table:: Leaf layout by revision field
+   :header-rows: 1
+
+   * - Revision field
+     - Rules per bucket
+     - Leaf tables (``COMMAND`` table)
+     - Rule slots
+   * - 0x01, 0x03
+     - 8
+     - 5 (11 to 15)
+     - 2,048
+   * - 0x06
+     - 6
+     - 4 (11 to 14)
+     - 1,536
+
+A ``COMMAND`` write that names table 15 writes nothing in the derivative and sets bit 2 of ``STATUS`` (write to an absent table). The bit stays set until software writes ``STATUS`` with bit 2 set, and a core reset clears it. A loader written for the eight-rule layout always writes table 15, so it finds the bit set after loading. The write does not wait for a free cycle, and is acknowledged within 16 ``ctl_clk`` cycles whatever the key rate, or within 128 when it is the first access after a reset that cut off a table write.
+
+A bucket is word *b* of leaf tables 0 to 3, and each rule keeps the five 32-bit fields of the Leaf compare section, each in the bit order given there for its own table (source prefix, destination prefix, source port bounds, destination port bounds, and the field of leaf table 4 with the prefix lengths, protocol, wildcard, ECO 1's bit and rule ID). Slice *s* of a word is its bits 32\ *s* + 31 to 32\ *s*. Rule *t* (0 to 3) takes slices 0 to 4 of leaf table *t*, and rules 4 and 5 are split over two tables:
+
+.. list-table:: Leaf word of the derivative
+   :header-rows: 1
+
+   * - Leaf table
+     - Slices 0 to 4
+     - Slice 5
+     - Slice 6
+     - Slice 7
+   * - 0
+     - rule 0
+     - rule 4 source prefix
+     - rule 4 destination prefix
+     - rule 4 source port bounds
+   * - 1
+     - rule 1
+     - rule 4 destination port bounds
+     - rule 4 lengths, protocol and ID
+     - unused
+   * - 2
+     - rule 2
+     - rule 5 source prefix
+     - rule 5 destination prefix
+     - rule 5 source port bounds
+   * - 3
+     - rule 3
+     - rule 5 destination port bounds
+     - rule 5 lengths, protocol and ID
+     - unused
+
+Within rule *t*'s slices 0 to 4, slice *f* holds the field that leaf table *f* holds in the other revisions. Unused slices are ignored and are written as zero. A slot is inert while its source port low bound is above its high bound, as before, and bit 10 of the slice with its lengths, protocol and ID inverts its destination port range (ECO 1).
+
+Every lookup reads all four leaf tables of its bucket in one cycle, so the rule set changes as in the other revisions, with the table that holds the slot's source port bounds in place of leaf table 2:
+
+- Add a rule to an inert slot: for rule 4 or 5, write leaf table 1 or 3 with the rule's destination port bounds and its lengths, protocol and ID, then leaf table 0 or 2 with its prefixes and source port bounds. For rules 0 to 3 the one write of leaf table *t* adds the rule.
+- Delete a rule: write the table that holds the slot's source port bounds with the low bound above the high bound.
+- Replace or change a live rule, or several rules of a bucket: build the new bucket in a bucket that no node points to and change the parent node's child in one node write, as in the other revisions. A live rule 0 to 3 may also be replaced in place by one write of leaf table *t*, because that word holds all its fields.
+
+Each leaf write replaces the whole word, so a write that adds or deletes one rule also rewrites the other rules of that table's word, which software writes back unchanged from its own copy.

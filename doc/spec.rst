@@ -338,16 +338,39 @@ Rules per bucket
      - 960
      - 1,536
      - 5, or 4 repacked
-     - only here does the word fit four macros, and that repacking is an architecture change that gets a review
+     - only here does the word fit four macros, and that repacking is an architecture change that gets a review (the derivative ``nacrite_pce-r6``)
 
 Rule slots count 256 buckets times the rules per bucket. The first synthesis counts the cells, and the parameter is set within its range to come nearest the planned size.
+
+Six rules in four tables
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``nacrite_pce-r6`` is a product of its own beside the revisions that the requirements hand off, with its own sign-off limits (at most 23,400 cells and 39,400 um\ :sup:`2` of die, the other limits the base's). The requirements' 13 macros and five leaf SRAMs, and the figures of this document that are not marked otherwise (1,272-bit leaf register, 13 SRAM clock pins, the chain lengths and the measured write times), are the eight-rule revisions'. The derivative sets ``RULES_PER_BUCKET`` to 6 on the late revision and packs the 960-bit word into four ``fakeram7_256x256`` tables, which leaves 12 macros. The word is sliced by rule rather than by field: table *t* holds all five fields of rule *t* in slices 0 to 4, and rules 4 and 5 fill slices 5 to 7 of tables 0 and 1, and of tables 2 and 3 (the interface specification, Six-rule derivative). Every field stays whole in one table, so no comparator takes a field from two macros, and a rule's source port bounds, which make its slot inert, are always written by one command. Slice 7 of tables 1 and 3 is unused, 64 bits in all, and is not registered.
+
+.. list-table:: Leaf tables of the derivative and the rules they serve
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Tables
+     - Rules
+     - Comparators
+   * - 0 and 1
+     - 0 and 1 whole, 4 split after its source port bounds
+     - three rules, fed by the two tables whose read-data pins face one channel
+   * - 2 and 3
+     - 2 and 3 whole, 5 split after its source port bounds
+     - the same for the other pair
+
+Slicing by rule keeps the 960 read bits beside the macros that hold them, and only the key (104 bits) and the six hit bits and IDs cross the leaf. Each lookup still reads all four tables at level 10's child address in one cycle, the leaf data register loads 960 bits through four clock gates, the six rules are compared at once with their match bits ANDed, the priority takes the lowest ID among six candidates (its last two inputs are constant), and every stage keeps its edge, so the latency stays 30 cycles. The write controller keeps its sixteen table numbers. Table 15, which has no macro in the derivative, acknowledges a write in the cycle after it is requested, writes nothing and sets ``STATUS`` bit 2, because a request that no table answers would hold the control port for ever and a loader written for eight rules must see that its layout is wrong.
+
+A rule of tables 0 to 3 changes in one write, so a lookup sees its old or its new fields. Rules 4 and 5 span two writes, and software adds them with the table that holds the source port bounds written last (R1). ECO 1's bit lies in table *t*'s slice 4 for rule *t* and in slice 6 of tables 1 and 3 for rules 4 and 5, so each table carries the bit of at least one rule.
 
 Table writes
 ------------
 
 The control port stages a 256-bit word in ``DATA0`` to ``DATA7``. Writing ``COMMAND`` starts the write controller, which acknowledges only when the table holds the new word (the interface specification, Table writes). The controller reads the command and the staged word from the registers themselves rather than from a copy, because no other control access can start before the write is acknowledged, and a core reset keeps the data registers. The node tables of levels 0 to 2 are flops and are written at once. An SRAM is written in the first cycle in which its read stage holds no lookup, which happens when the parser leaves a key slot empty or when a lookup has already reached its leaf. In that cycle the write-address select of the compare stage puts the write controller's entry on the address pins.
 
-A lookup whose key is sampled after ``ctl_ack`` rises sees the new entry, and a lookup in flight during the write may see either. One command writes one table word and a rule spans all five leaf tables, so a rule is never changed in place. Software uses one of the two procedures in the interface specification, either making the slot inert through leaf table 2 and writing that table last, or filling a free bucket and switching the parent node's child in one node write. Every lookup reads all five leaf tables in one cycle, so it sees the old rule, no rule or the new rule (R1).
+A lookup whose key is sampled after ``ctl_ack`` rises sees the new entry, and a lookup in flight during the write may see either. Every lookup reads all of its leaf tables in one cycle. In the eight-rule revisions one command writes one table word and a rule spans all five leaf tables, so a rule is never changed in place. Software uses one of the two procedures in the interface specification, either making the slot inert through leaf table 2 and writing that table last, or filling a free bucket and switching the parent node's child in one node write, so a lookup sees the old rule, no rule or the new rule (R1). In the six-rule derivative rules 0 to 3 lie in one word each and change in one write, and rules 4 and 5 are added with the table that holds their source port bounds written last (Six rules in four tables).
 
 Worst-case write time
 ~~~~~~~~~~~~~~~~~~~~~
@@ -521,7 +544,7 @@ The runs are correlation-1.1 (the flow's timing of release 1.1 with the platform
 
 - Wire values. Up to release 1.1 the flow's estimates took the platform's per-layer values, which read the wires of the long write data nets to the leaf macros up to 76 ps slower than sign-off at placement and 41 ps at global routing (63 and 32 ps at the 99.5th percentile). From release 1.2 the router's estimates follow the extraction rules at every stage (``tools/parasitics.tcl``): on the same layout that took those wires to 27 and 23 ps, and halved the hold spread of registers at placement and of the macros' write data at both estimates.
 - Extraction. The flow's router and sign-off extract the same routed layout differently (the total capacitance of a net differs by a median of 16%), so even the flow's own extraction reads hold up to 5.3 ps better at registers and 6.1 ps better at the macros' pins. Read with sign-off's parasitics, the flow's timer agrees with sign-off within 0.3 ps at every near-critical hold endpoint of release 1.2's registers and macros' data pins.
-- Timer. On sign-off's parasitics the flow's timer reads the output ports up to 28 ps worse than sign-off, which is pessimistic, and reads paths under the clock-crossing bounds up to 2.9 ns better in setup, which is not: the flow cannot be trusted on a crossing path near its bound, and only sign-off judges those (none is within 100 ps of its bound).
+- Timer. On sign-off's parasitics the flow's timer reads the output ports up to 28 ps worse than sign-off, which is pessimistic. Paths under the clock-crossing bounds read the same in both timers (within 0.7 ps at register inputs), and the flow's repairs see the bounds. The 2.9 ns that release 1.3 reported there came from the correlation script, which took the wrong path group of such an endpoint on the flow's side (run trace-1.3).
 
 Hold is repaired after global routing, to 7 ps, the spread of the global route estimate at registers, and after detailed routing, on the flow's extracted wires, to 4 ps at registers and 6.5 ps at the macros' pins, only at the ends that miss it, each round routed and extracted again (``tools/routed_repair.tcl``). The macros' write data, which no estimate before routing reads within 20 ps, are closed there. Two more repairs add hold cells that the table above does not show. The placement stage's timing repair fixes hold as well as setup, on ideal clocks, and put 555 hold cells into the base of run release-1.2 (516 into the 1.4 GHz grade). The tree stage, which asks for setup repair alone, still inserted 44 (32 in the grade) where its setup moves broke hold. Of the base's 2,495 hold cells, 1,896 come from the repair after global routing and none from the one after routing.
 
@@ -1223,6 +1246,43 @@ Checks and trial
 The base's own checks run with the spares in. The scan shift simulation runs through every chain and counts the free spare flops apart, the SLVT share counts the SLVT spare gates, and the equivalence proof of the routed base against the RTL passes, because no spare drives any functional logic.
 
 The plan was tried on ECO 1, made again from the spares alone in metal and vias only on the base with spares (``flow/trial1.tcl``, ``make trial-spares``, with its own sign-off configuration ``signoff/nacrite_pce-trial1.toml``). The trial is not delivered. The run record is ``runs/spares.rst``.
+
+Six-rule derivative
+-------------------
+
+The derivative ``nacrite_pce-r6`` (Six rules in four tables) has 12 macros and an outline of its own. Its floorplan was designed from its data flow before its first placement, and the tree block and the pin sides are those of the base.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the base's rule with the twelve macros' 15,426 um2: 1.6:1, 46% at the start of placement, with scan flops swapped in and taps and spare cells counted. The first synthesis gave 11,811 cells with 4,588 flops, and with scan flops swapped in *C* is 2,339 um2, to which come about 118 um2 of taps and 55 um2 of spare cells. That gives *A* = 38,995 um2. The outline is rounded up in steps of 0.432 by 0.270 um, which keep 1.6:1 and whole rows, to 250.128 by 156.330 um (579 rows), a die of 39,103 um2 against the limit of 39,400 um2. ``flow/floorplan.py --plan r6`` derives it from the synthesized counts, and ``scripts/check_floorplan.py --plan`` holds the layout to it. The utilization at the start of placement is 45.85% (run r6-2). ``make units-r6`` counts the cells by unit against the base's (below): the leaf compare loses 872 cells and 331 flops, and every other unit is within 46 cells of the base's.
+
+.. include:: units-r6.rst
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 156 um the core is lower than the base's columns of two leaf macros (168 um), so the leaf is laid out anew. The tree block is the base's, with its 30 um channel, in the south-west corner, and the band above it is 28.8 um high, against 41 um in the base. It holds the key pins on M4 from 129.5 to 154.3 um, the input register, the issue stage and the flop levels, as in the base.
+
+The four leaf tables stand in a row along the south edge east of the tree block, in two pairs whose pin edges face a channel of 26.75 um. Each pair holds the rules that its tables serve (tables 0 and 1 hold rules 0, 1 and 4, tables 2 and 3 rules 2, 3 and 5), so the 960 read bits leave the macros' south halves into their own channel, where the data registers and the rule compares are placed, and no read bit crosses a macro. The tables are not flipped, so their address, enable and clock pins lie at the north end, next to the band over the row. Table 3 stands flush with the east edge, 20 um above the south edge, clear of the monitor square and its 4 um clearance, and the space beneath it is blocked.
+
+The band north of the leaf row is 72 um high and open from the tree block to the east edge. The key bus runs through it from the north-west band to the two channels, level 10's child address reaches the four tables' north ends from it, and the six hit bits and IDs cross it to the priority and the result register at the east pins, which lie above table 3 (106.0 to 154.3 um). The control pins sit on the north edge from 18.7 to 110 um, where the band meets the tree channel and the north-west band, between the control port's registers and the write data pins of all 12 macros. The scan pins stay at the south mouth of the tree channel.
+
+Two other arrangements were set aside before the first placement. A leaf row along the north edge would close the north-west band into a pocket whose only way out is the tree channel, and the key bus and level 10's address would then reach the leaf compare only over the macros. Moving the tree block north would put level 3's table at the north edge, away from the key pins, and its child cycle would cross the block. Routing runs shortest in the north-west band and at the channels' south ends beside the read data pins. In the first two placements the global route had no overflow, the layers used 9.7% of their tracks, and the tightest gcell was at 92% at the south end of the tree channel and of channel A (runs r6-1 and r6-2).
+
+.. figure:: floorplan-r6.svg
+
+   Macro sites of the derivative, with the macros' pin edges, the pin ranges of each side, the monitor square and the spare islands. Generated from the floorplan data of run r6-2 by ``scripts/floorplan_figure.py``.
+
+Table clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder gives every table's clock pin a leaf buffer and a pad buffer of its own and hangs them wherever the skew window allows, so a table and the registers that capture its read data can share as few as two nets of the tree, and the rest takes the derate on both sides (run trace-1.3). The derivative's tree stage therefore moves each table's leaf buffer onto the ungated net of the clock gate that feeds those registers, the node gate of its level or the leaf data gate of its table, and removes the pad buffer (``flow/table_clock_plan.tcl``). Setup is repaired after the move and hold after global routing, as in the base. Every table then shares six nets with its capture registers (four or five for the leaf tables), and the read cycle's clock cost fell from 11 to 31 ps to -8 to +0.4 ps at levels 3 to 10 (``make flow-table-clocks``). The leaf tables are now clocked 23 to 45 ps before their data registers, which their read paths (+479 ps) allow, and the child cycle into them keeps +151 ps. Worst setup rose from +34.6 to +47.5 ps, limited by level 4's compare, and the hold cells fell from 1,947 to 1,747 (runs r6-1 and r6-2).
+
+Spare islands of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's islands are placed as the base's were, on its own sites: a general island at the middle of each 20 um square that held 40 cells or more in its first placement (run r6-1), outside the leaf compare, 23 in all, and 14 leaf islands, five in each channel beside the read data registers and the rule compares and two at each channel's north mouth, where the match bits leave for the priority. With the base's mixes that is 292 spare cells, 51 of them flops. ``flow/floorplan.py`` lists the centres.
 
 RTL freeze
 ----------

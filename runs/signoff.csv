@@ -84,3 +84,20 @@ nacrite_pce-g1400,setup_slack_ns,0.019759
 nacrite_pce-g1400,synth_cells,12839
 nacrite_pce-g1400,timed_endpoints,23852
 nacrite_pce-g1400,wire_length_um,277464
+nacrite_pce-r6,bench_latency_cycles,30
+nacrite_pce-r6,bench_mlookups_per_s,597.9
+nacrite_pce-r6,bench_workload_end_ns,26236.6
+nacrite_pce-r6,bench_workload_start_ns,12748.6
+nacrite_pce-r6,cell_area_um2,2701.67
+nacrite_pce-r6,core_area_um2,39102.5
+nacrite_pce-r6,die_area_um2,39102.5
+nacrite_pce-r6,excepted_endpoints,238
+nacrite_pce-r6,exceptions,11
+nacrite_pce-r6,hold_slack_ns,0.008721
+nacrite_pce-r6,max_delays_ns,0.833
+nacrite_pce-r6,period_ns,0.833
+nacrite_pce-r6,power_mw,81.1978
+nacrite_pce-r6,setup_slack_ns,0.047472
+nacrite_pce-r6,synth_cells,11799
+nacrite_pce-r6,timed_endpoints,21930
+nacrite_pce-r6,wire_length_um,226714
