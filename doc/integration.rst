@@ -326,6 +326,51 @@ Two revisions are handed off: the base revision and the late revision (ECO 3, wh
 
 From release 1.3 a third product is handed off beside them: the 1.4 GHz grade ``nacrite_pce-g1400``, the late revision's function and ID at ``core_clk`` 714 ps. ``make views-g1400`` builds its views in ``build/views-g1400``, the same set of files, with the Liberty models and SDC written from the grade's own constraints (``constraints/g1400/func.sdc`` and ``shift.sdc``). Its crossing bounds are one core period, 714 ps; the port budgets, the control clock and the shift mode are those of the revisions. Its LEF has the base revision's size, pins and M8 and M9 supply straps, so it drops into the same chip floorplan, but its cells are placed afresh and its scan chains (616 to 617 flops each) are its own: a test program takes their order from the grade's netlist. The chip's tree must deliver 714 ps to it, with the insertion delay that its Liberty models give.
 
+From release 1.4 a fourth product is handed off: the six-rule derivative ``nacrite_pce-r6``, the late revision's function with six rules per bucket in four leaf tables, for ports that need 1,536 rule slots rather than 2,048. It is a block of its own, not a drop-in for the others.
+
+.. list-table:: The six-rule derivative against the base revision
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``nacrite_pce-r6``
+     - base and late revisions, 1.4 GHz grade
+   * - outline
+     - 250.128 x 156.330 um (39,103 um2), 1.6:1
+     - 269.568 x 168.480 um (45,417 um2)
+   * - macros
+     - 12: four ``fakeram7_128x64``, four ``fakeram_256x64``, four ``fakeram7_256x256`` leaf tables
+     - 13, with five leaf tables
+   * - west pins (M4)
+     - key, ``core_clk``, ``rst_n`` from 129.5 to 154.3 um
+     - from 129.5 to 166.5 um
+   * - north pins (M5)
+     - control port from 18.7 to 110.0 um
+     - from 2.0 to 61.4 um
+   * - east pins (M4)
+     - result from 106.0 to 154.3 um, above leaf table 3
+     - from 20.0 to 82.5 um
+   * - south pins (M5)
+     - scan from 18.7 to 44.7 um
+     - the same
+   * - ``ID``
+     - 0x4E504306
+     - 0x4E504301 (base), 0x4E504303 (late revision and grade)
+   * - rule slots
+     - 1,536 (six rules in each of 256 buckets)
+     - 2,048
+   * - ``COMMAND`` leaf tables
+     - 11 to 14; a write to 15 writes nothing and sets ``STATUS`` bit 2
+     - 11 to 15
+   * - ``core_clk``
+     - 833 ps, 273 ps of insertion at SS
+     - 833 ps (714 ps in the grade), 282 ps (264 ps)
+   * - scan chains
+     - eight of 573 to 574 flops
+     - eight of 613 to 621 flops (616 to 617 in the grade)
+
+The monitor square, the port budgets, the control clock, the supply grid on M8 and M9 and the shift mode are those of the other products. ``make views-r6`` builds its views in ``build/views-r6``, the same set of files as the others', with the Liberty models and SDC written from its own constraints (``constraints/r6/func.sdc`` and ``shift.sdc``). Software tells it from the others by the revision field of ``ID`` and loads its leaf in the layout that the interface specification gives under Six-rule derivative.
+
 ECO 1 and ECO 2 added cells only, and ECO 3 changed metal and vias only, wiring two spare cells. Macros, pins, outline, power grid and clock tree are those of the base revision, and no cell of the base layout moved, so the LEF of both revisions has the same size, pins and supply straps, and the chip floorplan does not change. The function differs in the rule's reserved bit (ECO 1) and in walks that leave level 10 without a bucket, with bit 1 of ``STATUS`` (ECO 2). ``ID`` reads 0x4E504301 in the base revision and 0x4E504303 in the late revision (ECO 3), so that software can tell them apart before it writes any rule, as the interface specification describes under Revisions.
 
 Scan

@@ -84,3 +84,10 @@ g1400-c,2026-12-21,92924e7,g1400-b with the placement stage's repair held to set
 ci-11,2026-12-21,cc13ced,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 16 min (937 s); the grade's sources and bench included (697.5 M lookups/s)"
 ci-12,2026-12-21,1f49194,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 14 min (852 s) on the release commit, beside the release run"
 release-1.3,2026-12-21,1f49194,fresh clone with an empty build folder: make signoff (five layouts to GDS and views; own checks; equivalence; five whole sign-off runs; spare trial) and signoff run --release on each,+19.8,0,+8.5,0,0,2984,47.0,"grade g1400 figures; make signoff exit 0 after 5,947 s; SIGNOFF PASS for base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31) and grade (30), record included; every DEF equal to the project build and every figure to the recorded runs; trial +25.8 / +7.5 ps; all five release runs PASS; 135 min in all"
+trace-1.3,2026-12-21,b9411f7,flow/table_clocks.tcl on release-1.3's base and grade sign-off timing; crossing endpoints in both timers,,,,,,,,"D1: level 3's table on a leaf and pad buffer of its own, 3 nets shared with its node register, 35.2 ps of read clock cost; D2: correlate.py took the ctl_clk group's line on the flow's side, timers agree within 0.7 ps"
+r6-1,2026-12-21,f51b869,make grade-final GRADE=r6 (derivative floorplan; tree as built; spare islands from the plan),+26.9,0,+7.8,0,0,2713,45.84,"flow routed figures; sign-off timing +34.6 / +7.6 ps (signoff-r6-1, --only); 1,947 hold cells; 15,974 standard cells"
+correlation-r6-1,2026-12-21,f51b869,make flow-correlate on r6-1 and signoff-r6-1,,,,,,,,"hold spread largest 6.3 ps register D, 6.7 ps scan, 6.8 ps macros' write data; setup never better"
+r6-2,2026-12-21,f51b869,r6-1 with each table's clock leaf on its capture registers' gate net and spare islands from r6-1's density,+42.6,0,+8.7,0,0,2702,45.85,"sign-off timing +47.5 / +8.7 ps (signoff-r6-2); 1,747 hold cells; 15,944 standard cells; read clock cost -8 to +0.4 ps at levels 3 to 10"
+correlation-r6-2,2026-12-21,f51b869,make flow-correlate on r6-2 and signoff-r6-2,,,,,,,,"hold spread largest 4.3 ps register D and scan, 3.9 ps macros; setup up to 4.4 ps better at a macro enable"
+r6-3,2026-12-21,5d6f00f,r6-2 with routed margins 7 ps hold (8.5 ps at the macros' pins) and 4.5 ps setup,+42.6,0,+8.7,0,0,2702,45.85,"DEF equal to r6-2's bit for bit"
+signoff-r6,2026-12-21,5d6f00f,whole sign-off run of r6-3 with --record,+47.5,0,+8.7,0,0,2702,46.7,"SIGNOFF PASS (28 passed); 81.2 mW at TT; IR 1.06%; coverage 100%; mutants 29 of 30 and 19 of 20"
