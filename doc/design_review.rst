@@ -341,3 +341,57 @@ A read of release 1.3, ahead of the six-rule derivative, found two untraced figu
      - ``make signoff-release`` runs ``--release`` on every configuration, each with its own ``--out`` (``build/signoff/release-NAME``), at most three at a time, and fails if any fails.
      - run release-1.4
      - closed
+
+Review of the six-rule repack
+-----------------------------
+
+The repack of the leaf word into four tables was reviewed before its RTL, in one read of the requirements, the plan, the specification (Pipeline, Leaf word, Rules per bucket, Six rules in four tables, Table writes, Worst-case write time, Clocking and reset, Clock gating, Scan) and the interface specification, with the late revision's RTL read to see how writes, resets and the late changes work. It hunted faults across the parts that the repack touches and found two serious ones and four minor ones. Nothing was simulated in the review. The derivative's bench, written from the fixed documents by another author than the RTL's, covers each finding, and each of its new checks was seen to fail once on a broken copy of the RTL or on a wrong write order (runs r6-neg, run record of the six-rule derivative). Each fix is in the specification and the interface specification, and the derivative's RTL and bench.
+
+.. list-table:: Findings on the six-rule repack
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R6-1
+     - The documents gave opposite rules for changing rules in the derivative. The specification (Table writes) still said that a rule spans all five leaf tables and is never changed in place, and the interface's Table writes allowed only the leaf table 2 procedures, while its derivative section lets rules 0 to 3 change in one write and makes tables 0 and 2 the ones written last. A loader that follows the base order to add rule 3 writes table 0 first, which holds rule 0 whole and rule 4's prefixes and source port bounds, so two live rules change at once.
+     - serious
+     - The specification (Table writes) gives the procedures by layout, and the interface limits its eight-rule procedures to the eight-rule revisions and points to the derivative's own: rules 0 to 3 change in one write of their table, and rules 4 and 5 are added with tables 1 or 3 written first and 0 or 2 last.
+     - the derivative's ``+test=update``, slot changes: each of slots 0 to 5 deleted, added with the table holding its source port bounds written last, replaced in place (rules 0 to 3) and rebuilt in a free bucket, under keys at 126 in 253, every result held to the rules before or after; ``+procedure=split_first``, outside the run list, fails it
+     - closed
+   * - R6-2
+     - Software learns the leaf layout only from the revision field, and nothing showed a wrong guess. A loader of release 1.3 that takes any value but 0x01 for the late layout loads a derivative in the eight-rule layout; every write is acknowledged, the table 15 write that holds every ID is dropped, real rules miss and stray ID 0 rules hit, with ``STATUS`` clear.
+     - serious
+     - The interface defines the revision field as a list of layouts without order, and software that reads an unlisted value writes no table. In the derivative a write to table 15 writes nothing and sets a sticky ``STATUS`` bit 2, cleared by writing 1 and by a core reset, so an eight-rule loader, which always writes table 15, finds the mismatch.
+     - the derivative's ``+test=registers``, table 15: writes at random phases under keys at the full rate, ``STATUS`` bit 2 set, kept, cleared by writing 1 and by a core reset, lookups unchanged, and ``ID`` read around a core reset
+     - closed
+   * - R6-3
+     - The derivative's section promised a table 15 write's acknowledge within 16 ``ctl_clk`` cycles whatever happened before it, against the Control port's 128-cycle bound for the first access after a reset that cut off a table write. A bench written from the first fails correct RTL, and RTL built to it would undo the fix of R2.
+     - minor
+     - The derivative's section gives the same exception: 16 cycles, or 128 when the write is the first access after a reset that cut off a table write.
+     - the derivative's ``+test=ctl_reset``, table 15 after a control reset (a leaf write cut off in eight rounds, the table 15 write first after the reset within 128 cycles; 39 measured), and ``+test=registers`` (16 cycles in normal operation)
+     - closed
+   * - R6-4
+     - The interface's Revisions, ECO 3, ``STATUS`` and Leaf compare sections described only the eight-rule layout and two delivered revisions.
+     - minor
+     - Revisions gains the derivative's row and sentence, ECO 3 lists 0x06, the ``STATUS`` row gives bit 2, and Leaf compare says that it describes the eight-rule layout.
+     - the derivative's ``+test=registers`` (register sweep with ``ID`` 0x4E504306, walk failures in either partition with ``STATUS`` bit 1) and ``+test=directed`` (walk-failure buckets over six slots)
+     - closed
+   * - R6-5
+     - Figures of the eight-rule revisions in the specification (five leaf SRAMs, 1,272-bit leaf register, 13 clock pins, chain lengths, measured write times) were not marked as theirs.
+     - minor
+     - The derivative's section says that unmarked figures are the eight-rule revisions', and gives its own from its runs (12 macros, 960-bit leaf register, 11,811 cells and 4,588 flops, chains of 573 to 574 flops).
+     - ``make units-r6`` and the derivative's own checks (scan shift through all eight chains)
+     - closed
+   * - R6-6
+     - The requirements' 13 macros and five leaf SRAMs, and the specification's rule to set the rules per bucket nearest the planned size, did not cover the derivative.
+     - minor
+     - The specification states that the derivative is a product of its own beside the revisions that the requirements hand off, with its own sign-off limits.
+     - sign-off of ``nacrite_pce-r6`` against its own limits
+     - closed
+
+The review also checked and found sound: no lookup sees a rule partly old and partly new (R1), since rules 0 to 3 lie in one word and the source port bounds of rules 4 and 5 lie in the table written last, and every lookup reads all four tables in one cycle; no field crosses a table; ECO 1's bit and the destination port bounds of each rule lie in one word; ECO 2's walk failure takes its leaf slot as before; the write-address select writes each table only in a cycle without a lookup; the write bound of 253 core cycles is unchanged; a write cut off by a core reset is repeated whole from the kept data registers; and the unused slices are not registered, with the four data gates following the read stage's valid bit.

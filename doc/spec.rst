@@ -361,7 +361,7 @@ The derivative ``nacrite_pce-r6`` is a product of its own beside the revisions t
      - 2 and 3 whole, 5 split after its source port bounds
      - the same for the other pair
 
-Slicing by rule keeps the 960 read bits beside the macros that hold them, and only the key (104 bits) and the six hit bits and IDs cross the leaf. Each lookup still reads all four tables at level 10's child address in one cycle, the leaf data register loads 960 bits through four clock gates, the six rules are compared at once with their match bits ANDed, the priority takes the lowest ID among six candidates (its last two inputs are constant), and every stage keeps its edge, so the latency stays 30 cycles. The write controller keeps its sixteen table numbers. Table 15, which has no macro in the derivative, acknowledges a write in the cycle after it is requested, writes nothing and sets ``STATUS`` bit 2, because a request that no table answers would hold the control port for ever and a loader written for eight rules must see that its layout is wrong.
+Slicing by rule keeps the 960 read bits beside the macros that hold them, and only the key (104 bits) and the six hit bits and IDs cross the leaf. Each lookup still reads all four tables at level 10's child address in one cycle, the leaf data register loads 960 bits through four clock gates, the six rules are compared at once with their match bits ANDed, the priority takes the lowest ID among six candidates (its last two inputs are constant), and every stage keeps its edge, so the latency stays 30 cycles. The write controller keeps its sixteen table numbers. Table 15, which has no macro in the derivative, ends a write in the core cycle after it is requested, writes nothing and sets ``STATUS`` bit 2 (at the port the acknowledge keeps the interface's bounds of 16 and 128 ``ctl_clk`` cycles), because a request that no table answers would hold the control port for ever and a loader written for eight rules must see that its layout is wrong.
 
 A rule of tables 0 to 3 changes in one write, so a lookup sees its old or its new fields. Rules 4 and 5 span two writes, and software adds them with the table that holds the source port bounds written last (R1). ECO 1's bit lies in table *t*'s slice 4 for rule *t* and in slice 6 of tables 1 and 3 for rules 4 and 5, so each table carries the bit of at least one rule.
 

@@ -289,6 +289,44 @@ The correlation runs set the derivative's routed margins by class, as the grade'
      register D                   1355    0.94   -4.49    0.86    5.76    6.34
      scan hop (SI)                4277    0.55   -0.27    0.52    1.79    6.69
 
+Bench of the derivative
+-----------------------
+
+The derivative's bench is the locked bench with the patch ``eco/r6/bench.patch``, written from the interface specification by another author than the RTL's, and its cases come from the reference model with six rules in four tables (``tests/gen_cases.py --rules-per-bucket 6 --leaf-tables 4``). All eleven runs pass on the derivative's RTL at 597.9 M lookups/s with a latency of 30. Sign-off's coverage and mutant checks (run r6-bench-4, with the final patch) give 100% of lines (242) and branches (95), 29 of 30 mutants caught over all modules (one proved equivalent) and 19 of 20 in control logic. The two survivors are the late revision's: the capture gate's enable inverted in ``u_control``, whose sampled request fields are held from a forward until the core is idle again, so every access sees the same values; and level 2's ``node_valid`` without its reset, which differs only for a reset of one or two edges, shorter than the three that the interface requires.
+
+Each new check was seen to fail once, on a broken copy of the RTL made outside the project or on a wrong write order, each run through sign-off's bench:
+
+.. list-table:: Runs r6-neg (sign-off's bench on broken inputs)
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Broken
+     - Runs that failed
+     - First mismatch
+   * - rules 4 and 5 written with their source port bounds first (``+test=update +procedure=split_first``), good RTL
+     - update
+     - ``result hit 1 rule 328 during a rule change, where the rules before it give 1 1000 and those after it 1 24``
+   * - table 15's ``STATUS`` flag never set
+     - registers, ctl_reset
+     - ``read of address 01 gives 00000000, expected 00000004``
+   * - rule 4's destination port bounds read from slice 6 of table 1
+     - seven runs, the first directed
+     - ``result hit 0 rule 0, expected 1 101``
+   * - ``ID`` reads 0x4E504303
+     - core_reset, late_inputs, registers
+     - ``read of address 00 gives 4e504303, expected 4e504306``
+   * - rule 5's destination port bounds from table 1 instead of 3
+     - directed, random (seed 2), update, registers
+     - ``result hit 1 rule 77, expected 0 0``
+   * - a table 15 write never finishes
+     - registers, ctl_reset
+     - ``no acknowledge for the access to address 02``
+   * - good RTL, the first access after a control reset held to 16 cycles instead of 128
+     - ctl_reset
+     - ``access to address 02 acknowledged 39 control cycles after the request, bound 16``
+
+The two ordering checks of the case after a control reset (no key sees the old word after the new one, and the new word does not land after the acknowledge) were not seen to fail: no simple break of the RTL reaches them, since the core takes no access while a write is pending.
+
 Not checked
 -----------
 

@@ -53,7 +53,15 @@
      value = (state == 32'h0) ? 32'h1234_5679 : state;
 --- a/tb/nacrite_pce_tb.sv
 +++ b/tb/nacrite_pce_tb.sv
-@@ -240,11 +240,13 @@
+@@ -108,6 +108,7 @@
+   logic [255:0] leaf_table [LEAF_TABLES][256];
+   bit leaf_known [LEAF_TABLES][256];
+   bit pending_valid = 1'b0;
++  bit absent_pending = 1'b0;
+   logic [3:0] pending_table = '0;
+   logic [7:0] pending_entry = '0;
+   logic [255:0] pending_word = '0;
+@@ -240,11 +241,13 @@
        end
        for (int table_number = 0; table_number < LEAF_TABLES && bucket >= 0; table_number++)
          words[table_number] = leaf_word(table_number, bucket, view, unknown);
@@ -71,27 +79,36 @@
              && (!hit || misc[9:0] < rule)) begin
            hit = 1'b1;
            rule = misc[9:0];
-@@ -329,9 +331,19 @@
+@@ -319,6 +322,11 @@
+     table_number = int'(command[3:0]);
+     if (!staged_known(table_number))
+       mismatch("testbench: COMMAND written while the staged data is unknown");
++
++    // a write cut off by a control reset stays pending behind a table 15 write, which lands nothing
++    absent_pending = table_number >= LEVELS + LEAF_TABLES;
++    if (absent_pending)
++      return;
+     pending_valid = 1'b1;
+     pending_table = command[3:0];
+     pending_entry = (table_number < LEVELS) ? (command[15:8] & 8'(level_mask(table_number)))
+@@ -329,7 +337,16 @@
        pending_word[255:64] = '0;
    endfunction
  
 +  int absent_writes = 0;
 +
    function automatic void table_commit();
-     if (!pending_valid)
-       return;
-+
 +    // no leaf table answers table 15, so the write lands nothing and sets STATUS bit 2
-+    if (int'(pending_table) >= LEVELS + LEAF_TABLES) begin
++    if (absent_pending) begin
 +      status_shadow[2] = 1'b1;
-+      pending_valid = 1'b0;
++      absent_pending = 1'b0;
 +      absent_writes++;
 +      return;
 +    end
+     if (!pending_valid)
+       return;
      if (int'(pending_table) < LEVELS) begin
-       node_table[pending_table][pending_entry] = pending_word[63:0];
-       node_known[pending_table][pending_entry] = 1'b1;
-@@ -350,6 +362,8 @@
+@@ -350,6 +367,8 @@
      if (addr == ADDR_STATUS) begin
        if (value[0])
          status_shadow[0] = 1'b0;
@@ -100,7 +117,50 @@
        if (value[1]) begin
          status_shadow[1] = 1'b0;
          failure_unknown = failure_time >= access_request_time;
-@@ -1263,6 +1277,8 @@
+@@ -425,6 +444,33 @@
+   bit watch_tags = 1'b0;
+   bit tags_seen [logic [15:0]];
+ 
++  // outcome of a cut-off write. once a key has seen the new word no later key may see the old
++  // one, and from the next acknowledge on the outcome is fixed
++  bit cut_watch = 1'b0;
++  int cut_final_edge = NEVER;
++  int cut_new_first = NEVER;
++  int cut_new_count = 0;
++  int cut_old_final = 0;
++
++  function automatic void cut_outcome(int slot, logic [10:0] seen);
++    if (expect_old[slot][10:0] == expect_new[slot][10:0])
++      return;
++    if (seen === expect_new[slot][10:0]) begin
++      if (cut_old_final > 0)
++        mismatch($sformatf("tag %h: the table write cut off by the control reset lands after the next access was acknowledged (key sampled at edge %0d, acknowledge at %0d)",
++                           expect_tag[slot], expect_sample[slot], cut_final_edge));
++      if (cut_new_first == NEVER)
++        cut_new_first = expect_sample[slot];
++      cut_new_count++;
++    end else if (seen === expect_old[slot][10:0]) begin
++      if (cut_new_first != NEVER)
++        mismatch($sformatf("tag %h: key sampled at edge %0d sees the old word after a key sampled at edge %0d saw the table write cut off by the control reset",
++                           expect_tag[slot], expect_sample[slot], cut_new_first));
++      if (expect_sample[slot] > cut_final_edge)
++        cut_old_final++;
++    end
++  endfunction
++
+   function automatic void check_result();
+     int slot;
+     logic [10:0] seen;
+@@ -523,6 +569,8 @@
+       latency_high = core_edge - expect_sample[slot];
+     if (core_edge >= window_first && core_edge < window_last)
+       window_results++;
++    if (cut_watch && result_valid === 1'b1)
++      cut_outcome(slot, seen);
+     last_hit = result_hit;
+     last_rule = result_rule;
+     last_tag = result_tag;
+@@ -1263,6 +1311,8 @@
      start_up();
      load_ops("directed.hex");
      play_ops(1'b1, 1'b1);
@@ -109,7 +169,7 @@
    endtask
  
    task automatic test_random();
-@@ -1373,7 +1389,7 @@
+@@ -1373,7 +1423,7 @@
        end
  
        // every lookup reads the leaf tables, so a leaf write still waits for a free cycle
@@ -118,7 +178,7 @@
        stop_traffic();
        wait_drain();
      end
-@@ -1433,9 +1449,11 @@
+@@ -1433,9 +1483,11 @@
      int spare;
      int narrow;
      int broad;
@@ -133,7 +193,7 @@
      logic [255:0] word;
      logic [63:0] root;
      int results_before;
-@@ -1445,13 +1463,17 @@
+@@ -1445,13 +1497,17 @@
      bucket = free_bucket(random_range(0, 255));
      empty = free_bucket(bucket);
      spare = free_bucket(empty);
@@ -155,7 +215,7 @@
      end
      rules[2][32 * narrow +: 32] = 32'hFFFF_0000;
      rules[3][32 * narrow +: 32] = {16'd80, 16'd80};
-@@ -1464,26 +1486,26 @@
+@@ -1464,26 +1520,26 @@
      // the bucket behind partition 0 and an empty one behind partition 1
      plan_clear();
      for (int table_number = 0; table_number < LEAF_TABLES; table_number++) begin
@@ -192,7 +252,7 @@
        root = {4'h5, 3'h0, 1'b1, 8'(spare), 7'h0, 1'b1, 8'(spare), 32'h0};
        for (int slot = 0; slot < 8; slot++) begin
          reused[0][32 * slot +: 32] = random_word();
-@@ -1492,13 +1514,14 @@
+@@ -1492,13 +1548,14 @@
          reused[3][32 * slot +: 32] = 32'hFFFF_0000;
          reused[4][32 * slot +: 32] = 32'h0000_0800;
        end
@@ -212,7 +272,7 @@
      end
  
      for (int index = 0; index < 16; index++)
-@@ -1517,12 +1540,130 @@
+@@ -1517,12 +1574,130 @@
               in_place ? "in place" : "through a free bucket", procedure_results - results_before);
    endtask
  
@@ -343,7 +403,7 @@
    endtask
  
    task automatic overrun_keys(int count);
-@@ -1686,6 +1827,90 @@
+@@ -1686,6 +1861,211 @@
      for (int index = 0; index < 24; index++)
        register_read(6'(random_range(0, 15)));
      walk_failure_status();
@@ -431,10 +491,131 @@
 +    wait_drain();
 +    $display("table 15: %0d writes under keys at the full rate, slowest acknowledged in %0d control cycles, bound %0d",
 +             absent_writes - writes_before, absent_latency_high, ABSENT_WRITE_BOUND);
++  endtask
++
++  // table 15 after a cut-off write. the first access after the reset may wait for the cut-off
++  // write to end, so it gets 128 control cycles. the new word changes two fields of rule t and
++  // the part of rule 4 or 5 in table t, so a word landed in part gives results of neither word
++  localparam int CUT_ABSENT_BOUND = 128;
++
++  task automatic absent_after_cut();
++    logic [255:0] fields [FIELDS];
++    logic [255:0] changed [FIELDS];
++    logic [255:0] word;
++    int bucket;
++    int split_rule;
++    int run_from;
++    bit waited;
++    int cut_rounds;
++    int done_rounds;
++    int slowest;
++
++    stop_traffic();
++    wait_drain();
++    bucket = free_bucket(random_range(0, 255));
++    for (int field = 0; field < FIELDS; field++)
++      fields[field] = '0;
++    for (int slot = 0; slot < RULES_PER_BUCKET; slot++) begin
++      fields[2][32 * slot +: 32] = 32'hFFFF_0000;
++      fields[3][32 * slot +: 32] = {2{16'(300 + 10 * slot)}};
++      fields[4][32 * slot +: 32] = 32'h0000_0800 | 32'(700 + slot);
++    end
++    plan_clear();
++    for (int table_number = 0; table_number < LEAF_TABLES; table_number++)
++      plan_step(1'b0, LEVELS + table_number, bucket, leaf_from_fields(fields, table_number));
++    for (int partition = 0; partition < 2; partition++)
++      plan_step(1'b0, 0, partition, {192'h0, 4'h5, 3'h0, 1'b1, 8'(bucket), 7'h0, 1'b1, 8'(bucket), 32'h0});
++    play_steps();
++    for (int index = 0; index < 16; index++)
++      port_keys[index] = {random_word(), random_word(), 16'(random_word()),
++                          16'(300 + 10 * (index % RULES_PER_BUCKET) + 5 * (index / RULES_PER_BUCKET % 2)),
++                          8'(random_word())};
++
++    cut_rounds = 0;
++    done_rounds = 0;
++    slowest = 0;
++    for (int round = 0; round < 2 * LEAF_TABLES; round++) begin
++      int table_number;
++      table_number = round % LEAF_TABLES;
++      split_rule = LEAF_TABLES + table_number / 2;
++      changed = fields;
++      changed[3][32 * table_number +: 32] = {2{16'(305 + 10 * table_number)}};
++      changed[4][32 * table_number +: 32] = 32'h0000_0800 | 32'(720 + table_number);
++      if (table_number % 2 == 0)
++        changed[2][32 * split_rule +: 32] = 32'h0000_FFFF;
++      else begin
++        changed[3][32 * split_rule +: 32] = {2{16'(305 + 10 * split_rule)}};
++        changed[4][32 * split_rule +: 32] = 32'h0000_0800 | 32'(720 + split_rule);
++      end
++      word = leaf_from_fields(changed, table_number);
++      for (int slice = 0; slice < 8; slice++)
++        if (data_shadow[slice] !== word[32 * slice +: 32])
++          register_write(ADDR_DATA + 6'(slice), word[32 * slice +: 32]);
++
++      port_traffic = 1'b1;
++      start_traffic(2, 2);
++      repeat (random_range(0, 252))
++        core_step();
++      cut_watch = 1'b1;
++      cut_final_edge = NEVER;
++      cut_new_first = NEVER;
++      cut_new_count = 0;
++      cut_old_final = 0;
++      fork
++        ctl_access(1'b1, ADDR_COMMAND, {16'h0, 8'(bucket), 4'h0, 4'(LEVELS + table_number)}, 0);
++        begin
++          wait (access_active);
++          repeat (random_range(0, 8))
++            @(posedge ctl_clk);
++          #(ctl_drive_ns);
++          ctl_reset_pulse(random_range(2, 5));
++        end
++      join
++      waited = access_cut && !access_acked;
++      run_from = ctl_edge + 3;
++      fork
++        ctl_access(1'b1, ADDR_COMMAND, {16'h0, 8'(bucket), 8'h0F}, waited ? CUT_ABSENT_BOUND : ABSENT_WRITE_BOUND,
++                   run_from);
++        begin
++          wait (access_active);
++          wait (access_acked);
++          cut_final_edge = core_edge + 1;
++        end
++      join
++      if (access_cut)
++        mismatch("testbench: the table 15 write after a control reset was cut off");
++      if (access_latency > slowest)
++        slowest = access_latency;
++      repeat (300)
++        core_step();
++      stop_traffic();
++      port_traffic = 1'b0;
++      wait_drain();
++      cut_watch = 1'b0;
++
++      // done or not, from here on
++      if (waited) begin
++        cut_rounds++;
++        if (cut_new_count == 0 && cut_old_final == 0)
++          mismatch("testbench: no key told the old word from the cut-off one");
++        if (cut_new_count > 0) begin
++          done_rounds++;
++          table_commit();
++        end else
++          pending_valid = 1'b0;
++      end
++      expect_absent_flag(1'b1, "after a table 15 write that followed a control reset");
++      register_write(ADDR_STATUS, 32'h4);
++      table_write(LEVELS + table_number, bucket, leaf_from_fields(fields, table_number));
++    end
++    if (cut_rounds == 0)
++      mismatch("testbench: no control reset cut off a waiting table write");
++    $display("table 15 after a control reset: %0d of %0d leaf writes cut off before their acknowledge, %0d of them done; slowest table 15 acknowledge %0d control cycles",
++             cut_rounds, 2 * LEAF_TABLES, done_rounds, slowest);
    endtask
  
    // walks that leave level 10 with a node child. each partition has a chain of its own through
-@@ -1714,17 +1939,18 @@
+@@ -1714,17 +2094,18 @@
      int flagged;
  
      plan_clear();
@@ -462,7 +643,7 @@
      for (int partition = 0; partition < 2; partition++) begin
        for (int level = 0; level < LEVELS; level++)
          level_entry[level] = (level == 0) ? partition : (level == 1) ? 2 + partition
-@@ -1951,25 +2177,26 @@
+@@ -1951,25 +2332,26 @@
    int own_bucket = 0;
    int own_slots [2] = '{0, 0};
    logic [103:0] own_keys [4];
@@ -499,7 +680,7 @@
      for (int partition = 0; partition < 2; partition++)
        plan_step(1'b0, 0, partition, {192'h0, 4'h6, 3'h0, 1'b1, 8'(own_bucket), 7'h0, 1'b1, 8'(own_bucket), 32'h0});
      play_steps();
-@@ -1979,10 +2206,11 @@
+@@ -1979,10 +2361,11 @@
    endtask
  
    function automatic logic [255:0] own_word(int rule);
@@ -514,7 +695,7 @@
    endfunction
  
    task automatic stage_word(logic [255:0] word);
-@@ -2275,7 +2503,7 @@
+@@ -2275,7 +2658,7 @@
      if (kind >= 2) begin
        if (kind == 2) begin
          bucket = reachable_bucket();
@@ -523,6 +704,14 @@
          word = leaf_table[level - LEVELS][bucket];
          word[32 * random_range(0, 7) +: 32] = random_word();
          command = {16'h0, 8'(bucket), 4'h0, 4'(level)};
+@@ -2397,6 +2780,7 @@
+       register_read(ADDR_DATA + 6'(first));
+     end
+     stop_traffic();
++    absent_after_cut();
+   endtask
+ 
+   task automatic test_late_inputs();
 --- a/model/pce_model.py
 +++ b/model/pce_model.py
 @@ -4,7 +4,7 @@
