@@ -345,7 +345,7 @@ A read of release 1.3, ahead of the six-rule derivative, found two untraced figu
 Review of the six-rule repack
 -----------------------------
 
-The repack of the leaf word into four tables was reviewed before its RTL, in one read of the requirements, the plan, the specification (Pipeline, Leaf word, Rules per bucket, Six rules in four tables, Table writes, Worst-case write time, Clocking and reset, Clock gating, Scan) and the interface specification, with the late revision's RTL read to see how writes, resets and the late changes work. It hunted faults across the parts that the repack touches and found two serious ones and four minor ones. Nothing was simulated in the review. The derivative's bench, written from the fixed documents by another author than the RTL's, covers each finding, and each of its new checks was seen to fail once on a broken copy of the RTL or on a wrong write order (runs r6-neg, run record of the six-rule derivative). Each fix is in the specification and the interface specification, and the derivative's RTL and bench.
+The repack of the leaf word into four tables was reviewed before its RTL, in one read of the requirements, the plan, the specification (Pipeline, Leaf word, Rules per bucket, Six rules in four tables, Table writes, Worst-case write time, Clocking and reset, Clock gating, Scan) and the interface specification, with the late revision's RTL read to see how writes, resets and the late changes work. It hunted faults across the parts that the repack touches and found two serious ones and four minor ones. Nothing was simulated in the review. The derivative's bench, written from the fixed documents by another author than the RTL's, covers each finding, and each of its new checks was seen to fail once on a broken copy of the RTL or on a wrong write order (runs r6-neg and r6-neg-2, run record of the six-rule derivative). Each fix is in the specification and the interface specification, and the derivative's RTL and bench.
 
 .. list-table:: Findings on the six-rule repack
    :header-rows: 1

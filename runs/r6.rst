@@ -296,7 +296,7 @@ The derivative's bench is the locked bench with the patch ``eco/r6/bench.patch``
 
 Each new check was seen to fail once, on a broken copy of the RTL made outside the project or on a wrong write order, each run through sign-off's bench:
 
-.. list-table:: Runs r6-neg (sign-off's bench on broken inputs)
+.. list-table:: Runs r6-neg and r6-neg-2 (sign-off's bench on broken inputs)
    :header-rows: 1
    :widths: 34 22 44
 
@@ -324,8 +324,14 @@ Each new check was seen to fail once, on a broken copy of the RTL made outside t
    * - good RTL, the first access after a control reset held to 16 cycles instead of 128
      - ctl_reset
      - ``access to address 02 acknowledged 39 control cycles after the request, bound 16``
+   * - a write withdrawn by a control reset is parked, the next access taken and acknowledged at once, and the parked write landed at the next free leaf cycle (``pce_control``)
+     - ctl_reset
+     - ``the table write cut off by the control reset lands after the next access was acknowledged (key sampled at edge 58640, acknowledge at 58501)``
+   * - partition 1 keeps its last leaf word for a repeated bucket and drops it only on an acknowledged write, so a cut-off write leaves it stale (``pce_control``, ``pce_leaf``)
+     - ctl_reset
+     - ``key sampled at edge 61870 sees the old word after a key sampled at edge 61868 saw the table write cut off by the control reset``
 
-The two ordering checks of the case after a control reset (no key sees the old word after the new one, and the new word does not land after the acknowledge) were not seen to fail: no simple break of the RTL reaches them, since the core takes no access while a write is pending.
+The last two rows are the ordering checks of the case after a control reset (the new word does not land after the next acknowledge, and no key sees the old word after the new one). The RTL as designed takes no access while a write is pending, so no small break reaches them. Each needs two faults together: the first an early acknowledge with a write that keeps its own table and entry, the second a stale copy of the word in a second place. Both were run once (runs r6-neg-2, sign-off's bench at its default seed, 1.6 minutes each), and only ``ctl_reset`` failed. The unbroken source passed all eleven runs of the same command.
 
 Not checked
 -----------

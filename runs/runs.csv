@@ -91,3 +91,4 @@ r6-2,2026-12-21,f51b869,r6-1 with each table's clock leaf on its capture registe
 correlation-r6-2,2026-12-21,f51b869,make flow-correlate on r6-2 and signoff-r6-2,,,,,,,,"hold spread largest 4.3 ps register D and scan, 3.9 ps macros; setup up to 4.4 ps better at a macro enable"
 r6-3,2026-12-21,5d6f00f,r6-2 with routed margins 7 ps hold (8.5 ps at the macros' pins) and 4.5 ps setup,+42.6,0,+8.7,0,0,2702,45.85,"DEF equal to r6-2's bit for bit"
 signoff-r6,2026-12-21,5d6f00f,whole sign-off run of r6-3 with --record,+47.5,0,+8.7,0,0,2702,46.7,"SIGNOFF PASS (28 passed); 81.2 mW at TT; IR 1.06%; coverage 100%; mutants 29 of 30 and 19 of 20"
+r6-neg-2,2026-12-21,c6619c4,"sign-off bench (--only lock,design,bench) on two broken copies of the derivative RTL made outside the project, and on the unbroken copy",,,,,,,,"parked cut-off write acknowledged early: ctl_reset fails (lands after the next acknowledge); stale word in partition 1 after a cut-off write: ctl_reset fails (old word after the new); unbroken: 11 of 11 runs pass"
