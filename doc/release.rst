@@ -1,6 +1,380 @@
 Nacrite-PCE releases
 ====================
 
+Release 1.4
+-----------
+
+Release 1.4 hands off four products: the base revision and the late revision (ECO 3, which contains ECO 1 and ECO 2) of release 1.2 and the 1.4 GHz grade of release 1.3, unchanged, and the six-rule derivative ``nacrite_pce-r6``, the late revision's function with six rules per bucket in four leaf tables, on an outline of its own at 1.2 GHz. The design files, constraints and scripts of the release are those of commit c6619c4, from which run release-1.4 rebuilt and signed off every product in a fresh clone with an empty build folder (runs/release-1.4.rst).
+
+The derivative is the lower-capacity product that the requirements foresee: 1,536 rule slots against 2,048, 12 macros against 13, 39,103 um2 of die against 45,417 um2, and 81.2 mW at TT against 90.2 mW. Release 1.4 also closes the three cases of the review of release 1.3 and the six of the repack's review (the design review, D1 to D3 and R6-1 to R6-6):
+
+- The 960-bit leaf word is sliced by rule over four tables, so rules 0 to 3 lie in one word each and rules 4 and 5 are split after their source port bounds (the specification, Six rules in four tables; the interface specification, Six-rule derivative). Its change set is a patch over the late changes' (``eco/r6``), and its bench is the locked bench with a patch of its own. ``ID`` reads 0x4E504306, and a write to the absent table 15 sets ``STATUS`` bit 2, so that a loader written for eight rules sees its mistake.
+- Its floorplan was designed from the data flow before the first placement: the released tree block, the four leaf tables in two pairs along the south edge facing their channels, and the band over them open for the key bus, level 10's address and the match results (the specification, Floorplan of the derivative). One floorplan was laid out, and it met every class at its first placement and global route (runs/r6.rst).
+- D1: level 3's late table clock was traced to the tree builder's own leaf and pad buffer for every table's clock pin (run trace-1.3). The derivative moves each table's leaf onto the clock gate net of the registers that capture its read data after the tree, which lifted its worst setup from +34.6 to +47.5 ps and took 200 hold cells off.
+- D2: the 2.9 ns by which the flow's timer was said to read crossing paths more optimistically than sign-off came from the correlation script. Both timers bound those paths alike, within 0.7 ps, and the script now takes the worst path group on both sides.
+- D3: ``make signoff-release`` runs ``signoff run --release`` on every configuration, each with its own folder, three at a time, and run release-1.4 used it.
+- The derivative's routed margins are the largest spreads of its own two layouts by class (runs correlation-r6-1 and -2): 7 ps of hold at registers, 8.5 ps at the macros' pins and 4.5 ps of setup, at no cost in cells.
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+From a fresh clone with an empty build folder, ``make signoff`` builds the base revision to GDS and views; makes the three late changes and the late revision's views, and builds the grade and the derivative from their patched sources to GDS and views, those three side by side; runs the own checks and the equivalence proofs of every layout; signs off the six configurations with one whole run each (three side by side); and runs the spare trial. ``make signoff-release`` then runs the release bars on every configuration. In run release-1.4 it exited with status 0 after 71 minutes (4,281 s), and ``make signoff-release`` then passed on all six. The hand-off views are ``make views`` (base, ``build/views``), ``make views-eco3`` (late revision, ``build/views-eco3``), ``make views-g1400`` (grade, ``build/views-g1400``) and ``make views-r6`` (derivative, ``build/views-r6``), each with the same set of files; no view is committed.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below is from run release-1.4. Figures on SRAM paths, power and IR drop rest on the fakeram macros' typical-only views with the kit's corner factors, and are estimates. The base revision, ECO 1 to ECO 3 and the grade gave the figures of releases 1.2 and 1.3, from layouts equal to theirs bit for bit.
+
+.. list-table:: The derivative's targets against run release-1.4
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Target
+     - Requirement
+     - Derivative ``nacrite_pce-r6``
+   * - core clock, setup
+     - 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05
+     - +47.5 ps (estimate)
+   * - hold
+     - at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95
+     - +8.7 ps (estimate), in ``func`` and ``shift``
+   * - scan shift
+     - 100 MHz, 8 chains, both clock pins from the tester within 100 ps
+     - setup +433 ps, hold +8.7 ps, lockup latches included; chains of 573 to 574 flops in clock tree order
+   * - control clock
+     - 250 MHz, asynchronous
+     - every crossing listed and bounded by 833 ps; worst +96.3 ps
+   * - port budgets
+     - key in 340 ps, result out 420 ps, control 1.8 ns, from the mean clock arrival
+     - met; port registers within 16.7 ps of the mean arrival
+   * - throughput
+     - at least 595 M lookups/s
+     - 597.9 M/s at 126 keys in 253 cycles
+   * - latency
+     - fixed, 30 cycles
+     - 30 cycles
+   * - clock tree and gating
+     - clock gating on every stage; synchronous reset
+     - 273 ps insertion at SS, 32.6 ps skew with the tables' clock pins on their capture registers' branches
+   * - cells
+     - at most 23,400
+     - 11,799 synthesized, 15,944 placed standard cells, 2,702 um2 of cells
+   * - die area
+     - at most 39,400 um2, 1.6:1, 46% at the start of placement
+     - 250.128 x 156.330 um (39,103 um2), 45.85% at the start of placement
+   * - SLVT share
+     - at most 35% of instances
+     - 3.74% of standard cells
+   * - monitor square, routing layers
+     - 16 um at the south-east corner with no cells and no M1 to M5 shapes; signals on M1 to M7
+     - none found; no signal above M7
+   * - static IR drop
+     - at most 2% per rail
+     - 1.06% VDD, 1.02% VSS (estimate)
+   * - equivalence
+     - the routed netlist proved against the derivative's RTL
+     - EQUIVALENT (own proof, and sign-off's equiv and rtl)
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - pass, no router violations
+   * - coverage, mutants
+     - 90% lines and branches; 26 of 30 and 14 of 20
+     - 100%; 29 of 30 and 19 of 20
+
+Against the late revision of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late revision of release 1.2 (ECO 3) has the derivative's function with eight rules in five tables, on the released floorplan, at the same 833 ps. Its figures are those of run release-1.2, which runs release-1.3 and release-1.4 gave again. The worst paths by class come from ``make flow-path-classes`` on sign-off's timing of each layout (runs/r6.rst).
+
+.. list-table:: The derivative against the late revision of release 1.2, run release-1.4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - late revision, ECO 3
+     - derivative ``nacrite_pce-r6``
+   * - setup at SS, ``func`` / ``shift`` (ps)
+     - +25.9 / +473.9
+     - +47.5 / +433.3
+   * - hold at FF, ``func`` / ``shift`` (ps)
+     - +5.7 / +5.7
+     - +8.7 / +8.7
+   * - read cycle, setup / hold (ps)
+     - +25.9 / +122.8
+     - +47.5 / +124.7
+   * - child cycle
+     - +54.8 / +29.2
+     - +73.8 / +27.6
+   * - flop levels
+     - +45.7 / +12.7
+     - +53.1 / +11.6
+   * - leaf read
+     - +403.6 / +113.7
+     - +478.7 / +98.7
+   * - rule match
+     - +53.6 / +32.9
+     - +97.4 / +27.0
+   * - macros' write data, write enable, chip enable (setup)
+     - +95.7, +151.5, +93.3
+     - +231.6, +143.5, +87.8
+   * - macros' write data, write enable, chip enable (hold)
+     - +16.9, +25.1, +26.9
+     - +13.6, +26.0, +29.9
+   * - key input, result output (setup / hold)
+     - +230.1 / +11.7, +157.7 / +69.2
+     - +235.4 / +14.2, +158.0 / +60.6
+   * - crossings (setup)
+     - +56.9
+     - +96.3
+   * - SLVT share of standard cells
+     - 5.42%
+     - 3.74%
+   * - synthesized cells, placed cells
+     - 12,706, 17,720
+     - 11,799, 15,944
+   * - hold cells
+     - 2,495
+     - 1,747 (82 on scan inputs alone, 442 on the macros' pins, 757 on D pins alone, 466 on other logic, one of them also on a scan input)
+   * - cell area, die area (um2)
+     - 2,995, 45,417
+     - 2,702, 39,103
+   * - utilization at sign-off
+     - 47.1%
+     - 46.7% (45.85% at the start of placement)
+   * - wire length (mm), vias
+     - 274.8, 185,141
+     - 226.7, 165,581
+   * - power at TT over the workload (mW)
+     - 90.18
+     - 81.20
+   * - macros, clock, sequential, combinational (mW)
+     - 76.31, 3.05, 7.60, 3.22
+     - 68.77, 2.88, 6.69, 2.86
+   * - internal, switching, leakage (mW)
+     - 51.05, 5.42, 1.711
+     - 46.83, 4.79, 1.574
+   * - static IR drop, VDD / VSS
+     - 1.07% / 1.02%
+     - 1.06% / 1.02%
+   * - ``core_clk`` insertion and skew at SS (ps)
+     - 282, 19.0
+     - 273, 32.6
+
+The released products in run release-1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base revision, ECO 1 to ECO 3 and the grade came out with the figures of their release runs, 1.2 and 1.3, and the derivative with those of run signoff-r6. The hold cells, counted in the routed netlists by ``scripts/hold_buffers.py``, are 2,495 in ECO 3, 2,235 in the grade and 1,747 in the derivative, as released.
+
+.. list-table:: Sign-off figures, run release-1.4 (written by scripts/run_figures.py)
+   :header-rows: 1
+   :widths: 40 11 11 11 11 11 11
+
+   * - Figure
+     - base
+     - ECO 1
+     - ECO 2
+     - ECO 3
+     - grade
+     - derivative
+   * - core_clk period (ps)
+     - 833
+     - 833
+     - 833
+     - 833
+     - 714
+     - 833
+   * - setup, func, SS (ps)
+     - 25.8
+     - 25.8
+     - 25.9
+     - 25.9
+     - 19.8
+     - 47.5
+   * - hold, func, FF (ps)
+     - 7.1
+     - 7.6
+     - 5.7
+     - 5.7
+     - 8.5
+     - 8.7
+   * - setup, shift, SS (ps)
+     - 474.5
+     - 473.2
+     - 473.2
+     - 473.9
+     - 378.6
+     - 433.3
+   * - hold, shift, FF (ps)
+     - 7.1
+     - 7.6
+     - 5.7
+     - 5.7
+     - 8.5
+     - 8.7
+   * - lookups (M/s)
+     - 597.9
+     - 597.9
+     - 597.9
+     - 597.9
+     - 697.5
+     - 597.9
+   * - synthesized cells
+     - 12,610
+     - 12,677
+     - 12,709
+     - 12,706
+     - 12,839
+     - 11,799
+   * - placed cells
+     - 17,640
+     - 17,678
+     - 17,720
+     - 17,720
+     - 17,665
+     - 15,944
+   * - cell area (um2)
+     - 2,981.9
+     - 2,988.6
+     - 2,994.7
+     - 2,994.7
+     - 2,984.3
+     - 2,701.7
+   * - utilization (%)
+     - 47.0
+     - 47.0
+     - 47.1
+     - 47.1
+     - 47.0
+     - 46.7
+   * - wire length (um)
+     - 273,771
+     - 274,184
+     - 274,799
+     - 274,832
+     - 277,464
+     - 226,714
+   * - vias
+     - 184,098
+     - 184,617
+     - 185,122
+     - 185,141
+     - 185,502
+     - 165,581
+   * - core_clk insertion, SS (ps)
+     - 282
+     - 282
+     - 282
+     - 282
+     - 264
+     - 273
+   * - core_clk skew, SS (ps)
+     - 19.1
+     - 19.1
+     - 19.0
+     - 19.0
+     - 18.1
+     - 32.6
+   * - port registers from the mean arrival (ps)
+     - 8.0
+     - 7.9
+     - 7.9
+     - 7.9
+     - 6.1
+     - 16.7
+   * - power, TT workload (mW)
+     - 89.97
+     - 90.12
+     - 90.18
+     - 90.18
+     - 99.95
+     - 81.20
+   * - macros (mW)
+     - 76.26
+     - 76.31
+     - 76.31
+     - 76.31
+     - 83.45
+     - 68.77
+   * - clock (mW)
+     - 3.04
+     - 3.05
+     - 3.05
+     - 3.05
+     - 3.84
+     - 2.88
+   * - sequential (mW)
+     - 7.50
+     - 7.55
+     - 7.60
+     - 7.60
+     - 8.83
+     - 6.69
+   * - combinational (mW)
+     - 3.17
+     - 3.21
+     - 3.22
+     - 3.22
+     - 3.84
+     - 2.86
+   * - internal (mW)
+     - 50.94
+     - 51.02
+     - 51.05
+     - 51.05
+     - 59.80
+     - 46.83
+   * - switching (mW)
+     - 5.32
+     - 5.39
+     - 5.42
+     - 5.42
+     - 6.43
+     - 4.79
+   * - leakage (mW)
+     - 1.710
+     - 1.711
+     - 1.711
+     - 1.711
+     - 1.719
+     - 1.574
+   * - static IR drop, worst rail (%)
+     - 1.07
+     - 1.07
+     - 1.07
+     - 1.07
+     - 1.19
+     - 1.06
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+In run release-1.4, ``make signoff`` exited with status 0 after 71 minutes, with SIGNOFF PASS for the base revision (29 checks passed), ECO 1 (30), ECO 2 (30), ECO 3 (31, with its frozen check and its fault), the grade (30, with its frozen check against the base) and the derivative (29), each with the record check, and the spare trial met setup (+25.8 ps) and hold (+7.5 ps) with its frozen check clean. ``make signoff-release`` then passed on each configuration with nothing open; the run took 112 minutes in all. The lines of the reports are in runs/release-1.4.rst. ``signoff/pending`` is empty, the bench is the locked copy, and the derivative's locked limits are copied unchanged. CI (``.ci/run`` on a fresh clone with an empty HOME) passed on commit c6619c4 in 31 minutes (run ci-15).
+
+Not judged
+~~~~~~~~~~
+
+- Antenna rules: the kit has none, so sign-off's antenna check is not applicable.
+- DRC outside the windows drawn, the SRAMs' own timing beyond their views, LVS below the cells, glitch power, crossings beyond their structure and equivalence with ``scan_en`` at 1, as in release 1.3.
+- The spare trial is judged by sign-off's timing and frozen checks only. The grade's and the derivative's spare islands are placed and unused, and no trial was made on them.
+- The ``shift`` mode of the grade and of the derivative was judged by sign-off's slack check as a whole, not class by class.
+- Only one floorplan of the derivative was laid out; the two others considered were set aside on paper (the specification, Floorplan of the derivative).
+
+Weaknesses
+~~~~~~~~~~
+
+- The margins rest on measured spreads. The grade's and the derivative's are the largest spreads of their own two layouts each, and a third layout may exceed them; the 1.2 GHz revisions keep a routed hold margin under the largest spread measured at registers. Sign-off judges every run.
+- The table clock plan of D1 is applied to the derivative only. The released layouts keep their trees, so in the grade both cycles of a level stay near-critical (+19.8 ps read cycle, +26.8 ps child cycle), and in the 1.2 GHz revisions level 3's table stays 35 ps late.
+- In the derivative the tables' clock pins on their capture registers' branches raise the clock skew at SS to 32.6 ps (20.6 ps with the tree as built), and the leaf tables run 23 to 45 ps ahead of their data registers, which costs the child cycle into them up to 75 ps; it keeps +151 ps.
+- The derivative's random cases hit less often than the eight-rule bench's (87 and 192 of 700 keys), because more of their walks fail under ECO 2, so the directed cases carry the leaf checks. Its two ordering checks after a control reset fail only on a break of two faults together (runs r6-neg-2).
+- The 1.2 GHz revisions' layout constraints give the macros' extra hold margin to every repair; their layouts keep it as released.
+- Every layout keeps the hold repair on ideal clocks at placement (295 cells in the derivative).
+- As in release 1.3: ECO 1's margin rests on the base's 100 ps reserve; the base's spare islands are 2.19% of its standard cells and have no flop on ``ctl_clk``, and the derivative's 292 spare cells are 1.8% of its standard cells, with none on ``ctl_clk`` either; power recovery by resizing was left out; two mutants survive within the bars in every revision and in the derivative (the capture gate's enable inverted, and level 2's ``node_valid`` without its reset, visible only with a reset shorter than three edges); a walk failure and a ``STATUS`` clear in the same cycle cannot be told apart at the ports; the bench never comes near the restarted-write bound.
+
+Correction to release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's Not judged and Weaknesses said that the flow's timer reads paths under the clock-crossing bounds up to 2.9 ns more optimistically than sign-off, so the flow would not repair a crossing path near its bound. Run trace-1.3 found that figure to come from ``scripts/correlate.py``, which took the wrong path group of those endpoints on the flow's side. Both timers bound the paths alike, within 0.7 ps, and the flow's repairs see the bounds, so the statement was wrong. Release 1.3's layouts and verdicts are not affected.
+
 Release 1.3
 -----------
 

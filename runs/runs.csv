@@ -7,7 +7,7 @@ route-1,2026-12-19,draft of 23:03 (uncommitted),detailed route + GDS,+48.4,0,-25
 route-2,2026-12-20,df8098c,detailed route + GDS + views,+28.2,0,+7.6,0,0,,47.4,"sign-off timing, power/IR/grid and decks groups pass, on two successive layouts of the commit; IR 1.08% VDD, 1.03% VSS"
 signoff-1,2026-12-20,3f2b1f2,whole sign-off,+44.1,0,+6.8,0,0,3126,47.3,"FAIL: structure (lockup latches not listed), crossings (not listed), record (no row)"
 signoff-2,2026-12-20,ce15817,whole sign-off,+44.1,0,+6.8,0,0,3126,47.3,"SIGNOFF PASS; IR 1.07% VDD, 1.03% VSS; 90.5 mW at TT"
-signoff-3,2026-12-20,98fb7b3,fresh clone: make signoff (synthesis to GDS and views, own checks, whole sign-off),+44.1,0,+6.8,0,0,3126,47.3,"SIGNOFF PASS, 29 passed incl. record; own checks pass; 18 min in all; 46.0% at the start of placement"
+signoff-3,2026-12-20,98fb7b3,"fresh clone: make signoff (synthesis to GDS and views, own checks, whole sign-off)",+44.1,0,+6.8,0,0,3126,47.3,"SIGNOFF PASS, 29 passed incl. record; own checks pass; 18 min in all; 46.0% at the start of placement"
 eco-1,2026-12-20,2d5e6d2 (eco/eco1/rtl.patch),ECO 1 on the routed base + sign-off logic/timing/layout/decks,+44.1,0,+6.8,0,0,3131,47.4,"33 cells added, 0 moved; first placement -12.7 ps in the flow's timer (runs/eco.rst), fixed by placing gates at their drivers and loads"
 eco-2,2026-12-20,4162609 (eco/eco2/rtl.patch),ECO 2 on the ECO 1 layout + sign-off logic/timing/layout/decks,+44.1,0,+6.7,0,0,3137,47.4,"41 cells added, 0 moved, 87 nets routed again; a first sign-off read a base layout that make eco-views had rebuilt in the ECO folder"
 fresh-1,2026-12-20,3855502,fresh clone: make signoff (three revisions to GDS and views; own checks; three whole sign-off runs),+44.1,0,+6.8,0,0,3126,47.3,"base SIGNOFF PASS; ECO 1 and ECO 2 FAIL in bench and the checks that run it (their bench patches were not yet written); 43 min"
@@ -92,3 +92,6 @@ correlation-r6-2,2026-12-21,f51b869,make flow-correlate on r6-2 and signoff-r6-2
 r6-3,2026-12-21,5d6f00f,r6-2 with routed margins 7 ps hold (8.5 ps at the macros' pins) and 4.5 ps setup,+42.6,0,+8.7,0,0,2702,45.85,"DEF equal to r6-2's bit for bit"
 signoff-r6,2026-12-21,5d6f00f,whole sign-off run of r6-3 with --record,+47.5,0,+8.7,0,0,2702,46.7,"SIGNOFF PASS (28 passed); 81.2 mW at TT; IR 1.06%; coverage 100%; mutants 29 of 30 and 19 of 20"
 r6-neg-2,2026-12-21,c6619c4,"sign-off bench (--only lock,design,bench) on two broken copies of the derivative RTL made outside the project, and on the unbroken copy",,,,,,,,"parked cut-off write acknowledged early: ctl_reset fails (lands after the next acknowledge); stale word in partition 1 after a cut-off write: ctl_reset fails (old word after the new); unbroken: 11 of 11 runs pass"
+ci-14,2026-12-21,367572a,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 15 min (893 s); the derivative's sources and bench included"
+release-1.4,2026-12-21,c6619c4,fresh clone with an empty build folder on a new machine: make signoff (six layouts to GDS and views; own checks; equivalence; six whole sign-off runs; spare trial) and make signoff-release,+47.5,0,+8.7,0,0,2702,46.7,"derivative r6 figures; make signoff exit 0 after 4,281 s; SIGNOFF PASS for base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31), grade (30) and derivative (29), record included; every figure equal to the recorded runs; DEFs and views equal to a second build on the same machine; trial +25.8 / +7.5 ps; all six release runs PASS; 112 min in all"
+ci-15,2026-12-21,c6619c4,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 31 min (1,877 s) on the release commit, beside the release run; a first try with the whole environment cleared stopped in 125 s on the unset FLOW_HOME"

@@ -1,16 +1,40 @@
 # Nacrite-PCE
 
-Nacrite-PCE is the range-tree packet classifier of a firewall ASIC, one per 400GbE port. A 104-bit 5-tuple key and a 16-bit tag enter on the west edge, walk eleven tree levels and a leaf bucket of eight rules in each of two rule-set partitions, and leave on the east edge exactly 30 core cycles later with a hit bit and the lowest matching 10-bit rule ID. The block takes one key every two cycles at 1.2 GHz on ASAP7, or at 1.4 GHz in its faster speed grade, with 13 SRAM macros, and software loads its tables through a request and acknowledge port on its own clock.
+Nacrite-PCE is the range-tree packet classifier of a firewall ASIC, one per 400GbE port. A 104-bit 5-tuple key and a 16-bit tag enter on the west edge, walk eleven tree levels and a leaf bucket of eight rules in each of two rule-set partitions, and leave on the east edge exactly 30 core cycles later with a hit bit and the lowest matching 10-bit rule ID. The block takes one key every two cycles at 1.2 GHz on ASAP7, or at 1.4 GHz in its faster speed grade, with 13 SRAM macros, and software loads its tables through a request and acknowledge port on its own clock. A six-rule derivative holds 1,536 rule slots in 12 macros on a smaller outline.
 
 ![Routed layout: the tree SRAMs in two facing columns at the west, the five leaf SRAMs, the spare cell islands, the monitor square at the south-east corner](doc/layout.png)
 
-The picture is written by `make flow-routed-picture` from the routed base layout of run release-1.2. The grade's layout, from `make grade-final`, is [doc/layout-g1400.png](doc/layout-g1400.png).
+The picture is written by `make flow-routed-picture` from the routed base layout of run release-1.2. The grade's layout, from `make grade-final`, is [doc/layout-g1400.png](doc/layout-g1400.png), and the six-rule derivative's, from `make grade-final GRADE=r6`, is [doc/layout-r6.png](doc/layout-r6.png), with its macro sites in [doc/floorplan-r6.svg](doc/floorplan-r6.svg).
 
 ## Targets and results
 
-Four revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1, and ECO 3 (`ID` reads 0x4E504303, so that software can tell the revisions apart) on top of ECO 2. The base revision and ECO 3, the late revision, are handed off, and from release 1.3 the 1.4 GHz grade of the late revision as well. The base layout holds 386 spare cells in 46 islands, and ECO 3 was made from two of them in metal and vias only. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. The fakeram macros have a typical-only Liberty view, so their arcs are scaled by corner factors taken from the kit's cells (the specification, Macro corner factors), and every figure that rests on those views (SRAM paths, power, IR drop) is an estimate.
+Four revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1, and ECO 3 (`ID` reads 0x4E504303, so that software can tell the revisions apart) on top of ECO 2. The base revision and ECO 3, the late revision, are handed off, from release 1.3 the 1.4 GHz grade of the late revision as well, and from release 1.4 the six-rule derivative. The base layout holds 386 spare cells in 46 islands, and ECO 3 was made from two of them in metal and vias only. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. The fakeram macros have a typical-only Liberty view, so their arcs are scaled by corner factors taken from the kit's cells (the specification, Macro corner factors), and every figure that rests on those views (SRAM paths, power, IR drop) is an estimate.
 
-Release 1.3 adds a 1.4 GHz speed grade, `nacrite_pce-g1400`: the late revision's RTL, ECO 1 to ECO 3 with the same ID, laid out afresh with `core_clk` at 714 ps on the released floorplan ([doc/release.rst](doc/release.rst)). At 714 ps the engine has 700 M lookup slots a second, so a port at its full 595 M keys leaves 105 M for table writes, against 5 M at 1.2 GHz. The grade needed no RTL change: synthesis at the new period built shallower compares in SLVT cells, and its margins are set by class from its own correlation with sign-off (the specification, 1.4 GHz grade; [runs/g1400.rst](runs/g1400.rst)). The base revision and ECO 1 to ECO 3 of release 1.2 are built and signed off as before, with layouts equal to release 1.2's. The figures below come from run release-1.3, `make signoff` in a fresh clone of commit 1f49194 with an empty build folder, which rebuilt all five layouts from synthesis to GDS and views, passed the own checks and the equivalence proof of each, ended in SIGNOFF PASS for the base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31) and the grade (30), record checks included, and ran the spare trial; it exited with status 0 after 99 minutes. The base and the late changes came out bit for bit equal to release 1.2's layouts, with every sign-off figure equal, so none of their figures moved. `signoff run --release` then passed on all five ([runs/release-1.3.rst](runs/release-1.3.rst)), and CI passed on the release commit in 14 minutes (run ci-12). Releases 1.2, 1.1 and 1.0 stay described, with their own commits and runs, in the same file.
+Release 1.4 adds the six-rule derivative `nacrite_pce-r6`: the late revision's function with six rules per bucket, its 960-bit leaf word sliced by rule over four `fakeram7_256x256` tables, 12 macros in all, laid out at 1.2 GHz on an outline of its own, 250.128 x 156.330 um ([doc/release.rst](doc/release.rst)). It holds 1,536 rule slots against 2,048, reads `ID` 0x4E504306, and flags a write to its absent fifth leaf table in `STATUS` bit 2, so that a loader written for eight rules sees its mistake (the interface specification, Six-rule derivative). Its change set and its bench are patches of their own over the late changes' (`eco/r6`), and the locked bench is unchanged. Its floorplan was designed from its data flow (the specification, Six-rule derivative), and each table's clock hangs on the branch of the registers that capture its read data, which the trace of release 1.3 found to be the cause of level 3's late table clock ([runs/trace-1.3.rst](runs/trace-1.3.rst), [runs/r6.rst](runs/r6.rst)). The 1.4 GHz grade of release 1.3 has 700 M lookup slots a second, against 600 M at 1.2 GHz; it is built and signed off as before. The figures below come from run release-1.4, `make signoff` in a fresh clone of commit c6619c4 with an empty build folder, on a machine new to the project, which rebuilt all six layouts from synthesis to GDS and views, passed the own checks and the equivalence proof of each, ended in SIGNOFF PASS for the base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31), the grade (30) and the derivative (29), record checks included, and ran the spare trial; it exited with status 0 after 71 minutes. Every sign-off figure of the base, the late changes and the grade equals that of releases 1.2 and 1.3, so none of them moved. `make signoff-release` then passed on all six ([runs/release-1.4.rst](runs/release-1.4.rst)), and CI passed on the release commit in 31 minutes (run ci-15). Releases 1.3, 1.2, 1.1 and 1.0 stay described, with their own commits and runs, in the same file.
+
+The derivative against the late revision of release 1.2:
+
+| Target | Requirement | Derivative `nacrite_pce-r6` | Late revision (ECO 3) |
+|---|---|---|---|
+| core clock, setup | 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05 | +47.5 ps (estimate): read cycle +47.5, child cycle +73.8, flop levels +53.1, rule match +97.4, leaf read +478.7, macros' write data +231.6, chip enable +87.8, crossings +96.3 | +25.9 ps (estimate): read cycle +25.9, child cycle +54.8, flop levels +45.7, rule match +53.6 |
+| hold | at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95 | +8.7 ps (estimate) in both modes | +5.7 ps (estimate) |
+| scan shift | 100 MHz, 8 chains, tester pin skew 100 ps | setup +433 ps, hold +8.7 ps; chains of 573 to 574 flops | setup +474 ps, hold +5.7 ps; 613 to 621 flops |
+| port budgets | key in 340 ps, result out 420 ps, control 1.8 ns | met: key +235.4 ps, result +158.0 ps; port registers within 16.7 ps of the mean arrival | met; 7.9 ps |
+| throughput, latency | at least 595 M lookups/s, 30 cycles | 597.9 M/s, 30 | 597.9 M/s, 30 |
+| rule slots, macros | six rules in four leaf tables | 1,536, 12 macros | 2,048, 13 macros |
+| die area, outline | at most 39,400 um2, 1.6:1, 46% at the start of placement | 250.128 x 156.330 um (39,103 um2), 45.85% | 269.568 x 168.480 um (45,417 um2) |
+| cells | at most 23,400 | 11,799 synthesized, 15,944 placed standard cells, 2,702 um2 of cells, 226.7 mm of wire | 12,706; 17,720; 2,995 um2; 274.8 mm |
+| hold cells | counted by what they reach | 1,747: 82 on scan inputs alone, 442 on macro pins, 757 on D pins alone, 466 on other logic | 2,495 |
+| SLVT share | at most 35% of instances | 3.74% of standard cells | 5.42% |
+| clock tree | built for the derivative, tables on their capture registers' branches | 273 ps insertion at SS, 32.6 ps skew | 282 ps, 19.0 ps |
+| power | not bounded | 81.20 mW at TT over the workload (macros 68.77, clock 2.88, sequential 6.69, combinational 2.86; leakage 1.574) (estimate) | 90.18 mW (estimate) |
+| static IR drop | at most 2% per rail | 1.06% VDD, 1.02% VSS (estimate) | 1.07%, 1.02% (estimate) |
+| monitor square, layers | 16 um at the south-east corner; signals on M1 to M7 | none found; no signal above M7 | the same |
+| equivalence | routed netlist proved against its RTL | EQUIVALENT (own proof, and sign-off's equiv and rtl) | EQUIVALENT |
+| DRC, LVS | no class of error beyond a stock block's | pass, no router violations | pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 19 of 20 | 100%; 29 of 30 and 20 of 20 |
+
+The base revision, ECO 1 to ECO 3 and the grade:
 
 | Target | Requirement | Base | ECO 1 | ECO 2 | ECO 3 (late) |
 |---|---|---|---|---|---|
@@ -62,20 +86,23 @@ The grade against the late revision of release 1.2:
 
 The RTL is frozen at commit 1634352 (see the specification, RTL freeze), and the outline is fixed; ECO 3's ID is a late change with its own patch, as ECO 1's and ECO 2's are. The planned size was corrected to the design's own count, 25,400 cells, twice the 12,661 synthesized cells of the frozen RTL with eight rules per bucket; the requirements' 48,000 instances was an estimate. Every unit is present, and against the plan's 5,500 flops and 12,000 gates the design has 4,911 flops and 7,699 gates. The cells and flops of each unit are counted in [doc/units.rst](doc/units.rst), which `make units` writes from the synthesis.
 
-Closed: every target above is met by all five layouts, the three cases of the review of release 1.2 (the design review, G1 to G3) are closed, and [signoff/pending](signoff/pending) is empty. The testbench is the locked copy, unchanged. Open and weak points, with their reasons:
+Closed: every target above is met by all six layouts, the three cases of the review of release 1.3 (the design review, D1 to D3) and the six of the repack's review (R6-1 to R6-6) are closed, and [signoff/pending](signoff/pending) is empty. The testbench is the locked copy, unchanged, and the derivative's bench is that copy with its own patch. Open and weak points, with their reasons:
 
-- The margins rest on measured spreads. The 1.2 GHz revisions keep a routed hold margin of 4 ps, under the 5.3 ps by which single register endpoints read better on the flow's extraction than at sign-off; such an endpoint left at the margin would fail sign-off, and a run that meets one needs another routed repair (the specification, Timing margins). The grade's margins are the largest spreads of its two layouts, and a third layout may exceed them. Sign-off judges every run.
-- The flow's timer reads paths under the clock-crossing bounds up to 2.9 ns more optimistically than sign-off, so the flow would not repair a crossing path near its bound; only sign-off judges those ([runs/correlation.rst](runs/correlation.rst)). The grade's worst, `scan_in[4]` into the control port, has +33.7 ps.
-- Both cycles of a level are near-critical in the grade, with +19.8 ps in the read cycle and +26.8 ps in the child cycle at SS. The tables' clock arrival, which both share, was left where the tree put it; in the grade and in release 1.2 level 3's table is clocked 35 to 38 ps after its node register, and why was not traced.
-- The 1.2 GHz revisions' layout constraints give the macros' clock pins 2.5 ps of extra hold uncertainty in every repair. On the grade that cost 465 hold cells, so the grade gives its macro margin to the routed repair alone; the released layouts keep theirs.
-- Every layout still gets hold repair on ideal clocks at placement (516 cells in the grade). Taking it out cost 1,106 more hold cells on the grade (run g1400-c), so it stays.
-- ECO 1's rule match keeps its margin because the base holds 100 ps of setup reserve there, planned from ECO 1; a change elsewhere in the leaf compare has none. The grade has no such reserve, and no late change is planned on it; its spare islands are placed but unused.
-- The spare islands keep release 1.1's sites and mix, so they are 2.19% of the base's standard cells. Spare flops sit on the leaf of their nearest `core_clk` register, and no spare flop is on `ctl_clk`.
+- The margins rest on measured spreads. The 1.2 GHz revisions keep a routed hold margin of 4 ps, under the 5.3 ps by which single register endpoints read better on the flow's extraction than at sign-off; such an endpoint left at the margin would fail sign-off, and a run that meets one needs another routed repair (the specification, Timing margins). The grade's and the derivative's margins are the largest spreads of their own two layouts each, and a third layout may exceed them. Sign-off judges every run.
+- The table clock plan is applied to the derivative only. The released layouts keep their trees, so in the grade both cycles of a level stay near-critical (+19.8 ps read cycle, +26.8 ps child cycle at SS), and in the 1.2 GHz revisions level 3's table stays clocked 35 ps after its node register.
+- In the derivative, the tables' clock pins on their capture registers' branches raise the clock skew at SS to 32.6 ps (20.6 ps with the tree as built), and the leaf tables run up to 45 ps ahead of their data registers; the child cycle into them keeps +151 ps. Only one floorplan of the derivative was laid out.
+- The derivative's random cases hit less often than the eight-rule bench's, because more of their walks fail under ECO 2, so the directed cases carry the leaf checks. Its two ordering checks after a control reset fail only on a break of two faults together (runs r6-neg-2).
+- The 1.2 GHz revisions' layout constraints give the macros' clock pins 2.5 ps of extra hold uncertainty in every repair; the grade and the derivative give it to the routed repair alone.
+- Every layout still gets hold repair on ideal clocks at placement (516 cells in the grade, 295 in the derivative). Taking it out cost 1,106 more hold cells on the grade (run g1400-c), so it stays.
+- ECO 1's rule match keeps its margin because the base holds 100 ps of setup reserve there, planned from ECO 1; a change elsewhere in the leaf compare has none. The grade and the derivative have ECO 1 in their RTL, carry no reserve, and their spare islands are placed but unused.
+- The base's spare islands keep release 1.1's sites and mix, 2.19% of its standard cells, and the derivative's 292 spare cells are 1.8% of its own. No spare flop is on `ctl_clk`.
 - Power recovery by resizing and threshold swaps gave 0.07 mW on the base and was left out.
-- Two mutants survive within the bars and are reasoned to be invisible at the ports within the specification ([runs/eco.rst](runs/eco.rst)).
+- Two mutants survive within the bars, in every revision and in the derivative, and are reasoned to be invisible at the ports within the specification ([runs/eco.rst](runs/eco.rst), [runs/r6.rst](runs/r6.rst)).
 - A walk failure and a `STATUS` clear in the same core cycle cannot be told apart at the ports, and the bench accepts either.
 - The bound on a restarted table write is held by the bench, but the design restarts at once, so the bench never comes near it.
-- Not judged: antenna rules (the kit has none), DRC outside the windows drawn, the SRAMs' own timing beyond their typical views, glitch power, the spare trial beyond sign-off's timing and frozen checks, and the grade's `shift` mode class by class (sign-off's slack check judged it whole) ([doc/release.rst](doc/release.rst)).
+- Not judged: antenna rules (the kit has none), DRC outside the windows drawn, the SRAMs' own timing beyond their typical views, glitch power, the spare trial beyond sign-off's timing and frozen checks, and the `shift` mode of the grade and the derivative class by class (sign-off's slack check judged it whole) ([doc/release.rst](doc/release.rst)).
+
+Release 1.3 said that the flow's timer reads paths under the clock-crossing bounds up to 2.9 ns more optimistically than sign-off. That figure came from the correlation script, not from the timer: both timers bound those paths alike, within 0.7 ps (run trace-1.3).
 
 ## Building and testing
 
@@ -83,7 +110,7 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks and the macros' corner factor check, then synthesis, the floorplan, the scan swap, global placement with the scan chains stitched, the constraints of every mode against the placed netlist, the floorplan and scan check with its failure test, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. Last, it builds the patched sources of each late revision (ECO 1, ECO 2 and ECO 3) and of the 1.4 GHz grade, and runs sign-off's lock, design and bench checks on them.
+It runs sign-off's lock, design, bench, coverage and mutant checks and the macros' corner factor check, then synthesis, the floorplan, the scan swap, global placement with the scan chains stitched, the constraints of every mode against the placed netlist, the floorplan and scan check with its failure test, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. Last, it builds the patched sources of each late revision (ECO 1, ECO 2 and ECO 3), of the 1.4 GHz grade and of the six-rule derivative, and runs sign-off's lock, design and bench checks on them.
 
 | Target | What it does |
 |---|---|
@@ -93,13 +120,18 @@ It runs sign-off's lock, design, bench, coverage and mutant checks and the macro
 | `make views-eco3` | the hand-off views of the late revision (ECO 3, with ECO 1 and ECO 2) under `build/views-eco3/` |
 | `make grade-final` | the 1.4 GHz grade `nacrite_pce-g1400` from its patched sources to the routed DEF, netlist, database and GDS under `build/g1400/final/`, with the grade's constraints (`constraints/g1400`) and settings (`flow/settings/g1400.mk`) |
 | `make views-g1400` | the grade's hand-off views under `build/views-g1400/` |
-| `make grade-checks`, `grade-equivalence`, `grade-correlate`, `grade-path-classes` | the own checks, the equivalence proof, the correlation with sign-off and the worst path of each class, for the grade |
+| `make grade-checks`, `grade-equivalence`, `grade-correlate`, `grade-path-classes` | the own checks, the equivalence proof, the correlation with sign-off and the worst path of each class, for the grade (`GRADE=r6` for the derivative) |
+| `make grade-final GRADE=r6` | the six-rule derivative `nacrite_pce-r6` from its patched sources (`eco/r6`) to the routed DEF, netlist, database and GDS under `build/r6/final/`, on its own floorplan (`flow/floorplan.py --plan r6`) with its constraints (`constraints/r6`) and settings (`flow/settings/r6.mk`) |
+| `make views-r6` | the derivative's hand-off views under `build/views-r6/` |
+| `make units-r6` | the derivative's synthesized cells and flops by unit against the base's, `doc/units-r6.rst` |
+| `make flow-table-clocks` | each table's clock arrival against the registers that launch into it and capture from it, in sign-off's timing of a layout (`TABLE_CLOCKS_SIGNOFF` names the run) |
 | `make flow-path-classes` | the worst path of each class, with its parts, in sign-off's timing of the base (`PATHS_SIGNOFF` names another run) |
 | `make views-eco2` | the same views of ECO 2, the late revision of release 1.0, under `build/views-eco2/` |
 | `make trial-spares` | the trial of the spare plan, not delivered: ECO 1 made again from the base's spare cells in metal only, with sign-off's timing and frozen checks |
 | `make check-corner-factor` | the macros' corner factors in the constraints against those derived from the kit's Liberty |
 | `make flow-correlate` | the flow's timing of the final layout, per endpoint and per wire, against sign-off's timing of it (run sign-off first; `THREADS=2` keeps four jobs within the machine) |
-| `make signoff` | every revision and the grade from a clean checkout, the own checks and equivalence of each, one whole sign-off run of each (three side by side), and the spare trial |
+| `make signoff` | every revision, the grade and the derivative from a clean checkout, the own checks and equivalence of each, one whole sign-off run of each (three side by side), and the spare trial |
+| `make signoff-release` | `signoff run --release` on every configuration, each in `build/signoff/release-NAME/`, three at a time (`RELEASE_CONFIGS` names fewer) |
 | `make check-own` | the own checks: scan shift through every chain, no unknown output after reset, SLVT share, clock insertion and skew |
 | `make test-own-checks` | each own check run on a broken input, where it must fail |
 | `make cases` | the testbench's inputs in `tests/cases/`, from the reference model in `model/` |
@@ -117,6 +149,6 @@ The project needs the `signoff` command, which is its sign-off, and the synthesi
 - [doc/interface.rst](doc/interface.rst): ports, registers, the control handshake, table writes and resets
 - [doc/design_review.rst](doc/design_review.rst): the reviews of the plan, of the later pipeline change and of the signed-off layout, with the test or run that covers each finding
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with every hand-off view
-- [doc/release.rst](doc/release.rst): releases 1.3, 1.2, 1.1 and 1.0, their targets against their release runs, what was not judged and the weaknesses
-- [doc/units.rst](doc/units.rst): synthesized cells and flops by unit, written by `make units`
+- [doc/release.rst](doc/release.rst): releases 1.4, 1.3, 1.2, 1.1 and 1.0, their targets against their release runs, what was not judged and the weaknesses
+- [doc/units.rst](doc/units.rst): synthesized cells and flops by unit, written by `make units`, and [doc/units-r6.rst](doc/units-r6.rst), the derivative's against the base's, by `make units-r6`
 - [runs/](runs/): the table of runs (`runs/runs.csv`) and a record of each run that decided something
