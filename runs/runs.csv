@@ -95,3 +95,4 @@ r6-neg-2,2026-12-21,c6619c4,"sign-off bench (--only lock,design,bench) on two br
 ci-14,2026-12-21,367572a,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 15 min (893 s); the derivative's sources and bench included"
 release-1.4,2026-12-21,c6619c4,fresh clone with an empty build folder on a new machine: make signoff (six layouts to GDS and views; own checks; equivalence; six whole sign-off runs; spare trial) and make signoff-release,+47.5,0,+8.7,0,0,2702,46.7,"derivative r6 figures; make signoff exit 0 after 4,281 s; SIGNOFF PASS for base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31), grade (30) and derivative (29), record included; every figure equal to the recorded runs; DEFs and views equal to a second build on the same machine; trial +25.8 / +7.5 ps; all six release runs PASS; 112 min in all"
 ci-15,2026-12-21,c6619c4,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 31 min (1,877 s) on the release commit, beside the release run; a first try with the whole environment cleared stopped in 125 s on the unset FLOW_HOME"
+ci-16,2026-12-21,0914e92,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 11 min (631 s) on the release documentation, whose changes after c6619c4 are documents only"
