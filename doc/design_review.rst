@@ -372,7 +372,7 @@ The repack of the leaf word into four tables was reviewed before its RTL, in one
    * - R6-3
      - The derivative's section promised a table 15 write's acknowledge within 16 ``ctl_clk`` cycles whatever happened before it, against the Control port's 128-cycle bound for the first access after a reset that cut off a table write. A bench written from the first fails correct RTL, and RTL built to it would undo the fix of R2.
      - minor
-     - The derivative's section gives the same exception: 16 cycles, or 128 when the write is the first access after a reset that cut off a table write.
+     - The derivative's section gives the same exception: 16 cycles, or 128 when the write is the first access after a control reset.
      - the derivative's ``+test=ctl_reset``, table 15 after a control reset (a leaf write cut off in eight rounds, the table 15 write first after the reset within 128 cycles; 39 measured), and ``+test=registers`` (16 cycles in normal operation)
      - closed
    * - R6-4

@@ -63,7 +63,7 @@ Ports
      - 1
      - in
      - north
-     - control port clock, up to 250 MHz, asynchronous to ``core_clk``
+     - control port clock, up to 250 MHz or at any lower rate, and it may stop while ``ctl_rst_n`` is high; asynchronous to ``core_clk``
    * - ``ctl_rst_n``
      - 1
      - in
@@ -171,7 +171,7 @@ The tree has eleven levels. A level's table holds nodes, and the two partitions 
      - Index bits used
    * - 0
      - 2 (entry 0 is the root of partition 0, entry 1 the root of partition 1)
-     - \-
+     - \- (a write takes bit 0 of the entry)
    * - 1
      - 4
      - 1:0
@@ -254,11 +254,11 @@ The control port is a four-phase handshake on ``ctl_clk``:
 #. The master sets ``ctl_write``, ``ctl_addr`` and ``ctl_wdata`` and raises ``ctl_req``, and holds all four until it sees ``ctl_ack`` high.
 #. The block performs the access and raises ``ctl_ack``. For a read, ``ctl_rdata`` holds the register's value from the same edge. For a write, ``ctl_rdata`` is zero.
 #. The master drops ``ctl_req`` and may change the other inputs.
-#. The block drops ``ctl_ack`` and zeroes ``ctl_rdata``.
+#. The block drops ``ctl_ack`` and zeroes ``ctl_rdata`` at the edge after the one at which ``ctl_req`` is first sampled low.
 
 The control inputs may settle as late as 1.8 ns after a ``ctl_clk`` edge. The master raises ``ctl_req`` again only after ``ctl_ack`` has fallen. The block starts the next request only after the core side of the previous one has ended, so a new request can wait a few ``ctl_clk`` cycles before it is taken.
 
-A register access is acknowledged within 8 ``ctl_clk`` cycles of the edge at which ``ctl_req`` is first sampled high. The first access after a control reset or a core reset that cut off a table write waits in addition for that write to end, and is acknowledged within 128 ``ctl_clk`` cycles. A table write is acknowledged within 64 ``ctl_clk`` cycles (at 4 ns) when the keys keep to the limit of 126 in 253 cycles. The bound comes from the key limit: the two partitions of each key occupy a table's read stage for two cycles, so every window of 253 core cycles holds at least one cycle in which a given table is not read, and the write waits at most 253 core cycles (211 ns) for it. The crossings in both directions and the register stages add at most 40 ns. A lookup that has reached its leaf bucket does not read the tables of the levels after it, so a write to such a table does not wait for it. When every lookup in flight has reached its bucket before the written table's level, a table write is acknowledged within 16 ``ctl_clk`` cycles whatever the key rate.
+A register access is acknowledged within 8 ``ctl_clk`` cycles of the edge at which ``ctl_req`` is first sampled high. The first access after a control reset waits in addition for any table write that the reset cut off to end, and is acknowledged within 128 ``ctl_clk`` cycles. A table write is acknowledged within 64 ``ctl_clk`` cycles (at 4 ns) when the keys keep to the limit of 126 in 253 cycles. The bound comes from the key limit: the two partitions of each key occupy a table's read stage for two cycles, so every window of 253 core cycles holds at least one cycle in which a given table is not read, and the write waits at most 253 core cycles (211 ns) for it. The crossings in both directions and the register stages add at most 40 ns. A lookup that has reached its leaf bucket does not read the tables of the levels after it, so a write to such a table does not wait for it. When every lookup in flight has reached its bucket before the written table's level, a table write is acknowledged within 16 ``ctl_clk`` cycles whatever the key rate.
 
 A table write that a core reset cut off is started again once the core leaves reset, and is acknowledged within 65 ``ctl_clk`` cycles (at 4 ns) of the first ``ctl_clk`` edge after ``rst_n`` rises at the pin, when the keys sent before and after the reset keep to the limit of 126 in 253 cycles. The core logic runs again by core edge 5 after the rise (4.2 ns, see Resets). The request, which the master still holds high, then passes the core's two-flop synchronizer again in two core cycles (1.7 ns). The write waits at most 253 core cycles (211 ns) for a free cycle of its table as above, and the crossing back and the register stages add at most the 40 ns of a normal table write. In all, the acknowledge comes at most 257 ns after the rise, which is within 65 cycles of the first ``ctl_clk`` edge after it.
 
@@ -274,16 +274,16 @@ Registers
      - Description
    * - 0x00
      - ``ID``
-     - read
+     - read; writes are ignored
      - 0x4E504301 in the base revision, 0x4E504303 in the late revision, 0x4E504306 in the six-rule derivative. Bits 7:0 are the revision field (see Revisions)
    * - 0x01
      - ``STATUS``
      - read, write 1 to clear
-     - bit 0: key overrun (a key was dropped because it followed an accepted key by one cycle), bit 1: reserved, reads zero in the base revision (walk failure in the late revision and the six-rule derivative), bit 2: reads zero (write to an absent table in the six-rule derivative), other bits zero. A new overrun in the cycle of a write that clears bit 0 leaves it set
+     - bit 0: key overrun (a key was dropped because it followed an accepted key by one cycle), bit 1: reserved, reads zero in the base revision (walk failure in the late revision and the six-rule derivative), bit 2: reads zero (write to an absent table in the six-rule derivative), other bits zero. A key dropped at edge *n* sets bit 0 at edge *n* + 1, and a read of ``STATUS`` whose ``ctl_req`` is first sampled high after that edge returns it set. A new overrun in the cycle of a write that clears bit 0 leaves it set
    * - 0x02
      - ``COMMAND``
      - read, write
-     - 3:0 table, 15:8 entry, other bits zero. A write starts a table write
+     - 3:0 table, 15:8 entry, other bits read zero and are ignored on writes. A write starts a table write
    * - 0x08 to 0x0F
      - ``DATA0`` to ``DATA7``
      - read, write
@@ -307,7 +307,7 @@ Table writes
      - word of leaf table 0 to 4 (11 to 14 in the six-rule derivative, where 15 writes nothing)
      - ``DATA7`` to ``DATA0`` (bits 255:0)
 
-Writing ``COMMAND`` starts a table write of the staged word to the named entry, and the write is acknowledged only once the table holds the new word. Levels 0 to 2 are written at once. Every other table is written in the first cycle in which it is not read by a lookup. A key sampled after ``ctl_ack`` rises sees the new entry, and a lookup that is in flight during the write may see either the old or the new entry.
+Writing ``COMMAND`` starts a table write of the staged word to the named entry, and the write is acknowledged only once the table holds the new word. Levels 0 to 2 are written at once, and a write to them is acknowledged within 16 ``ctl_clk`` cycles whatever the key rate. Every other table is written in the first cycle in which it is not read by a lookup. A key sampled after ``ctl_ack`` rises sees the new entry, and a lookup that is in flight during the write may see either the old or the new entry.
 
 One command writes one whole table word. The tables have no write mask and cannot be read back, so a leaf write replaces one field of all eight rules of the bucket, and software keeps its own copy of every word it has written. A rule spans all five leaf tables, and its five words are written by five commands, between which hundreds of keys can pass. Every lookup must give the result of the old table or of the new one, so software changes the rule set of the eight-rule revisions only in these ways (the six-rule derivative has its own, under Six-rule derivative):
 
@@ -320,7 +320,7 @@ A live rule is never rewritten in place, one leaf table after another. While its
 Resets
 ------
 
-Each reset is synchronized into its own domain through two flops, and has its effect two edges after it is first sampled low. The resets act synchronously, so the domain's clock must run while its reset is low, for at least three edges. Let *A* be the first edge of the domain's clock at which the reset is sampled low and *B* the first at which it is sampled high again. The domain's logic is held in reset at edges *A* + 2 to *B* + 1 and runs from edge *B* + 2.
+Each reset is synchronized into its own domain through two flops, and has its effect two edges after it is first sampled low. The resets act synchronously, so the domain's clock must run while its reset is low, for at least three edges. Let *A* be the first edge of the domain's clock at which the reset is sampled low and *B* the first at which it is sampled high again. The domain's logic is held in reset at edges *A* + 2 to *B* + 1 and runs from edge *B* + 2. At power-up both resets are asserted, each for at least three edges of its running clock, and they may rise in either order.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -339,7 +339,9 @@ Core reset alone
    * - no request
      - none
    * - request not yet acknowledged by the core (waiting, or a table write waiting for a free cycle)
-     - the access is dropped and started again from the beginning after the reset, and acknowledged once it is done. A table write is then acknowledged within the bound given under Control port
+     - the access is dropped and started again from the beginning after the reset, and acknowledged once it is done. A table write is then acknowledged within the bound given under Control port. A register access is then acknowledged within 8 ``ctl_clk`` cycles of the later of its first sample and the first ``ctl_clk`` edge after ``rst_n`` rises at the pin
+   * - request first sampled while the core is held in reset
+     - performed once the core runs again, and acknowledged within the same bounds
    * - core acknowledge raised, ``ctl_req`` still high
      - the acknowledge and the read data stay until the request falls, and the handshake completes normally. The access is not repeated
    * - ``ctl_req`` dropped, acknowledge not yet fallen
@@ -350,7 +352,7 @@ Control reset alone
 
 - ``ctl_ack`` and ``ctl_rdata`` are low from edge *A* + 2 of ``ctl_clk``. The registered request is cleared.
 - ``ctl_req`` is ignored from edge *A* + 2 to edge *B* + 1. A request sampled at edge *A* or *A* + 1 may still be forwarded, and is then an access cut off by the reset. A request that is high at edge *B* + 2 or later is taken once the core side has ended any access that was cut off.
-- An access that the core had started completes without an acknowledge. An access cut off by a control reset may or may not have been performed, and software repeats it. It is never performed with other address or data than the master presented with its request, whatever the master drives while the control reset is asserted.
+- An access cut off by a control reset is never acknowledged. It may or may not have been performed, whatever the edge at which its request was first sampled, and software repeats it. It is never performed with other address or data than the master presented with its request, whatever the master drives while the control reset is asserted.
 - Lookups and the core registers are not affected.
 
 Revisions
@@ -441,7 +443,7 @@ The derivative has the late revision's function (ECO 1, ECO 2 and the revision f
      - 4 (11 to 14)
      - 1,536
 
-A ``COMMAND`` write that names table 15 writes nothing in the derivative and sets bit 2 of ``STATUS`` (write to an absent table). The bit stays set until software writes ``STATUS`` with bit 2 set, and a core reset clears it. A loader written for the eight-rule layout always writes table 15, so it finds the bit set after loading. The write does not wait for a free cycle, and is acknowledged within 16 ``ctl_clk`` cycles whatever the key rate, or within 128 when it is the first access after a reset that cut off a table write.
+A ``COMMAND`` write that names table 15 writes nothing in the derivative and sets bit 2 of ``STATUS`` (write to an absent table). The bit stays set until software writes ``STATUS`` with bit 2 set, and a core reset clears it. A loader written for the eight-rule layout always writes table 15, so it finds the bit set after loading. The write does not wait for a free cycle, and is acknowledged within 16 ``ctl_clk`` cycles whatever the key rate, or within 128 when it is the first access after a control reset.
 
 A bucket is word *b* of leaf tables 0 to 3, and each rule keeps the five 32-bit fields of the Leaf compare section, each in the bit order given there for its own table (source prefix, destination prefix, source port bounds, destination port bounds, and the field of leaf table 4 with the prefix lengths, protocol, wildcard, ECO 1's bit and rule ID). Slice *s* of a word is its bits 32\ *s* + 31 to 32\ *s*. Rule *t* (0 to 3) takes slices 0 to 4 of leaf table *t*, and rules 4 and 5 are split over two tables:
 
