@@ -10,6 +10,7 @@ include flow/eco.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all ci signoff signoff-function signoff-whole signoff-release signoff-layouts eco-function grade-functions ecos views cases \
+	check-handoff-constraints \
 	check-cases check-corner-factor units units-r6 views-eco2 views-eco3 views-g1400 views-r6 trial-spares
 
 all: flow-final
@@ -39,13 +40,20 @@ ecos: flow-final
 # every revision from a clean checkout to GDS and views, then the own checks and sign-off of each
 signoff: flow-final flow-views
 	$(MAKE) signoff-layouts
-	$(MAKE) check-own check-corner-factor test-own-checks flow-check-final flow-equivalence-final
+	$(MAKE) check-own check-corner-factor test-own-checks flow-check-final flow-equivalence-final check-handoff-constraints
 	for eco in $(ECOS); do $(MAKE) --no-print-directory eco-checks eco-check-final eco-equivalence ECO=$$eco || exit 1; done
 	for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory grade-checks grade-check-final grade-equivalence GRADE=$$grade || exit 1; \
 	done
 	$(MAKE) signoff-whole
 	$(MAKE) trial-spares
+
+# the hand-off SDC of each delivered product against its hand-off netlist
+HANDOFF_VIEWS = views views-eco3 views-g1400 views-r6
+check-handoff-constraints:
+	for views in $(HANDOFF_VIEWS); do \
+		$(MAKE) --no-print-directory -f flow/flow.mk check-views-constraints VIEWS_CHECK_DIR=$(PROJECT_ROOT)/build/$$views || exit 1; \
+	done
 
 # The late changes, the grade and the derivative start from independent inputs, so they are laid
 # out side by side, each make on its own and logged under build/. Each keeps its pinned thread count.

@@ -15,8 +15,15 @@ foreach {from to} {core_clk ctl_clk ctl_clk core_clk} {
   set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $tester_skew}]
 }
 
-# shift mode: the tester holds scan enable high
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the tester holds scan enable high. The constant goes on the scan registers' SE pins and not
+# on the port, since a clock gate whose SE pin is held high has no clock arc in the timer, and every
+# register behind it would then have no clock. The gates' SE pins are timed from the port below.
+set scan_register_se {}
+foreach pin [get_pins -hierarchical */SE] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend scan_register_se $pin }
+}
+if {![llength $scan_register_se]} { error "shift_mode.sdc: no scan register SE pin found" }
+set_case_analysis 1 $scan_register_se
 
 set key_in_delay [expr {0.4 * $core_period}]
 set result_out_delay [expr {0.4 * $core_period}]
@@ -58,6 +65,14 @@ foreach port [get_ports {scan_in[*]}] {
   if {[chain_clock $port] eq "ctl_clk"} { lappend ctl_scan_inputs [get_full_name $port] }
 }
 source [file join $here interfaces.sdc]
+
+# The tester holds scan_en through the shift, so it is timed like the reset ports: its wire to the
+# clock gates' SE pins, on both trees, is bounded from the pin by the crossing bound.
+set_input_delay {*}$core_outside 0 [get_ports scan_en]
+# bound of scan_en's wire, which the tester holds through the shift
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
+# no hold relation to scan_en, which the tester holds through the shift
+set_false_path -hold -from [get_ports scan_en]
 
 # With scan_en at 1 every scan flop loads SI, so the functional crossings between the two clocks carry
 # nothing into a D pin in shift. Only those D pins lose the hold check; chain hops end on SI and keep theirs.

@@ -52,10 +52,10 @@ The testbench runs are those of ``tb/nacrite_pce_tb.sv``, selected with ``+test=
      - the floorplan check ``scripts/check_floorplan.py`` in CI, the trial placement record (``runs/trial-place.rst``), and sign-off run signoff-2: outline 269.568 by 168.480 um, 46.0% at the start of placement (run signoff-3), leaf columns spanning the core height
      - closed
    * - R7
-     - The clock gates' test enable is ``scan_en``. Held at 1 in the flow, the timer passes no clock edge through the gates, and held at 0 it times no scan input, so the shift hops between clock-gate leaves (10 to 16 ps of hold margin at FF before skew) are never repaired and fail at sign-off.
+     - The clock gates' test enable is ``scan_en``. Held at 1, in the flow or in ``shift``, the timer passes no clock edge through the gates and the registers behind them have no clock, so the shift hops between clock-gate leaves (10 to 16 ps of hold margin at FF before skew) are never repaired in the flow and never timed at sign-off.
      - serious
-     - The flow's constraints leave ``scan_en`` free so that the hops are timed and hold-repaired. Only the sign-off modes hold it.
-     - sign-off timing in ``shift`` at SS, TT and FF in run signoff-2 (hold +6.8 ps at FF), and ``make check-scan`` through all eight chains of the final netlist
+     - The flow's constraints leave ``scan_en`` free so that the hops are timed and hold-repaired. Only the sign-off modes hold it: ``func`` on the port at 0, ``shift`` on the scan registers' SE pins at 1 and never on a clock gate's, whose clock arc the timer would turn off.
+     - sign-off timing in ``shift`` at SS, TT and FF with every register clocked (run release-1.5: every SI pin timed for setup and hold; hold +7.1 ps at FF in the base, chain hops +8.1 ps), the constraint check on every layout's final netlist and hand-off SDC and in CI, seen to fail on the constraints that held the port (run sdc-before), and ``make check-scan`` through all eight chains of the final netlist
      - closed
    * - R8
      - Keys A and B are sampled at edges 0 and 2. Level 3's key register takes A at edge 7, and with its gate on the stage valid it loads again at edge 8 and takes B, so A's partition 1 compare at level 3 tests B's field.

@@ -91,7 +91,7 @@ The budgets are the specification's, and every one is measured against the mean 
      - 1.8 ns output delay
      - 2.2 ns from the pin registers
 
-The minimum delay is zero on every port. The budgets assume a ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each output. In shift, every port's budget is 40% of the 10 ns period.
+The minimum delay is zero on every port. The budgets assume a ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each output. In shift, every port's budget is 40% of the 10 ns period, but for the reset ports and ``scan_en``, which the tester holds through the shift: their wires are bounded from the pin by the crossing bound of one core period, with no hold relation.
 
 Resets
 ------

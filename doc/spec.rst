@@ -489,9 +489,9 @@ Scan
 
 All flops are replaced by scan flops after the floorplan, and placement stitches them into eight chains of near equal length after the first global placement. Once the clock tree is built, each chain's core clock flops are put in the order of a walk of the tree (Chain order). The 4,911 flops of the frozen RTL make chains of 613 to 614 flops, and the spare flops stay off the chains until a change takes one (Spare cells). A chain that crosses from ``ctl_clk`` to ``core_clk`` does so through a lockup latch, to absorb the skew between the two trees. No chain ends on a synchronizer's first stage, because that flop samples another domain and its captured value can be metastable. In ``shift`` both clocks run at 10 ns from the tester with ``scan_en`` at 1, and the clock gates are open through their test enable. Reset is synchronous everywhere, so scan needs no reset bypass.
 
-The tester drives both clock pins from one clock in ``shift``, and their rising edges may be up to 100 ps apart at the pins. The ``shift`` constraints therefore time the two clocks as one, with 100 ps added to the uncertainty between them, so that every chain hop between the trees, the lockup latches included, has a setup and a hold check at every corner. The functional crossings into D pins are the only paths between the clocks without a hold check in ``shift``, because with ``scan_en`` at 1 every scan flop loads SI. The crossing bounds of ``func`` (``constraints/crossings.sdc``) are not read in ``shift``.
+The tester drives both clock pins from one clock in ``shift``, and their rising edges may be up to 100 ps apart at the pins. The ``shift`` constraints therefore time the two clocks as one, with 100 ps added to the uncertainty between them, so that every chain hop between the trees, the lockup latches included, has a setup and a hold check at every corner. The functional crossings into D pins are the only paths between the clocks without a hold check in ``shift``, because with ``scan_en`` at 1 every scan flop loads SI, besides ``scan_en`` itself, which is held through the shift (below). The crossing bounds of ``func`` (``constraints/crossings.sdc``) are not read in ``shift``.
 
-The flow's constraints leave ``scan_en`` free, so that each hop from a scan output to the next scan input is timed and hold-repaired with the functional paths. Only the sign-off modes hold it, at 0 in ``func`` and at 1 in ``shift``. Held at 0, the scan inputs are not timed. Held at 1 in the flow, the timer passes no clock edge through the clock gates and leaves the gated registers untimed in shift (R7).
+The flow's constraints leave ``scan_en`` free, so that each hop from a scan output to the next scan input is timed and hold-repaired with the functional paths. Only the sign-off modes hold it. ``func`` holds the port at 0, and the SI pins keep their checks there, so every hop within one clock is timed in ``func`` too. ``shift`` holds the scan registers' SE pins at 1 and not the port, because sign-off's timer turns off the clock arc of a clock gate whose SE pin is held constant, and every register behind that gate would have no clock (R7). The tester holds ``scan_en`` through the shift, so in ``shift`` it is timed like the reset ports: its wire to the clock gates' SE pins, on both trees, is bounded from the pin by the crossing bound (833 ps, 714 ps in the grade), with no hold relation. The constraint check fails on any register without a clock and any unconstrained endpoint in ``flow``, ``func`` and ``shift``: on the placed netlist in CI (``flow-sdc-check``), on each layout's final netlist (``check-constraints``, one of the own checks) and on each hand-off SDC (``check-handoff-constraints``).
 
 Chain order
 ~~~~~~~~~~~

@@ -167,5 +167,68 @@ flow-early:
 flow-ci: flow-floorplan
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-orfs-global-place
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-defs
-	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-sdc-check flow-check-floorplan flow-check-floorplan-test flow-equivalence flow-early \
-		LAST_STAGE=$(CI_STAGE)
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-sdc-check flow-sdc-check-test flow-check-floorplan flow-check-floorplan-test \
+		flow-equivalence flow-early LAST_STAGE=$(CI_STAGE)
+
+# Constraints of every mode against a netlist, in the timer that sign-off times each mode with
+# (OpenSTA): every register and latch has a clock, every endpoint has a constraint, and every object
+# the constraints name exists. Any of these fails the check, in every mode. The router's own timer
+# is not used here, since it keeps a clock gate's clock arc when the gate's SE pin is held constant,
+# where sign-off's timer turns the arc off and leaves the registers behind the gate without a clock.
+SDC_CHECK_MODES ?= flow func shift
+SDC_CHECK_NETLIST ?= $(DEF_DIR)/$(LAST_STAGE).v
+SDC_CHECK_DIR ?= $(FLOW_BUILD)/sdc_check
+SDC_CHECK_SDC_DIR ?= $(MODE_SDC_DIR)
+SDC_CHECK_SDC_PREFIX ?=
+.PHONY: flow-sdc-check flow-sdc-check-test check-constraints check-views-constraints
+flow-sdc-check:
+	@test -f "$(SDC_CHECK_NETLIST)" || { echo "error: no netlist for the constraint check: '$(SDC_CHECK_NETLIST)'"; exit 1; }
+	rm -rf $(SDC_CHECK_DIR) && mkdir -p $(SDC_CHECK_DIR)
+	@status=0; for mode in $(SDC_CHECK_MODES); do \
+		log=$(SDC_CHECK_DIR)/$$mode.log; \
+		NETLIST=$(SDC_CHECK_NETLIST) SDC=$(SDC_CHECK_SDC_DIR)/$(SDC_CHECK_SDC_PREFIX)$$mode.sdc MODE=$$mode REPORT_DIR=$(SDC_CHECK_DIR) \
+			sta -no_init -no_splash -exit $(FLOW_DIR)/sdc_check.tcl > $$log 2>&1; \
+		if ! grep -q "^sdc_check: $$mode checked" $$log; then \
+			tail -5 $$log; echo "error: the constraint check of $$mode did not run to its end"; status=1; continue; fi; \
+		if grep -E "Warning.*\.sdc line [0-9]+.*(not found|does nothing|matches nothing)" $$log; then \
+			echo "error: the constraints of $$mode name objects that do not exist"; status=1; fi; \
+		for kind in unclocked unconstrained; do \
+			report=$(SDC_CHECK_DIR)/$$mode.$$kind.txt; \
+			if [ ! -f $$report ]; then echo "error: no $$kind report for $$mode"; status=1; \
+			elif [ -s $$report ]; then head -4 $$report; \
+				echo "error: $$mode: $$(grep -c . $$report) lines in the $$kind report ($$report)"; status=1; fi; \
+		done; \
+	done; \
+	if [ $$status = 0 ]; then echo "constraints of $(SDC_CHECK_MODES) on $(notdir $(SDC_CHECK_NETLIST)): every register clocked, every endpoint constrained"; fi; \
+	exit $$status
+
+# the same check on the final netlist of the layout in FLOW_BUILD, one of the own checks
+check-constraints:
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk flow-sdc-check SDC_CHECK_NETLIST=$(FINAL_DIR)/nacrite_pce.v \
+		SDC_CHECK_DIR=$(FLOW_BUILD)/sdc_check_final
+
+# the same check on a product's hand-off views: their netlist with the SDC of each sign-off mode
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
+check-views-constraints:
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk flow-sdc-check SDC_CHECK_NETLIST=$(VIEWS_CHECK_DIR)/nacrite_pce.v \
+		SDC_CHECK_SDC_DIR=$(VIEWS_CHECK_DIR) SDC_CHECK_SDC_PREFIX=nacrite_pce_ SDC_CHECK_MODES="func shift" \
+		SDC_CHECK_DIR=$(PROJECT_ROOT)/build/sdc_check/$(notdir $(VIEWS_CHECK_DIR))
+
+# The check is seen to fail on a copy of the constraints whose shift mode holds the scan_en port at 1,
+# which turns off every clock gate's clock arc in sign-off's timer.
+SDC_CHECK_TEST_DIR = $(FLOW_BUILD)/sdc_check_test
+flow-sdc-check-test:
+	rm -rf $(SDC_CHECK_TEST_DIR) && mkdir -p $(SDC_CHECK_TEST_DIR)/constraints
+	cp $(PROJECT_ROOT)/constraints/*.sdc $(SDC_CHECK_TEST_DIR)/constraints/
+	sed -i 's/^set_case_analysis 1 \$$scan_register_se$$/set_case_analysis 1 [get_ports scan_en]/' \
+		$(SDC_CHECK_TEST_DIR)/constraints/shift_mode.sdc
+	@grep -q "^set_case_analysis 1 \[get_ports scan_en\]$$" $(SDC_CHECK_TEST_DIR)/constraints/shift_mode.sdc \
+		|| { echo "error: the broken copy of the shift constraints was not made"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk flow-sdc-check SDC_CHECK_MODES=shift \
+		SDC_CHECK_SDC_DIR=$(SDC_CHECK_TEST_DIR)/constraints SDC_CHECK_DIR=$(SDC_CHECK_TEST_DIR)/check \
+		> $(SDC_CHECK_TEST_DIR)/check.log 2>&1; then \
+		echo "error: the constraint check passed shift constraints that hold scan_en at 1 on the port"; exit 1; fi
+	@test -s $(SDC_CHECK_TEST_DIR)/check/shift.unconstrained.txt \
+		|| { tail -5 $(SDC_CHECK_TEST_DIR)/check.log; echo "error: the constraint check failed for another reason"; exit 1; }
+	@echo "constraint check seen to fail on the broken shift constraints: $$(grep -c . $(SDC_CHECK_TEST_DIR)/check/shift.unconstrained.txt) report lines"
+

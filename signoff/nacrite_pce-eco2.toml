@@ -12,7 +12,7 @@ gds = "build/eco2/final/nacrite_pce.gds"
 start = "build/eco1/final/nacrite_pce.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-except = ["u_level10.u_logic.left_child_q*", "u_level10.u_logic.right_child_q*", "u_leaf.*_fail*", "u_resolve.*_fail*", "u_control.failure_flag*"]
+except = ["u_level10.u_logic.left_child_q[8]*", "u_level10.u_logic.right_child_q[8]*", "u_leaf.*_fail*", "u_resolve.*_fail*", "u_control.failure_flag*"]
 reason = "the ten flops of ECO 2 join the clock leaves of the level 10 node register, the partition bits, the waiting bucket and the overrun flag"
 
 [[goal]]

@@ -12,8 +12,8 @@ gds = "build/trial1/final/nacrite_pce.gds"
 start = "build/flow/final/nacrite_pce.def"
 keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-except = ["spare_*"]
-reason = "spare flops taken for the reserved bits move to the clock-gate leaf of the rule's other info flops"
+except = ["spare_l08_0_sdfhx1", "spare_l08_1_sdfhx1", "spare_g29_0_sdfhx1", "spare_l06_0_sdfhx1", "spare_l06_1_sdfhx1", "spare_g25_0_sdfhx1", "spare_l07_0_sdfhx1"]
+reason = "the seven spare flops that the trial takes for reserved bits 1 to 7 move to the clock-gate leaf of the rule's other info flops; bit 0's spare is on that leaf already"
 
 [[goal]]
 figure = "cells_added"
