@@ -24,7 +24,7 @@ SIMULATE = timeout $(CHECK_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps --t
 .PHONY: check-own check-scan check-xprop check-xprop-rtl check-xprop-netlist check-vt check-clocks test-own-checks
 
 # every check runs, and the target fails if any of them failed
-OWN_CHECKS = check-scan check-xprop check-vt check-clocks
+OWN_CHECKS = check-scan check-xprop check-vt check-clocks check-constraints
 check-own:
 	@failed=""; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \

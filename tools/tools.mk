@@ -153,20 +153,6 @@ flow-defs:
 		fi; \
 	done
 
-# constraints of every mode against the placed netlist
-.PHONY: flow-sdc-check
-flow-sdc-check:
-	mkdir -p $(FLOW_BUILD)/sdc_check
-	for mode in flow func shift; do \
-		ODB=$(ORFS_RESULTS)/$(LAST_STAGE).odb SDC=$(MODE_SDC_DIR)/$$mode.sdc \
-			REPORT=$(FLOW_BUILD)/sdc_check/$$mode.setup.txt \
-			$(ROUTER) $(PROJECT_ROOT)/flow/sdc_check.tcl > $(FLOW_BUILD)/sdc_check/$$mode.log 2>&1 || exit 1; \
-		if grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)" $(FLOW_BUILD)/sdc_check/$$mode.log; then \
-			echo "error: constraints of $$mode name objects that do not exist"; exit 1; fi; \
-	done
-	@if [ -s $(FLOW_BUILD)/sdc_check/flow.setup.txt ]; then cat $(FLOW_BUILD)/sdc_check/flow.setup.txt; \
-		echo "error: the flow constraints leave endpoints untimed"; exit 1; fi
-
 # placed timing at the slow corner, by mode
 TIMING_MODES ?= func flow
 .PHONY: flow-timing
