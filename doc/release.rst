@@ -1,6 +1,107 @@
 Nacrite-PCE releases
 ====================
 
+Release 1.5
+-----------
+
+Release 1.5 hands off the four products of release 1.4, the base revision, the late revision (ECO 3), the 1.4 GHz grade and the six-rule derivative, with their layouts unchanged: the flow reads neither the ``shift`` constraints nor the sign-off configurations, and every figure but the ``shift`` mode's equals release 1.4's. The design files, constraints and scripts of the release are those of commit 135e85c, from which run release-1.5 rebuilt and signed off every product in a fresh clone with an empty build folder (runs/release-1.5.rst). The runs that found and mended the two faults below are in runs/shift.rst.
+
+- The ``shift`` constraints hold ``scan_en`` at 1 on the scan registers' SE pins and not on the port. Held on the port, the constant also reached every clock gate's SE pin, and sign-off's timer turns off the clock arc of such a gate, so no register behind a gate had a clock in ``shift``. Every chain hop, the lockup latches included, now has a setup and a hold check at every corner. ``scan_en`` itself, which the tester holds through the shift, is bounded from the pin by the crossing bound with no hold check, as the reset ports are (the specification, Scan).
+- The constraint check runs in the timer that sign-off times each mode with, and fails on any register without a clock, any unconstrained endpoint or any name that matches nothing, in ``flow``, ``func`` and ``shift``: on the placed netlist in CI, on every layout's final netlist among the own checks, and on the hand-off SDC of each product. On release 1.4's constraints it fails on all six layouts.
+- ECO 2's frozen exception names only the two flops that ECO 2 adds to level 10's node register, where it also covered the 16 flops of bits 0 to 7 of the frozen base. The spare trial's exception names only the seven spare flops whose clock it moves, where it covered all 432 spare cells.
+- The interface specification states eleven outcomes and bounds that a reader had to guess, among them the edge at which ``ctl_ack`` falls, the bound on a register access across a core reset, the power-up resets and the 128-cycle bound, which is for the first access after a control reset only. The block already did what the words now say.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below is from run release-1.5. The scan shift target is 100 MHz with 8 chains and both clock pins driven by the tester within 100 ps of each other, with every register timed, at SS, TT and FF.
+
+.. list-table:: ``shift`` against run release-1.5 (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Figure
+     - base
+     - ECO 1
+     - ECO 2
+     - ECO 3
+     - grade
+     - derivative
+   * - setup at SS, worst (``scan_en`` to a clock gate under the crossing bound)
+     - +155.9
+     - +154.6
+     - +154.5
+     - +155.2
+     - +99.5
+     - +236.1
+   * - setup at SS, worst from a register
+     - +4,773.0
+     - +4,773.1
+     - +4,772.8
+     - +4,772.8
+     - +4,857.5
+     - +4,866.5
+   * - hold at FF, worst
+     - +7.1
+     - +7.6
+     - +5.7
+     - +5.7
+     - +8.5
+     - +8.7
+   * - hold at FF, chain hop into an SI pin
+     - +8.1
+     - +8.1
+     - +8.1
+     - +8.1
+     - +8.5
+     - +8.7
+   * - hold at FF, into a lockup latch
+     - +19.0
+     - +19.0
+     - +19.0
+     - +19.0
+     - +17.0
+     - +19.2
+   * - SI pins timed for setup and hold
+     - 4,911
+     - 4,919
+     - 4,929
+     - 4,929
+     - 4,929
+     - 4,588
+   * - sign-off's timed endpoints, exceptions, excepted endpoints
+     - 24,018, 13, 718
+     - 24,050, 13, 718
+     - 24,090, 13, 718
+     - 24,090, 13, 718
+     - 24,117, 13, 772
+     - 22,140, 13, 658
+
+Every other figure of the six sign-off runs, the ``func`` mode's setup and hold among them, equals that of release 1.4 to the digits recorded in ``runs/signoff.csv``, and the tables of the Release 1.4 section hold for release 1.5 but for their ``shift`` rows.
+
+Correction to releases 1.0 to 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``shift`` figures of releases 1.0 to 1.4 (for the base of release 1.4, setup +474.5 ps and hold +7.1 ps) timed only the registers on ungated clock leaves and the reset ports' bounds: the setup figure was ``rst_n`` into its synchronizer. Sign-off's checks passed those constraints, under which its own timer left 9,749 endpoints of the base unconstrained in ``shift`` (4,793 SI and 3,129 D pins, 1,792 macro write-data pins, 35 output ports). The hand-off ``nacrite_pce_shift.sdc`` of every product carried the same fault, so chip integration timing scan shift from it would have checked nothing behind a gate. The worst ``shift`` hold was the same then as now, since ``func`` times every chain hop within one clock. ECO 2's frozen check of releases 1.0 to 1.4 would not have flagged a move of bits 0 to 7 of level 10's child registers or of their clock sinks; the recorded ECO 2 figures show no move (0 cells moved). No layout and no other verdict of those releases is affected.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+In run release-1.5, ``make signoff`` exited with status 0 after 44 minutes (2,649 s), with SIGNOFF PASS for the base revision (29 checks passed), ECO 1 (30), ECO 2 (30, with its narrowed frozen check), ECO 3 (31, with its frozen check and its fault), the grade (30, with its frozen check against the base) and the derivative (29), each with the lock and record checks, and the spare trial met setup (+25.8 ps) and hold (+7.5 ps) with its frozen check clean. The constraint check passed on every final netlist and on the four hand-off SDC files. ``make signoff-release`` then passed on each configuration with nothing open, in 33 minutes; the run took 77 minutes in all. The lines of the reports are in runs/release-1.5.rst. ``signoff/pending`` is empty, the bench is the locked copy, and the locked limits are copied unchanged. CI (``.ci/run`` on a fresh clone with an empty HOME) passed on commit 135e85c in 9 minutes (run ci-17).
+
+Not judged
+~~~~~~~~~~
+
+- As in release 1.4: antenna rules (the kit has none), DRC outside the windows drawn, the SRAMs' own timing beyond their views, LVS below the cells, glitch power, crossings beyond their structure, equivalence with ``scan_en`` at 1, and the spare trial beyond sign-off's timing and frozen checks; only one floorplan of the derivative was laid out.
+- The ``shift`` mode class by class beyond the worst chain hop, lockup latch and ``scan_en`` wire of each product given above; sign-off's slack check judged it whole.
+- ``scan_en``'s change between shift and capture: in ``shift`` the port is bounded from the pin and has no hold check, since the tester holds it through the shift.
+
+Weaknesses
+~~~~~~~~~~
+
+- Sign-off's checks passed the ``shift`` constraints of releases 1.0 to 1.4. The project's constraint check stands in for that case, in every mode and on every layout and hand-off SDC.
+- Those of release 1.4, unchanged: margins that rest on measured spreads; the table clock plan in the derivative only; the derivative's clock skew of 32.6 ps; its random cases that hit less often; the 1.2 GHz revisions' macro hold margin in every repair; the hold repair on ideal clocks at placement; ECO 1's margin on the base's reserve; the spare islands' share and no spare flop on ``ctl_clk``; power recovery left out; two surviving mutants; a walk failure and a ``STATUS`` clear in the same cycle; the restarted-write bound that the bench never nears.
+
 Release 1.4
 -----------
 

@@ -96,3 +96,8 @@ ci-14,2026-12-21,367572a,fresh clone: .ci/run with an empty HOME (make ci),place
 release-1.4,2026-12-21,c6619c4,fresh clone with an empty build folder on a new machine: make signoff (six layouts to GDS and views; own checks; equivalence; six whole sign-off runs; spare trial) and make signoff-release,+47.5,0,+8.7,0,0,2702,46.7,"derivative r6 figures; make signoff exit 0 after 4,281 s; SIGNOFF PASS for base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31), grade (30) and derivative (29), record included; every figure equal to the recorded runs; DEFs and views equal to a second build on the same machine; trial +25.8 / +7.5 ps; all six release runs PASS; 112 min in all"
 ci-15,2026-12-21,c6619c4,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 31 min (1,877 s) on the release commit, beside the release run; a first try with the whole environment cleared stopped in 125 s on the unset FLOW_HOME"
 ci-16,2026-12-21,0914e92,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 11 min (631 s) on the release documentation, whose changes after c6619c4 are documents only"
+sdc-before,2026-12-21,d2dfc99 (constraints of release 1.4) with the new constraint check,final layouts (constraint check only),,,,,,,,"the constraint check in OpenSTA fails in shift on all six final netlists (9,128 to 9,760 unconstrained endpoints; 9,749 in the base) and on the four hand-off SDC files; the router's check_setup printed nothing on the base's clock tree stage"
+shift-1,2026-12-21,d9cef0c and 135e85c (working tree before commit),make signoff in the project's checkout (six layouts; own checks; equivalence; six whole sign-off runs),+25.8,0,+7.1,0,0,2982,47.0,"base figures; shift constraint on the scan registers' SE pins, scan_en bounded like the reset ports; three earlier forms stopped at sign-off (exceptions and crossing checks, the 833 ps bound, the port budget); every check passed on all six but the record (exceptions 11 to 13, excepted endpoints 242 to 718, timed endpoints 23,780 to 24,018), renewed by signoff --record; shift setup +155.9 ps (scan_en), hold +7.1 ps, chain hops +8.1 ps"
+ci-17,2026-12-21,135e85c,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 9 min (563 s) beside run release-1.5; the constraint check of flow, func and shift on the placed netlist clean, and seen to fail on the copy that holds scan_en on the port (9,750 report lines)"
+release-1.5a,2026-12-21,135e85c,fresh clone under /var/cache with an empty build folder: make signoff,make signoff (six layouts; own checks; equivalence; six whole sign-off runs; spare trial),+25.8,0,+7.1,0,0,2982,47.0,"make signoff exit 0; SIGNOFF PASS for all six with the lock check not applicable (no locked files beside a clone outside the project's parent folder); stopped during make signoff-release and begun again as release-1.5; figures and DEFs equal release-1.5's"
+release-1.5,2026-12-22,135e85c,fresh clone beside the project with an empty build folder: make signoff (six layouts to GDS and views; own checks with the constraint check; hand-off SDC checks; equivalence; six whole sign-off runs; spare trial) and make signoff-release,+25.8,0,+7.1,0,0,2982,47.0,"base figures; make signoff exit 0 after 2,649 s; SIGNOFF PASS for base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31), grade (30) and derivative (29), lock and record included; shift setup +155.9 ps (scan_en under the 833 ps bound), hold +7.1 ps; every figure but shift setup equal to release-1.4; DEFs equal to shift-1; trial +25.8 / +7.5 ps; make signoff-release PASS on all six in 1,978 s; 4,627 s in all"

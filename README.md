@@ -10,7 +10,9 @@ The picture is written by `make flow-routed-picture` from the routed base layout
 
 Four revisions are built: the base revision, ECO 1 (the rule's reserved bit inverts the destination port range) on top of it, ECO 2 (a walk that leaves level 10 without a bucket returns a miss and sets a sticky flag) on top of ECO 1, and ECO 3 (`ID` reads 0x4E504303, so that software can tell the revisions apart) on top of ECO 2. The base revision and ECO 3, the late revision, are handed off, from release 1.3 the 1.4 GHz grade of the late revision as well, and from release 1.4 the six-rule derivative. The base layout holds 386 spare cells in 46 islands, and ECO 3 was made from two of them in metal and vias only. Each late change is a script on the routed database of the revision before it, with its RTL and test changes as patches in `eco/`, and has its own sign-off configuration with the same limits and a frozen table. The fakeram macros have a typical-only Liberty view, so their arcs are scaled by corner factors taken from the kit's cells (the specification, Macro corner factors), and every figure that rests on those views (SRAM paths, power, IR drop) is an estimate.
 
-Release 1.4 adds the six-rule derivative `nacrite_pce-r6`: the late revision's function with six rules per bucket, its 960-bit leaf word sliced by rule over four `fakeram7_256x256` tables, 12 macros in all, laid out at 1.2 GHz on an outline of its own, 250.128 x 156.330 um ([doc/release.rst](doc/release.rst)). It holds 1,536 rule slots against 2,048, reads `ID` 0x4E504306, and flags a write to its absent fifth leaf table in `STATUS` bit 2, so that a loader written for eight rules sees its mistake (the interface specification, Six-rule derivative). Its change set and its bench are patches of their own over the late changes' (`eco/r6`), and the locked bench is unchanged. Its floorplan was designed from its data flow (the specification, Six-rule derivative), and each table's clock hangs on the branch of the registers that capture its read data, which the trace of release 1.3 found to be the cause of level 3's late table clock ([runs/trace-1.3.rst](runs/trace-1.3.rst), [runs/r6.rst](runs/r6.rst)). The 1.4 GHz grade of release 1.3 has 700 M lookup slots a second, against 600 M at 1.2 GHz; it is built and signed off as before. The figures below come from run release-1.4, `make signoff` in a fresh clone of commit c6619c4 with an empty build folder, on a machine new to the project, which rebuilt all six layouts from synthesis to GDS and views, passed the own checks and the equivalence proof of each, ended in SIGNOFF PASS for the base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31), the grade (30) and the derivative (29), record checks included, and ran the spare trial; it exited with status 0 after 71 minutes. Every sign-off figure of the base, the late changes and the grade equals that of releases 1.2 and 1.3, so none of them moved. `make signoff-release` then passed on all six ([runs/release-1.4.rst](runs/release-1.4.rst)), and CI passed on the release commit in 31 minutes (run ci-15). Releases 1.3, 1.2, 1.1 and 1.0 stay described, with their own commits and runs, in the same file.
+Release 1.4 adds the six-rule derivative `nacrite_pce-r6`: the late revision's function with six rules per bucket, its 960-bit leaf word sliced by rule over four `fakeram7_256x256` tables, 12 macros in all, laid out at 1.2 GHz on an outline of its own, 250.128 x 156.330 um ([doc/release.rst](doc/release.rst)). It holds 1,536 rule slots against 2,048, reads `ID` 0x4E504306, and flags a write to its absent fifth leaf table in `STATUS` bit 2, so that a loader written for eight rules sees its mistake (the interface specification, Six-rule derivative). Its change set and its bench are patches of their own over the late changes' (`eco/r6`), and the locked bench is unchanged. Its floorplan was designed from its data flow (the specification, Six-rule derivative), and each table's clock hangs on the branch of the registers that capture its read data, which the trace of release 1.3 found to be the cause of level 3's late table clock ([runs/trace-1.3.rst](runs/trace-1.3.rst), [runs/r6.rst](runs/r6.rst)). The 1.4 GHz grade of release 1.3 has 700 M lookup slots a second, against 600 M at 1.2 GHz; it is built and signed off as before. Releases 1.4, 1.3, 1.2, 1.1 and 1.0 stay described, with their own commits and runs, in the same file.
+
+Release 1.5 changes no layout. Its `shift` constraints hold `scan_en` at 1 on the scan registers' SE pins and not on the port, because sign-off's timer turns off the clock arc of a clock gate whose SE pin is held constant: up to release 1.4 no register behind a gate had a clock in `shift`, 9,749 endpoints of the base were left unconstrained there, and the scan shift figures measured only the ungated registers and the reset ports' bounds ([runs/shift.rst](runs/shift.rst)). Now every chain hop, the lockup latches included, has a setup and a hold check at every corner. The constraint check fails on any register without a clock, any unconstrained endpoint or any name that matches nothing, in every mode, on the placed netlist in CI, on every layout's final netlist and on each hand-off SDC. ECO 2's frozen exception names only the two flops that ECO 2 adds, where it also covered 16 registers of the base. The figures below come from run release-1.5, `make signoff` in a fresh clone of commit 135e85c with an empty build folder, which rebuilt all six layouts from synthesis to GDS and views, passed the own checks and the equivalence proof of each, ended in SIGNOFF PASS for the base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31), the grade (30) and the derivative (29), lock and record checks included, and ran the spare trial; it exited with status 0 after 44 minutes, and `make signoff-release` then passed on all six ([runs/release-1.5.rst](runs/release-1.5.rst)). Every figure but the `shift` mode's equals release 1.4's.
 
 The derivative against the late revision of release 1.2:
 
@@ -18,7 +20,7 @@ The derivative against the late revision of release 1.2:
 |---|---|---|---|
 | core clock, setup | 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05 | +47.5 ps (estimate): read cycle +47.5, child cycle +73.8, flop levels +53.1, rule match +97.4, leaf read +478.7, macros' write data +231.6, chip enable +87.8, crossings +96.3 | +25.9 ps (estimate): read cycle +25.9, child cycle +54.8, flop levels +45.7, rule match +53.6 |
 | hold | at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95 | +8.7 ps (estimate) in both modes | +5.7 ps (estimate) |
-| scan shift | 100 MHz, 8 chains, tester pin skew 100 ps | setup +433 ps, hold +8.7 ps; chains of 573 to 574 flops | setup +474 ps, hold +5.7 ps; 613 to 621 flops |
+| scan shift | 100 MHz, 8 chains, tester pin skew 100 ps, every register timed | setup +236.1 ps (`scan_en` under the 833 ps bound), hold +8.7 ps, chain hops +8.7 ps; chains of 573 to 574 flops | setup +155.2 ps, hold +5.7 ps; 613 to 621 flops |
 | port budgets | key in 340 ps, result out 420 ps, control 1.8 ns | met: key +235.4 ps, result +158.0 ps; port registers within 16.7 ps of the mean arrival | met; 7.9 ps |
 | throughput, latency | at least 595 M lookups/s, 30 cycles | 597.9 M/s, 30 | 597.9 M/s, 30 |
 | rule slots, macros | six rules in four leaf tables | 1,536, 12 macros | 2,048, 13 macros |
@@ -40,7 +42,7 @@ The base revision, ECO 1 to ECO 3 and the grade:
 |---|---|---|---|---|---|
 | core clock, setup | 833 ps at SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05 | +25.8 ps (estimate) | +25.8 ps (estimate); rule match +53.6 ps | +25.9 ps (estimate) | +25.9 ps (estimate) |
 | hold | at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95 | +7.1 ps (estimate) | +7.6 ps (estimate) | +5.7 ps (estimate) | +5.7 ps (estimate) |
-| scan shift | 100 MHz, 8 chains, both clock pins from the tester within 100 ps | setup +475 ps, hold +7.1 ps, lockup latches included; chains of 613 to 614 flops in clock tree order, spare flops off the chains | setup +473 ps; 613 to 620 flops | setup +473 ps; 613 to 621 flops | setup +474 ps; 613 to 621 flops |
+| scan shift | 100 MHz, 8 chains, both clock pins from the tester within 100 ps, every register timed | setup +155.9 ps (`scan_en` to a clock gate under the 833 ps bound), hold +7.1 ps, chain hops +8.1 ps, lockup latches +19.0 ps; chains of 613 to 614 flops in clock tree order, spare flops off the chains | setup +154.6 ps, hold +7.6 ps; 613 to 620 flops | setup +154.5 ps, hold +5.7 ps; 613 to 621 flops | setup +155.2 ps, hold +5.7 ps; 613 to 621 flops |
 | control clock | 250 MHz, asynchronous | every crossing bounded by 833 ps and listed | same | same | same |
 | port budgets | key in 340 ps, result out 420 ps, control 1.8 ns | met; port registers within 8.0 ps of the mean arrival | met, 7.9 ps | met, 7.9 ps | met, 7.9 ps |
 | throughput | at least 595 M lookups/s | 597.9 M/s at 126 keys in 253 cycles | 597.9 M/s | 597.9 M/s | 597.9 M/s |
@@ -68,7 +70,7 @@ The grade against the late revision of release 1.2:
 |---|---|---|---|
 | core clock, setup | 714 ps for the grade, 833 ps for the revisions; SS, 0.63 V, 100 C, 25 ps uncertainty, 5% OCV, macro arcs at 1.44 x 1.05 | +19.8 ps (estimate): read cycle +19.8, child cycle +26.8, flop levels +22.2, rule match +36.1, macros' write data +46.0, chip enable +37.0 | +25.9 ps (estimate) |
 | hold | at FF too, 8 ps uncertainty, macro arcs at 0.73 x 0.95 | +8.5 ps (estimate) in both modes | +5.7 ps (estimate) |
-| scan shift | 100 MHz, 8 chains, tester pin skew 100 ps | setup +379 ps, hold +8.5 ps; chains of 616 to 617 flops | setup +474 ps, hold +5.7 ps |
+| scan shift | 100 MHz, 8 chains, tester pin skew 100 ps, every register timed | setup +99.5 ps (`scan_en` under the 714 ps bound), hold +8.5 ps, chain hops +8.5 ps; chains of 616 to 617 flops | setup +155.2 ps, hold +5.7 ps |
 | crossings | bounded by one core period | every crossing bounded by 714 ps; worst `scan_in[4]` into the control port +33.7 ps | bounded by 833 ps |
 | port budgets | key in 340 ps, result out 420 ps, control 1.8 ns | met: key +112.5 ps, result +87.4 ps; port registers within 6.1 ps of the mean arrival | met; 7.9 ps |
 | throughput | at least 695 M lookups/s for the grade, 595 M/s for the revisions | 697.5 M/s at 126 keys in 253 cycles | 597.9 M/s |
@@ -97,10 +99,12 @@ Closed: every target above is met by all six layouts, the three cases of the rev
 - ECO 1's rule match keeps its margin because the base holds 100 ps of setup reserve there, planned from ECO 1; a change elsewhere in the leaf compare has none. The grade and the derivative have ECO 1 in their RTL, carry no reserve, and their spare islands are placed but unused.
 - The base's spare islands keep release 1.1's sites and mix, 2.19% of its standard cells, and the derivative's 292 spare cells are 1.8% of its own. No spare flop is on `ctl_clk`.
 - Power recovery by resizing and threshold swaps gave 0.07 mW on the base and was left out.
+- In `shift`, `scan_en` is bounded from the pin by the crossing bound and has no hold check, as the reset ports, because the tester holds it through the shift; its change between shift and capture is not timed.
+- Sign-off's checks passed the `shift` constraints of releases 1.0 to 1.4, under which its own timer left 9,749 endpoints of the base unconstrained. The project's constraint check (`check-constraints`, `check-handoff-constraints`, and `flow-sdc-check` in CI) now stands in for that case in every mode.
 - Two mutants survive within the bars, in every revision and in the derivative, and are reasoned to be invisible at the ports within the specification ([runs/eco.rst](runs/eco.rst), [runs/r6.rst](runs/r6.rst)).
 - A walk failure and a `STATUS` clear in the same core cycle cannot be told apart at the ports, and the bench accepts either.
 - The bound on a restarted table write is held by the bench, but the design restarts at once, so the bench never comes near it.
-- Not judged: antenna rules (the kit has none), DRC outside the windows drawn, the SRAMs' own timing beyond their typical views, glitch power, the spare trial beyond sign-off's timing and frozen checks, and the `shift` mode of the grade and the derivative class by class (sign-off's slack check judged it whole) ([doc/release.rst](doc/release.rst)).
+- Not judged: antenna rules (the kit has none), DRC outside the windows drawn, the SRAMs' own timing beyond their typical views, glitch power, the spare trial beyond sign-off's timing and frozen checks, and the `shift` mode class by class beyond the worst chain hop, lockup latch and `scan_en` wire of each product (sign-off's slack check judged it whole; [runs/shift.rst](runs/shift.rst)) ([doc/release.rst](doc/release.rst)).
 
 Release 1.3 said that the flow's timer reads paths under the clock-crossing bounds up to 2.9 ns more optimistically than sign-off. That figure came from the correlation script, not from the timer: both timers bound those paths alike, within 0.7 ps (run trace-1.3).
 
@@ -110,7 +114,7 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks and the macros' corner factor check, then synthesis, the floorplan, the scan swap, global placement with the scan chains stitched, the constraints of every mode against the placed netlist, the floorplan and scan check with its failure test, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. Last, it builds the patched sources of each late revision (ECO 1, ECO 2 and ECO 3), of the 1.4 GHz grade and of the six-rule derivative, and runs sign-off's lock, design and bench checks on them.
+It runs sign-off's lock, design, bench, coverage and mutant checks and the macros' corner factor check, then synthesis, the floorplan, the scan swap, global placement with the scan chains stitched, the constraints of every mode against the placed netlist (every register clocked, every endpoint constrained, in OpenSTA) with the check's failure test, the floorplan and scan check with its failure test, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. Last, it builds the patched sources of each late revision (ECO 1, ECO 2 and ECO 3), of the 1.4 GHz grade and of the six-rule derivative, and runs sign-off's lock, design and bench checks on them.
 
 | Target | What it does |
 |---|---|
@@ -130,9 +134,10 @@ It runs sign-off's lock, design, bench, coverage and mutant checks and the macro
 | `make trial-spares` | the trial of the spare plan, not delivered: ECO 1 made again from the base's spare cells in metal only, with sign-off's timing and frozen checks |
 | `make check-corner-factor` | the macros' corner factors in the constraints against those derived from the kit's Liberty |
 | `make flow-correlate` | the flow's timing of the final layout, per endpoint and per wire, against sign-off's timing of it (run sign-off first; `THREADS=2` keeps four jobs within the machine) |
-| `make signoff` | every revision, the grade and the derivative from a clean checkout, the own checks and equivalence of each, one whole sign-off run of each (three side by side), and the spare trial |
+| `make signoff` | every revision, the grade and the derivative from a clean checkout, the own checks and equivalence of each, the constraint check of each hand-off SDC, one whole sign-off run of each (three side by side), and the spare trial |
 | `make signoff-release` | `signoff run --release` on every configuration, each in `build/signoff/release-NAME/`, three at a time (`RELEASE_CONFIGS` names fewer) |
-| `make check-own` | the own checks: scan shift through every chain, no unknown output after reset, SLVT share, clock insertion and skew |
+| `make check-own` | the own checks: scan shift through every chain, no unknown output after reset, SLVT share, clock insertion and skew, and the constraints of every mode on the final netlist |
+| `make check-handoff-constraints` | the constraint check on the hand-off netlist and SDC of the base, the late revision, the grade and the derivative |
 | `make test-own-checks` | each own check run on a broken input, where it must fail |
 | `make cases` | the testbench's inputs in `tests/cases/`, from the reference model in `model/` |
 | `make units` | the synthesized cells and flops of each unit, `doc/units.rst` |
@@ -141,7 +146,7 @@ Each stage of the flow saves its database under `build/flow/` and is redone only
 
 ## Tools
 
-The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts and its ASAP7 platform at `$FLOW_HOME`, OpenROAD, Verilator, KLayout and Python 3. Everything that names those four tools stands in `tools/`.
+The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts and its ASAP7 platform at `$FLOW_HOME`, OpenROAD, OpenSTA (`sta`), Verilator, KLayout and Python 3. Everything that names those four tools stands in `tools/`.
 
 ## Documents
 
@@ -149,6 +154,6 @@ The project needs the `signoff` command, which is its sign-off, and the synthesi
 - [doc/interface.rst](doc/interface.rst): ports, registers, the control handshake, table writes and resets
 - [doc/design_review.rst](doc/design_review.rst): the reviews of the plan, of the later pipeline change and of the signed-off layout, with the test or run that covers each finding
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with every hand-off view
-- [doc/release.rst](doc/release.rst): releases 1.4, 1.3, 1.2, 1.1 and 1.0, their targets against their release runs, what was not judged and the weaknesses
+- [doc/release.rst](doc/release.rst): releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, their targets against their release runs, what was not judged and the weaknesses
 - [doc/units.rst](doc/units.rst): synthesized cells and flops by unit, written by `make units`, and [doc/units-r6.rst](doc/units-r6.rst), the derivative's against the base's, by `make units-r6`
 - [runs/](runs/): the table of runs (`runs/runs.csv`) and a record of each run that decided something
