@@ -101,3 +101,4 @@ shift-1,2026-12-21,d9cef0c and 135e85c (working tree before commit),make signoff
 ci-17,2026-12-21,135e85c,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 9 min (563 s) beside run release-1.5; the constraint check of flow, func and shift on the placed netlist clean, and seen to fail on the copy that holds scan_en on the port (9,750 report lines)"
 release-1.5a,2026-12-21,135e85c,fresh clone under /var/cache with an empty build folder: make signoff,make signoff (six layouts; own checks; equivalence; six whole sign-off runs; spare trial),+25.8,0,+7.1,0,0,2982,47.0,"make signoff exit 0; SIGNOFF PASS for all six with the lock check not applicable (no locked files beside a clone outside the project's parent folder); stopped during make signoff-release and begun again as release-1.5; figures and DEFs equal release-1.5's"
 release-1.5,2026-12-22,135e85c,fresh clone beside the project with an empty build folder: make signoff (six layouts to GDS and views; own checks with the constraint check; hand-off SDC checks; equivalence; six whole sign-off runs; spare trial) and make signoff-release,+25.8,0,+7.1,0,0,2982,47.0,"base figures; make signoff exit 0 after 2,649 s; SIGNOFF PASS for base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31), grade (30) and derivative (29), lock and record included; shift setup +155.9 ps (scan_en under the 833 ps bound), hold +7.1 ps; every figure but shift setup equal to release-1.4; DEFs equal to shift-1; trial +25.8 / +7.5 ps; make signoff-release PASS on all six in 1,978 s; 4,627 s in all"
+ci-18,2026-12-22,89d4a6c,fresh clone: .ci/run with an empty HOME (make ci),placement (CI stage),,,,,,,"pass in 8 min (488 s) on the release 1.5 documentation, whose changes after 135e85c are documents only"

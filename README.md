@@ -12,7 +12,7 @@ Four revisions are built: the base revision, ECO 1 (the rule's reserved bit inve
 
 Release 1.4 adds the six-rule derivative `nacrite_pce-r6`: the late revision's function with six rules per bucket, its 960-bit leaf word sliced by rule over four `fakeram7_256x256` tables, 12 macros in all, laid out at 1.2 GHz on an outline of its own, 250.128 x 156.330 um ([doc/release.rst](doc/release.rst)). It holds 1,536 rule slots against 2,048, reads `ID` 0x4E504306, and flags a write to its absent fifth leaf table in `STATUS` bit 2, so that a loader written for eight rules sees its mistake (the interface specification, Six-rule derivative). Its change set and its bench are patches of their own over the late changes' (`eco/r6`), and the locked bench is unchanged. Its floorplan was designed from its data flow (the specification, Six-rule derivative), and each table's clock hangs on the branch of the registers that capture its read data, which the trace of release 1.3 found to be the cause of level 3's late table clock ([runs/trace-1.3.rst](runs/trace-1.3.rst), [runs/r6.rst](runs/r6.rst)). The 1.4 GHz grade of release 1.3 has 700 M lookup slots a second, against 600 M at 1.2 GHz; it is built and signed off as before. Releases 1.4, 1.3, 1.2, 1.1 and 1.0 stay described, with their own commits and runs, in the same file.
 
-Release 1.5 changes no layout. Its `shift` constraints hold `scan_en` at 1 on the scan registers' SE pins and not on the port, because sign-off's timer turns off the clock arc of a clock gate whose SE pin is held constant: up to release 1.4 no register behind a gate had a clock in `shift`, 9,749 endpoints of the base were left unconstrained there, and the scan shift figures measured only the ungated registers and the reset ports' bounds ([runs/shift.rst](runs/shift.rst)). Now every chain hop, the lockup latches included, has a setup and a hold check at every corner. The constraint check fails on any register without a clock, any unconstrained endpoint or any name that matches nothing, in every mode, on the placed netlist in CI, on every layout's final netlist and on each hand-off SDC. ECO 2's frozen exception names only the two flops that ECO 2 adds, where it also covered 16 registers of the base. The figures below come from run release-1.5, `make signoff` in a fresh clone of commit 135e85c with an empty build folder, which rebuilt all six layouts from synthesis to GDS and views, passed the own checks and the equivalence proof of each, ended in SIGNOFF PASS for the base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31), the grade (30) and the derivative (29), lock and record checks included, and ran the spare trial; it exited with status 0 after 44 minutes, and `make signoff-release` then passed on all six ([runs/release-1.5.rst](runs/release-1.5.rst)). Every figure but the `shift` mode's equals release 1.4's.
+Release 1.5 changes no layout. Its `shift` constraints hold `scan_en` at 1 on the scan registers' SE pins and not on the port, since sign-off's timer turns off the clock arc of a clock gate whose SE pin is held constant; every register is clocked in `shift`, and every chain hop, the lockup latches included, has a setup and a hold check at every corner. The constraint check fails on any register without a clock, any unconstrained endpoint or any name that matches nothing, in every mode, on the placed netlist in CI, on every layout's final netlist and on each hand-off SDC. ECO 2's frozen exception names only the two flops that ECO 2 adds. The `shift` figures of releases 1.0 to 1.4 timed only the registers on ungated clock leaves (doc/release.rst, Correction to releases 1.0 to 1.4; [runs/shift.rst](runs/shift.rst)). The figures below come from run release-1.5, `make signoff` in a fresh clone of commit 135e85c with an empty build folder, which rebuilt all six layouts from synthesis to GDS and views, passed the own checks and the equivalence proof of each, ended in SIGNOFF PASS for the base (29 passed), ECO 1 (30), ECO 2 (30), ECO 3 (31), the grade (30) and the derivative (29), lock and record checks included, and ran the spare trial; it exited with status 0 after 44 minutes, and `make signoff-release` then passed on all six ([runs/release-1.5.rst](runs/release-1.5.rst)). Every figure but the `shift` mode's setup equals release 1.4's, and CI passed on the release commit in 9 minutes (run ci-17).
 
 The derivative against the late revision of release 1.2:
 
@@ -100,7 +100,7 @@ Closed: every target above is met by all six layouts, the three cases of the rev
 - The base's spare islands keep release 1.1's sites and mix, 2.19% of its standard cells, and the derivative's 292 spare cells are 1.8% of its own. No spare flop is on `ctl_clk`.
 - Power recovery by resizing and threshold swaps gave 0.07 mW on the base and was left out.
 - In `shift`, `scan_en` is bounded from the pin by the crossing bound and has no hold check, as the reset ports, because the tester holds it through the shift; its change between shift and capture is not timed.
-- Sign-off's checks passed the `shift` constraints of releases 1.0 to 1.4, under which its own timer left 9,749 endpoints of the base unconstrained. The project's constraint check (`check-constraints`, `check-handoff-constraints`, and `flow-sdc-check` in CI) now stands in for that case in every mode.
+- Sign-off's checks passed the `shift` constraints of releases 1.0 to 1.4, under which its own timer leaves 9,749 endpoints of the base unconstrained, so they are not relied on for that case: the project's constraint check (`check-constraints`, `check-handoff-constraints`, and `flow-sdc-check` in CI) stands in for it in every mode.
 - Two mutants survive within the bars, in every revision and in the derivative, and are reasoned to be invisible at the ports within the specification ([runs/eco.rst](runs/eco.rst), [runs/r6.rst](runs/r6.rst)).
 - A walk failure and a `STATUS` clear in the same core cycle cannot be told apart at the ports, and the bench accepts either.
 - The bound on a restarted table write is held by the bench, but the design restarts at once, so the bench never comes near it.
